@@ -1,0 +1,99 @@
+# Gonbad-ADR: the specification's limits for sign-off of the block gonbad_adr.
+# Source: the Gonbad-ADR statement of work (Targets; Function) and the architecture plan
+# (names of clocks, modes and port groups). ASAP7 corners are the kit's SS, TT and FF:
+# setup at SS (0.63 V, 100 C), hold at every corner, FF included.
+
+kind = "block"
+kit = "asap7"
+# Planned size about 82,000 cells; this bar is twice that, since synthesis settings alone
+# move the count by half.
+cells = 164000
+
+[limits]
+# Static IR drop within 3% per rail.
+ir_drop_pct = 3.0
+
+[routing]
+# Signals route on M1 to M7; M8 and M9 carry the power grid.
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Clocks. Functional mode: core clock 1.35 GHz (740.7 ps), fabric clock 400 MHz.
+# Setup uncertainty 25 ps (core) and 75 ps (fabric); hold uncertainty 8 ps.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+# Scan shift at the 200 MHz tester rate on both clock ports.
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.075]
+
+# Port budgets in functional mode. Each stream's figure holds for all of its signals,
+# its ready included. Minimum delays are 0: hold is met with no help from outside.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.296]
+output_ns = [0.0, 0.296]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["func"]
+input_ns = [0.0, 0.407]
+output_ns = [0.0, 0.407]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.1]
+
+# Scan shift: every port at 2.0 ns, 40% of the tester period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Every port, clocks included, in every mode: driven by a mid-size buffer of the
+# neighbouring block, and loaded by its input and about 25 um of wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[power]
+# SRAM power estimates of the statement of work.
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeram7_256x32 = 1.5
+
+# Throughput: a frame at most 38,000 core cycles at 11 lanes, from the first beat of a frame
+# accepted to the last beat of its result accepted, input at line rate and output always
+# ready. The bench's workload run prints it as the line 'FIGURE frame_cycles N'.
+[[goal]]
+figure = "bench_frame_cycles"
+max = 38000
