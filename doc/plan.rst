@@ -1,0 +1,660 @@
+===============
+Gonbad-ADR plan
+===============
+
+Gonbad-ADR is the automatic defect re-detection engine of a defect-review SEM image
+computer. A frame of 256 x 256 pixels arrives on a 128-bit stream. The engine estimates the
+cell pitch of the pattern from the row and column projections of the frame, scores the 32 x 32
+repeat vectors around that pitch by normalized cross-correlation of a central template, and
+compares each pixel of the central 128 x 128 window with the mean of its two repeats. It
+returns the winning vector and the eight 8 x 8 blocks with the largest difference on a 64-bit
+stream. Configuration and status are held in an AHB-Lite slave on a separate fabric clock.
+
+The block ``gonbad_adr`` is one flat hard macro in ASAP7 with 19 SRAM macros and about 82,000
+cells (estimate). The core clock ``clk`` runs at 1.35 GHz (740.7 ps) and the fabric clock
+``hclk`` at 400 MHz, asynchronous to it. The behaviour at the ports and registers, with the
+arithmetic of each step, is defined in the Gonbad-ADR interface specification. This plan
+describes how the block is built.
+
+Parameter ``LANES`` sets the number of correlator lanes. It is 11, and 5 to 11 are accepted.
+Results do not depend on it, only the frame time does.
+
+
+Units
+-----
+
+Each unit is one module in a file of the same name. SRAMs, clock gates and synchronizers are
+reached only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``adr_ingest``
+     - Accepts the frame beats, writes the frame banks, copies the template through a 4-word
+       buffer, writes the row projection, and forms the pixel sum S and the template
+       statistics ST, STT and DT at the end of the frame.
+   * - ``adr_colproj``
+     - Reads all 16 banks at one address a cycle, adds the 16 pixels of each column and
+       writes the 256 column sums. Its adder trees sit beside the bank-word registers of the
+       network.
+   * - ``adr_period``
+     - Autocorrelates both projections over lags 8 to 47 with 4 multiply-accumulate units a
+       projection and gives the pitches ``px`` and ``py``.
+   * - ``adr_corrseq``
+     - Pass, column offset, template row and word counters of the correlation.
+   * - ``adr_network``
+     - Rotates the 16 bank words by the base row so that lane l gets bank (base + l) mod 16,
+       keeps the current and next word of each lane and shifts out 4 pixels at the column
+       offset. Rotated word 0, taken before its byte shifter, is the word stream of the
+       difference unit.
+   * - ``adr_lane`` (``LANES`` copies)
+     - One row offset each. Four pixel pairs a cycle into the sums STF, SF and SFF, each
+       accumulator closing in one cycle behind pipelined products and adder trees.
+   * - ``adr_score``
+     - Ranks the candidates in exact integers with a sequential wide multiplier and keeps the
+       best.
+   * - ``adr_diff``
+     - Three row streams with 3-word windows and their own byte shifters, reference and
+       threshold, 8 x 8 block sums, and the sorted top 8.
+   * - ``adr_result``
+     - Result buffer of 9 beats, the output stream and the frame number.
+   * - ``adr_ctrl``
+     - Step sequencer, banks-free state, the threshold of the frame in progress, and the
+       result and framing-error counters.
+   * - ``adr_cdc``
+     - Configuration crossing (fabric to core), status crossing (core to fabric) and the
+       crossings of each reset into the other domain.
+   * - ``adr_ahb``
+     - AHB-Lite slave and registers.
+   * - ``adr_passthru``
+     - Two register stages of 256 bits from ``pt_in`` to ``pt_out``, without reset or gate.
+   * - ``adr_rst_sync``
+     - Reset synchronizer with two further plain flip-flops, one for each clock.
+   * - ``adr_bank``, ``adr_tbank``, ``adr_pbuf``
+     - SRAM wrappers with a registered read port.
+   * - ``adr_clkgate``, ``adr_sync2``
+     - Integrated clock gate with ``SE`` tied to ``scan_en``, and two-flip-flop synchronizer.
+
+Data flows from the north edge to the south edge. Beats enter the ingest unit in the north band
+and are written to the two bank groups west and east. The banks return their words to the
+network at the middle of the centre column, which feeds the lanes above and below it. Lane sums
+go south to the score unit, and the winning vector goes to the difference unit beside it, which
+reads the banks again through the word stream. The result leaves on the south edge, next to the
+AHB-Lite registers and the crossings.
+
+
+Step sequence
+-------------
+
+A frame passes through the steps INGEST, COLPROJ, PERIOD, CORR, SCORE, DIFF and RESULT. The
+sequencer starts each step on the done pulse of the previous one and does not count cycles on
+a unit's behalf. SCORE is the drain of the last batch of candidates into the score unit and ends
+with the correlation's done pulse.
+
+Each step follows the same handshake. ``X_start`` is a one-cycle pulse from the sequencer,
+``X_done`` a one-cycle pulse from the unit, and ``X_busy`` a level from the unit that is high
+from the cycle after the start up to and including the cycle of the done pulse. The clock gate
+of unit X is enabled by ``X_start | X_busy | core_rst``. A unit is clocked only while it has
+work, and always during reset.
+
+The input side has a state of its own. It takes the first beat of a new frame once the banks
+are free, which means that the frame before has made its last DIFF read and its result has been
+copied into the result buffer. INGEST of frame k+1 therefore overlaps RESULT of frame k. If the
+result of frame k is still being sent when frame k+1 reaches the end of its DIFF step, frame k+1
+waits there with its banks and its top 8, and the input stays closed.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The figures below are estimates at ``LANES`` = 11. The frame cycle count is measured by the
+testbench's workload run, from the first beat of a frame accepted to the last beat of its result
+accepted, with the input at line rate and the output always ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Cycles
+     - Basis
+   * - INGEST
+     - 4,096
+     - one beat of 16 pixels a cycle
+   * - COLPROJ
+     - 270
+     - 256 addresses and the adder pipeline
+   * - PERIOD
+     - 2,600
+     - 10 passes of 4 lags over 256 entries, both projections side by side
+   * - CORR
+     - 24,576 and pipeline
+     - 3 passes of 8,192 cycles
+   * - SCORE
+     - 64
+     - drain of the last batch
+   * - DIFF
+     - 4,096 and pipeline
+     - 128 rows of 32 cycles
+   * - RESULT
+     - 9
+     - 9 beats
+   * - Frame, estimate
+     - about 35,800
+     - goal at most 38,000
+   * - Frame, measured
+     - not yet measured
+     -
+
+The correlation takes 8,192 cycles for each of ceil(32/L) passes, and the frame time steps
+with the lane count. Only L = 11 meets the goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Passes
+     - 7
+     - 6
+     - 5
+     - 4
+     - 4
+     - 4
+     - 3
+   * - Unused lane slots in the last pass
+     - 3
+     - 4
+     - 3
+     - 0
+     - 4
+     - 8
+     - 1
+   * - Frame cycles before pipeline fill, estimate
+     - 68,500
+     - 60,300
+     - 52,100
+     - 43,900
+     - 43,900
+     - 43,900
+     - 35,700
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 10 16 40
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Contents and address
+   * - ``u_bank[b]``, b = 0 to 15
+     - fakeram_256x128
+     - 256 x 128
+     - 16.72 x 84.0
+     - Frame rows r with r mod 16 = b. Address 16(r >> 4) + (c >> 4). Byte k holds column
+       16(c >> 4) + k.
+   * - ``u_tbank``
+     - fakeram7_128x64
+     - 128 x 64
+     - 16.72 x 21.6
+     - Template T[r][c] = F[112 + r][112 + c]. Address 4r + k holds T[r][8k] to T[r][8k + 7],
+       with T[r][8k + j] in byte j.
+   * - ``u_pbuf_row``
+     - fakeram7_256x32
+     - 256 x 32
+     - 8.36 x 42.0
+     - Row sum of row r at address r, bits 15:0. Bits 31:16 are zero.
+   * - ``u_pbuf_col``
+     - fakeram7_256x32
+     - 256 x 32
+     - 8.36 x 42.0
+     - Column sum of column c at address c, bits 15:0. Bits 31:16 are zero.
+
+The 19 macros cover 23,535 um². Beat n of a frame is written to bank (n >> 4) & 15 at address
+16(n >> 8) + (n & 15).
+
+All macros are single-port, with pins on the west edge on M4 and obstructions on M1 to M4. The
+wrappers do not read and write in the same cycle. A read request in cycle c gives data in cycle
+c + 2 from the wrapper's register, which holds it until the data of the next read. The macro
+output is not used directly, because its model gives unknown data while it is not
+enabled. The word stream to the difference unit delivers the word of a request in cycle c in
+cycle c + 3.
+
+The macros have one typical Liberty view, with read data 218 ps after the clock and 50 ps setup
+and hold on all inputs. Sign-off applies a 10% derate to them. Any timing figure on an SRAM
+path therefore rests on a typical-only model and is an estimate. The power of the macros is
+taken as 4 mW for each frame bank and 1.5 mW for the template bank and each period buffer,
+68.5 mW in all.
+
+Bank use by step
+~~~~~~~~~~~~~~~~
+
+Only one step uses the banks at a time, and the input side takes a frame only when the banks
+are free. No bank port is asked for twice in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Access
+   * - INGEST
+     - One frame bank written a cycle. The template bank takes the four template words of a
+       row from a 4-word buffer over the following cycles, and the row period buffer takes one
+       row sum every 16 beats.
+   * - COLPROJ
+     - All 16 banks read at one address, which gives a tile of 16 rows x 16 columns. The 16
+       addresses of one column word are read in turn and the 16 sums written. 256 cycles.
+   * - PERIOD
+     - Both period buffers read once a pass, 10 passes.
+   * - CORR
+     - L banks read in one cycle, one for each lane, and one template word every second cycle.
+   * - DIFF
+     - One bank word a cycle through the word stream, at most 26 in each row of 32 cycles.
+
+Correlation schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Pass p gives lane l the row offset j = Lp + l. Within a pass the column offset i steps over
+0 to 31, and for each i the template row r steps over 0 to 31 with 8 cycles of 4 pixel pairs
+(columns 4q to 4q + 3). That is 8,192 cycles a pass. Lane l then reads frame row
+96 + py + Lp + r + l, so the L lanes read L consecutive rows that lie in L different banks, and
+all lanes share the column offset and the template word. A lane with Lp + l > 31 holds no
+candidate. It is not ranked and its clock stays gated.
+
+Frame rows and columns used by the correlation lie between 104 and 205.
+
+Difference schedule
+~~~~~~~~~~~~~~~~~~~
+
+The difference unit processes row r of the central window at 4 pixels a cycle. One row of 128
+pixels takes 32 cycles. It needs the rows r, r + dy and r - dy. Row r spans 8 bank words, and
+each shifted row spans 9 words when dx mod 16 is not 0, which gives at most 26 reads in each row
+of 32 cycles. When dy mod 16 = 0 all three rows lie in one bank, and the 26 reads still fit
+through one port. The step takes about 4,096 cycles whatever the vector. Rows r ± dy and columns
+c ± dx lie between 2 and 253.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The statement of work sets a rectangular outline 1.4 times as wide as it is tall, at 56%
+starting utilization. The core area is derived from the first synthesis:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{taps} + 23{,}535\ \mu m^2}{0.56}, \qquad
+   H = \sqrt{A_{core} / 1.4}, \qquad W = 1.4\,H
+
+A\ :sub:`cells` is the standard-cell area of the synthesized netlist, with each flip-flop
+counted as its scan equivalent. A\ :sub:`taps` is the area of the tap cells for that core, which
+depends on the number of rows and is found by iteration. H is rounded up to whole rows of
+0.270 um and W to whole sites of 0.054 um. The die adds a margin of 1.89 um (35 sites) east and
+west and 1.35 um (5 rows) north and south. The margins keep the ratio of 1.4, so the die and
+the core have the same aspect.
+
+The bare cell area of the units was estimated at 11,700 um² before any synthesis. Without scan
+flip-flops and taps this gives A\ :sub:`core` = 62,920 um² and a core of about 297 x 212 um. With
+them the estimate is about 300 x 214 um. Both are estimates. The first synthesis replaces them
+with a table of area by unit, and the outline is fixed at RTL freeze.
+
+Regions
+~~~~~~~
+
+.. code-block:: text
+
+                        north: s_axis pins over the centre third
+    +------------------------------------------------------------------+
+    | ingest, row projection                              (north band) |
+    | B0  B1  B2  B3   | template bank, period   | B8  B9  B10 B11     |
+    |                  | buffers, period         |                     |
+    |                  | lanes 0 to 5            |                     |
+    pt_in   corridor     network, colproj, ctrl    corridor      pt_out
+    | B4  B5  B6  B7   | lanes 6 to 10           | B12 B13 B14 B15     |
+    |                  | score, difference       |                     |
+    | result, AHB-Lite, crossings, hclk tree              (south strip) |
+    +------------------------------------------------------------------+
+                 south: m_axis, ahb, clocks, resets, scan pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Region
+     - Contents
+     - Size at the 300 x 214 um estimate
+   * - West and east bank groups
+     - 8 frame banks each, 2 rows of 4, with a channel beside each pin edge for the wrapper
+       registers
+     - 4 x (16.72 + 6.0) = 90.9 um wide, 2 x 84.0 + 10.0 = 178 um tall
+   * - Centre column
+     - Network and column adders at mid-height, lanes above and below, template bank, period
+       buffers and period estimator at the north end, score and difference at the south end
+     - about 118 um wide
+   * - North band
+     - Input registers, ingest, row projection
+     - about 18 um tall
+   * - South strip
+     - Result buffer, AHB-Lite, crossings, ``hclk`` tree
+     - about 18 um tall
+
+The centre column's width and the north band's height are set from the area table of the first
+synthesis so that each region starts at 60% cell density or less. The project's placement
+report measures the density of each region.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The floorplan script finds the macros by their master and instance names and places them from
+these rules.
+
+* The west group (banks 0 to 7) is mirrored (``MY``) and the east group (banks 8 to 15) is
+  unrotated (``R0``). The pin edge of each bank then faces the centre column.
+* Banks go in index order from west to east in both groups. Banks 0 to 3 and 8 to 11 form the
+  upper row, banks 4 to 7 and 12 to 15 the lower row.
+* Each bank keeps a channel of 6.0 um beside its pin edge for its wrapper registers.
+* The two bank rows leave a gap of 10.0 um at mid-height, which is the pass-through corridor.
+* The row period buffer, the template bank and the column period buffer stand at the north
+  edge of the centre column on its axis, the template bank facing the row buffer across a
+  shared channel.
+* The macros have a halo of 1.0 um without standard-cell rows.
+
+Bank words cross the neighbouring banks on M6 and M5, since M1 to M4 are blocked over the
+macros, and enter the network on M4 and M6 above and below the corridor. What crosses the lane
+bands vertically is limited to pixels, template words, lane sums and the column sums, one 32-bit
+word a cycle.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Edge
+     - Ports
+     - Placement
+   * - North
+     - ``s_axis_*``
+     - Over the centre third, in bit order.
+   * - West
+     - ``pt_in[255:0]``
+     - Within the corridor span at mid-height, 128 bits on M4 and 128 on M6.
+   * - East
+     - ``pt_out[255:0]``
+     - As ``pt_in``, so that bit k leaves at the height where it entered.
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``
+     - At the middle, where the clock trunk starts.
+   * - South
+     - ``m_axis_*``
+     - West of the middle.
+   * - South
+     - ``hclk``, ``hresetn``, ``ahb_*``
+     - East of the middle.
+   * - South
+     - ``scan_in[k]``, ``scan_out[k]``
+     - Below the middle of the k-th of 24 equal stripes from west to east.
+
+Horizontal pins use M4 and M6, vertical pins M5 and M7.
+
+Pass-through corridor
+~~~~~~~~~~~~~~~~~~~~~
+
+The pass-through bus is registered once near the west pins and once near the east pins. Its
+middle hop crosses the die in one cycle (about 282 um at the 300 um estimate). The hop runs on M4
+and M6 through the corridor between the bank rows, with its repeaters in the corridor's rows.
+The corridor of 10.0 um holds 208 tracks of M4 (48 nm pitch) and 156 of M6 (64 nm pitch), and
+the bus takes 128 of each. The M6 power straps block about 14% of the M6 tracks, which leaves
+the M6 half of the bus at about 96% of what remains. It can spread over the bank rows, where M6
+is free because the macros block only M1 to M4. The hop was estimated at about 425 ps with
+repeaters, against the 715.7 ps that remain of the cycle after the setup uncertainty (estimate,
+not yet measured).
+
+The bus crosses the centre column at the network, where the bank words converge. Bank words
+therefore enter the network above and below the corridor, and the corridor's M4 and M6 tracks
+are kept free of them.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and M1 is used only inside the cells. M8 and M9 carry only the power
+grid. The global router reduces the capacity of M2 to M7 by 25% to leave room for detailed
+routing.
+
+
+Clocks
+------
+
+Core clock
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge. A placed trunk takes it to the die centre and
+from there to the west bank group, the east bank group and the centre column. Below these three
+branches the clock tree builder makes the leaves.
+
+The SRAM clock pins hang on the same tree with a planned early offset. The target is 60 ps ahead
+of the registers, set after the first tree. The offset covers the 50 ps hold time of the SRAM
+inputs and gives the read path part of the cycle. At the fast corner the offset shrinks to about
+36 ps (estimate), which leaves only a few picoseconds over the SRAM hold time for a register that
+drives an SRAM pin directly. Hold at the fast corner on these pins is therefore checked after
+the first tree.
+
+Insertion delay, skew and the measured SRAM offset: not yet measured.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is an ``adr_clkgate`` wrapper around an ASAP7 integrated clock gate with its latch
+before the AND. There is one gate for each lane and one each for the network, the column
+projection, the period estimator, the score unit, the difference unit and the ingest unit.
+``scan_en`` drives the ``SE`` input of all gates. The sequencer, result buffer, crossings,
+registers and pass-through registers are not gated.
+
+Fabric clock
+~~~~~~~~~~~~
+
+``hclk`` enters on the south edge east of the middle and has a small tree in the south strip,
+which holds all ``hclk`` registers.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each reset pin drives only its ``adr_rst_sync``. The synchronizer asserts asynchronously and
+releases through two flip-flops, and two further plain flip-flops give the registered reset
+(``core_rst`` on ``clk``, ``fab_rst`` on ``hclk``). The registered reset is an ordinary timed
+net. It drives the synchronous reset of the registers in its domain and forces the clock gates
+of the domain on. ``core_rst`` also gates the two stream ports. Its fan-out is buffered by the
+repair steps like any other net and must close in one cycle. The behaviour of the resets and
+their minimum length are in the interface specification, section Resets.
+
+
+Scan
+----
+
+The block has full scan on 24 chains. All flip-flops are scan flip-flops except the four
+flip-flops of the two reset synchronizers, which have an asynchronous reset, and ASAP7 has no
+scan flip-flop with one. Synthesis maps plain flip-flops, and a script swaps each for the SDFH
+flip-flop of the same size and threshold voltage after the floorplan. The ASAP7 scan flip-flop
+has only an inverted output, so a flip-flop that used the true output gets an inverter behind
+it.
+
+The chains are stitched by location after global placement. Each chain covers one of 24
+stripes of the core, ordered from west to east and sized so that the chain lengths differ by at
+most one, and starts and ends at its two pins on the south edge. An ``hclk`` flip-flop joins a
+``clk`` chain only behind a lockup latch, because the two trees are built apart and their skew
+can exceed a hold margin. No chain ends on the first stage of a synchronizer, because that
+stage may be metastable and ``scan_out`` is a port. The SRAM macros are not in any chain.
+
+In the RTL ``scan_in`` is unused and ``scan_out`` is tied low. A shift simulation through each
+chain of the final netlist proves the chains. Chain lengths: not yet measured.
+
+
+Power grid
+----------
+
+The grid has one supply pair, VDD and VSS, for the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - horizontal
+     - Rails along each cell row (M2 follows M1).
+   * - M5
+     - vertical
+     - Straps on a 5.4 um pitch over the logic, and straps over the macros that connect to
+       their M4 supply pins.
+   * - M6
+     - horizontal
+     - Straps on a 5.4 um pitch.
+   * - M7
+     - vertical
+     - Straps on a 10.8 um pitch.
+   * - M8
+     - horizontal
+     - Main mesh, straps 1.6 um wide on a 21.6 um pitch.
+   * - M9
+     - vertical
+     - Main mesh, straps 1.6 um wide on a 21.6 um pitch. The supply pins of the block.
+
+The block is fed by bumps over M9. Each supply has a square grid of bumps on a 50 um pitch,
+and the VSS grid is offset from the VDD grid by 25 um in both directions. A bump pad is 16 um
+square and is centred on the M9 strap of its supply that lies nearest to its grid point, which
+puts each pad on its supply. A pad feeds its supply along the whole length of the M9 straps
+under it, not at one point. The sign-off configuration holds this model in ``power.sources``,
+as feed points on the M9 straps under each pad.
+
+The limit is a static drop of 3% of the supply on each of VDD and VSS, at the power of the
+testbench's workload. The block is flat, and the whole budget belongs to this level. With one
+feed point per bump the drop was estimated at about 3.4%, over the limit, while pad-sized feed
+regions pass. The feed model therefore decides the result. Static IR drop: not yet measured.
+
+The power figures for the analysis are the macro estimates above (68.5 mW) and the standard
+cells as measured on the workload. Standard-cell power: not yet measured.
+
+
+Threshold voltage
+-----------------
+
+LVT is the default for all cells. The repair steps may use SLVT on the network and lane paths,
+up to 25% of all cells, which is the chip's leakage budget for this block. The count is taken by
+a script of the project on the final netlist, over all standard cells except tap and filler
+cells, which would otherwise dilute it. RVT cells occur only as tap cells and as the port
+drivers that the constraints assume outside the block. SLVT share: not yet measured.
+
+
+Constraints
+-----------
+
+Modes and corners
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``clk`` 740.7 ps, ``hclk`` 2.5 ns, asynchronous
+     - ``scan_en`` held at 0 by case analysis.
+   * - ``shift``
+     - ``clk`` and ``hclk`` both 5.0 ns, in phase from the tester
+     - ``scan_en`` held at 1 by case analysis. The two clocks are timed as related clocks, so
+       the lockup latches between the domains are checked.
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at each corner, the fast
+corner included.
+The setup uncertainty is 25 ps on ``clk`` and 75 ps on ``hclk``, and the hold uncertainty 8 ps on
+both. On-chip variation is a 5% early and late derate on cells and nets, and 10% on the SRAM
+macros, which have only a typical view. Each port, the clocks included, is driven by a
+BUFx4_ASAP7_75t_R, and each output carries 5 fF, about one input and 25 um of wire.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are those of the statement of work. Each stream's figure holds for all of
+its signals, its ready included, and all minimum delays are 0. The delays count from the mean
+clock arrival at the port registers. The internal budget of a port path is the period less
+the external delay and the setup uncertainty. That budget holds the register's clock-to-output
+time or setup time, the logic, and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 24 24 24
+
+   * - Ports
+     - Clock
+     - External delay in / out
+     - Internal budget in
+     - Internal budget out
+   * - ``s_axis_*``
+     - ``clk``
+     - 333 / 333 ps
+     - 740.7 - 333 - 25 = 382.7 ps
+     - 382.7 ps
+   * - ``m_axis_*``
+     - ``clk``
+     - 296 / 296 ps
+     - 740.7 - 296 - 25 = 419.7 ps
+     - 419.7 ps
+   * - ``pt_*``
+     - ``clk``
+     - 407 / 407 ps
+     - 740.7 - 407 - 25 = 308.7 ps
+     - 308.7 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 1,250 / 1,100 ps
+     - 2,500 - 1,250 - 75 = 1,175 ps
+     - 2,500 - 1,100 - 75 = 1,325 ps
+   * - all ports in ``shift``
+     - their clock
+     - 2,000 / 2,000 ps (40% of the tester period)
+     - 2,975 ps on ``clk``, 2,925 ps on ``hclk``
+     - the same
+
+The pass-through budget of 308.7 ps on each side is why its two registers stand next to their
+pins. The stream ports are registered next to their pins for the same reason, and the ports'
+only logic after the register is the reset gate of ``s_axis_tready`` and ``m_axis_tvalid``.
+
+Crossings and asynchronous inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``func`` each path between ``clk`` and ``hclk`` has a maximum delay of 740.7 ps without clock
+latency, and no hold check. Each such path ends at the first flip-flop of a synchronizer or at
+the capture of a held word. A held word is captured at least two destination cycles after its
+request reaches the synchronizer. One core period on each crossing path, the request
+included, keeps the word settled before it is captured.
+
+``rst_n`` and ``hresetn`` get the same bound of 740.7 ps in ``func`` from the pin, with no hold
+check. The derivation of the minimum reset length relies on the assertion reaching the
+synchronizer within one cycle. In ``shift`` the tester holds both resets high and the bound is
+one tester period.
+
+In ``func``, ``scan_in`` and ``scan_out`` carry no data. They keep a bound of one core period to
+the first and from the last flip-flop of each chain, so that no chain end is left untimed.
+
+No path inside one clock is declared false or multicycle.
