@@ -1,0 +1,61 @@
+export DESIGN_NAME = gonbad_adr
+export PLATFORM = asap7
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_SCRIPTS
+
+# libraries
+# LVT is the main flavour and SLVT is spent on the tight paths. RVT is loaded only
+# because the port drivers of the constraints are RVT buffers; the repairs may not use it.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram_256x128 fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
+# floorplan
+# The core size comes from the outline calculation on the synthesized area
+# (core area = (cells with scan + taps + macros) / 0.56, width = 1.4 x height).
+# Rows are 0.270 um and sites 0.054 um, and both sizes lie on that grid.
+export CORE_WIDTH ?= 314.874
+export CORE_HEIGHT ?= 224.910
+export CORE_MARGIN_X = 1.890
+export CORE_MARGIN_Y = 1.350
+export DIE_AREA = 0 0 \
+  $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y) }')
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
+  $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_WIDTH) + $(CORE_MARGIN_X), $(CORE_HEIGHT) + $(CORE_MARGIN_Y) }')
+export BANK_CHANNEL = 6.0
+export CORRIDOR_HEIGHT = 10.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAP_DISTANCE = 25.0
+# The floorplan step resizes before any later step has set the barred cells.
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
+export SCAN_CHAINS = 24
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+
+# placement
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+
+# clock tree
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
+export SKIP_INCREMENTAL_REPAIR = 1

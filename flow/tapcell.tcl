@@ -1,0 +1,7 @@
+# Taps at both ends of every row piece and at most TAP_DISTANCE apart within it, so that the
+# short pieces in the channels beside the bank pins keep their taps too.
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
