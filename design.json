@@ -1,0 +1,53 @@
+{
+  "top": "gonbad_adr",
+  "files": [
+    "rtl/adr_sync2.sv",
+    "rtl/adr_rst_sync.sv",
+    "rtl/adr_clkgate.sv",
+    "rtl/adr_bank.sv",
+    "rtl/adr_tbank.sv",
+    "rtl/adr_pbuf.sv",
+    "rtl/adr_passthru.sv",
+    "rtl/adr_cdc_handshake.sv",
+    "rtl/adr_cdc.sv",
+    "rtl/adr_ahb.sv",
+    "rtl/adr_ctrl.sv",
+    "rtl/adr_ingest.sv",
+    "rtl/adr_colproj.sv",
+    "rtl/adr_period_mac.sv",
+    "rtl/adr_period_projection.sv",
+    "rtl/adr_period.sv",
+    "rtl/adr_corrseq.sv",
+    "rtl/adr_network.sv",
+    "rtl/adr_lane.sv",
+    "rtl/adr_score_mul.sv",
+    "rtl/adr_score.sv",
+    "rtl/adr_diff_stream.sv",
+    "rtl/adr_diff_top8.sv",
+    "rtl/adr_diff.sv",
+    "rtl/adr_result.sv",
+    "rtl/gonbad_adr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gonbad_adr_tb",
+    "files": ["tb/gonbad_adr_tb_pkg.sv", "tb/gonbad_adr_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/gonbad_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
