@@ -6,8 +6,8 @@ cells against the functional constraints (``constraints/func.sdc``, core clock 7
 the SRAMs as black boxes from their Liberty views. The cells were then counted and measured by
 unit from the flat netlist, whose cell names begin with the instance of their unit.
 
-Source: RTL at commit ecee146. The constraints, the synthesis script and the measuring scripts
-are from the uncommitted tree.
+Source: RTL at commit ecee146, constraints at bdf104e and the synthesis script at 8969f58
+(the same content as when the table was made).
 
 Commands, from the repository root::
 
