@@ -30,24 +30,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gonbad_adr_tb",
-    "files": ["tb/gonbad_adr_tb_pkg.sv", "tb/gonbad_adr_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "files": [
+      "tb/gonbad_adr_tb_pkg.sv",
+      "tb/gonbad_adr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=cases +part=0 +parts=4 +seed=11",
+      "+test=cases +part=1 +parts=4 +seed=12",
+      "+test=cases +part=2 +parts=4 +seed=13",
+      "+test=cases +part=3 +parts=4 +seed=14",
+      "+test=ahb +seed=21",
+      "+test=framing +seed=31",
+      "+test=stall +seed=41",
+      "+test=stream_reset +seed=51",
+      "+test=domain_reset +seed=61"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/gonbad_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
