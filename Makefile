@@ -3,7 +3,7 @@ LANES ?= 11
 SIGNOFF_CONFIG = signoff/gonbad_adr.toml
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-test cases-check lint bench early signoff ci clean
+.PHONY: all test model-test cases-check lint bench mutants early signoff ci clean
 
 all: flow-grt
 
@@ -26,6 +26,10 @@ lint:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
+# mutants of the RTL against the testbench
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
+
 # constraints and taps on the placed layout
 early: flow-early
 
@@ -35,7 +39,7 @@ signoff:
 
 test: model-test cases-check lint bench
 
-ci: test flow-grt flow-check early
+ci: test mutants synth flow-grt flow-check early
 
 clean:
 	rm -rf build/*
