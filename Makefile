@@ -26,9 +26,9 @@ lint:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-# mutants of the RTL against the testbench
+# coverage and mutants of the RTL against the testbench
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants --out build/signoff_mutants
 
 # constraints and taps on the placed layout
 early: flow-early

@@ -109,7 +109,7 @@ waits there with its banks and its top 8, and the input stays closed.
 Cycle budget
 ~~~~~~~~~~~~
 
-The figures below are estimates at ``LANES`` = 11. The frame cycle count is measured by the
+The step figures below are estimates at ``LANES`` = 11. The frame cycle count is measured by the
 testbench's workload run, from the first beat of a frame accepted to the last beat of its result
 accepted, with the input at line rate and the output always ready.
 
@@ -133,8 +133,8 @@ accepted, with the input at line rate and the output always ready.
      - 24,576 and pipeline
      - 3 passes of 8,192 cycles
    * - SCORE
-     - 64
-     - drain of the last batch
+     - about 195
+     - drain of the last batch of 11 candidates through the sequential comparisons
    * - DIFF
      - 4,096 and pipeline
      - 128 rows of 32 cycles
@@ -145,8 +145,8 @@ accepted, with the input at line rate and the output always ready.
      - about 35,800
      - goal at most 38,000
    * - Frame, measured
-     - not yet measured
-     -
+     - 35,869
+     - sign-off bench check, run ``+test=workload``, at commit cb0a06b
 
 The correlation takes 8,192 cycles for each of ceil(32/L) passes, and the frame time steps
 with the lane count. Only L = 11 meets the goal.
@@ -309,10 +309,11 @@ depends on the number of rows and is found by iteration. H is rounded up to whol
 west and 1.35 um (5 rows) north and south. The margins keep the ratio of 1.4, so the die and
 the core have the same aspect.
 
-The bare cell area of the units was estimated at 11,700 um² before any synthesis. Without scan
-flip-flops and taps this gives A\ :sub:`core` = 62,920 um² and a core of about 297 x 212 um. With
-them the estimate is about 300 x 214 um. Both are estimates. The first synthesis replaces them
-with a table of area by unit, and the outline is fixed at RTL freeze.
+The bare cell area of the units was estimated at 11,700 um² before any synthesis. The first
+synthesis at ``LANES`` = 11 measured 13,981 um² bare and 15,361 um² with scan flip-flops, and
+677 um² of taps. With the 23,535 um² of macros this gives A\ :sub:`core` = 70,667 um² and a core
+of 314.874 x 224.910 um (5,831 sites by 833 rows), 55.9% utilized (runs, area). The placed
+design filled 56.7% of it (runs, placement). The outline is fixed at RTL freeze.
 
 Regions
 ~~~~~~~
