@@ -1,5 +1,5 @@
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -42,6 +42,14 @@ def add_blob(image, row, column, radius, amplitude):
     columns = np.arange(SIZE)[None, :]
     distance = np.hypot(rows - row, columns - column)
     return image + amplitude / (1 + np.exp((distance - radius) / 0.8))
+
+
+def line_profile(pitch, offset, background=95.0, line=205.0, fill=0.5, blur=0.7, edge=12.0):
+    v = (np.arange(SIZE) - offset) % pitch - (pitch - 1) / 2
+    distance = np.abs(v) - fill * pitch / 2
+    profile = background + (line - background) / (1 + np.exp(distance / blur))
+    profile += edge * np.exp(-((distance / 1.2) ** 2))
+    return np.rint(profile).astype(np.int64)
 
 
 def quantize(image):
@@ -414,6 +422,79 @@ def black_blocks_case():
     return Case("black_blocks", 0, purpose, build, check)
 
 
+def equal_columns_case():
+    pitch = 16
+    step = 3
+    first_step = 117
+    defects = [(80, 90, 3.0, 40.0, 185), (90, 170, 2.0, -45.0, 180), (180, 120, 2.5, 40.0, 75)]
+
+    def blob(row, column, radius, amplitude):
+        return np.rint(add_blob(np.zeros((SIZE, SIZE)), row, column, radius, amplitude)).astype(np.int64)
+
+    def build():
+        # every line period is darker by the same step, so the window one period down is the
+        # template minus a constant; the steps start 5 rows into a group of 16 rows, which makes
+        # each group sum odd and bit 0 of the running column sums toggle
+        profile = line_profile(pitch, 5, background=100.0) - step * ((np.arange(SIZE) - first_step) // pitch)
+        frame = np.repeat(profile[:, None], SIZE, axis=1)
+
+        # each defect has a twin of opposite sign in the same columns, so column sums stay equal
+        for row, column, radius, amplitude, twin_row in defects:
+            frame += blob(row, column, radius, amplitude) - blob(twin_row, column, radius, amplitude)
+        return frame
+
+    def check(frame, result, notes):
+        expect_pitch(result, 8, pitch)
+        if len(set(result.column_projection)) != 1 or any(result.column_correlation):
+            fail("column sums are not all equal")
+
+        running = np.cumsum(frame.reshape(16, 16, SIZE).sum(axis=1), axis=0)[:15]
+        for bit in range(16):
+            seen = (running >> bit) & 1
+            if seen.min(axis=0).max() != 0 or seen.max(axis=0).min() != 1:
+                fail(f"bit {bit} of the running column sums is not seen at 0 and at 1 in every column")
+        for column in range(16):
+            changed = list(result.column_projection)
+            for position in range(column, SIZE, 16):
+                changed[position] -= 2
+            if model.pitch(model.lag_correlation(changed, result.pixel_sum)) != 16:
+                fail("a change of 2 in every sixteenth column sum does not move px")
+        notes.append(
+            "every column sum is equal, so all column lag correlations are 0 and px = 8 by the tie rule; "
+            "the running column sums over groups of 16 rows set and clear every bit of 16 in every column, "
+            "and 2 less in every sixteenth column sum would give px 16"
+        )
+
+        expect_vector(result, -8, 0)
+        tied = exact_copies(result)
+        rows = sorted({c.j for c in tied})
+        sums = sorted({c.sf for c in tied})
+        if rows != [0, 16] or sums != [sums[0], sums[0] + model.N * step]:
+            fail(f"tied rows {rows} with pixel sums {sums}, expected rows 0 and 16 apart by {model.N * step}")
+        # the ST x SF multiplier takes SF four bits a cycle, so an error in ST can reach
+        # every digit of SF or only alternate ones
+        error = (result.template_sum ^ 8) - result.template_sum
+        for digits, mask in (("every digit", 0x3FFFF), ("digits 0, 2 and 4", 0x0F0F0F)):
+            shifted = [replace(c, num=c.num - error * (c.sf & mask)) for c in result.candidates]
+            moved = model.best_candidate(shifted)
+            if (moved.i, moved.j) != (0, 16):
+                fail(f"bit 3 of ST wrong on {digits} of SF does not move the winner")
+        notes.append(
+            f"{len(tied)} windows in rows j = 0 and j = 16 tie exactly (same num and DF); their pixel sums differ "
+            f"by {model.N * step}, and the lowest index (i 0, j 0) wins"
+        )
+        notes.append(
+            "with bit 3 of ST wrong in the ST x SF product, on every 4-bit digit of SF or on digits 0, 2 and 4 "
+            "only, the darker window (i 0, j 16) would win"
+        )
+
+    purpose = (
+        "horizontal lines darkening by a constant step each period: equal column sums, so px comes from the tie "
+        "rule, and an exact score tie between windows that differ by a constant intensity"
+    )
+    return Case("equal_columns", 16, purpose, build, check)
+
+
 def outside_wins_case():
     def build():
         return plant(sem_frame(20, 8, 504), [(20, 24)])
@@ -491,6 +572,7 @@ def all_cases():
         block_ties_case(),
         negative_case(),
         black_blocks_case(),
+        equal_columns_case(),
     ]
     return cases
 

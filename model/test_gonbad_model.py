@@ -350,3 +350,12 @@ def test_case_check_catches_wrong_expectation(tmp_path):
     (copy / "expect.hex").write_text("\n".join(lines) + "\n")
     with pytest.raises(AssertionError):
         check_case(copy, threshold)
+
+
+def test_equal_columns_check_catches_unequal_column():
+    case = next(case for case in make_cases.all_cases() if case.name == "equal_columns")
+    frame = case.build()
+    case.check(frame, model.analyze(frame, case.threshold), [])
+    frame[20, 33] += 1
+    with pytest.raises(AssertionError):
+        case.check(frame, model.analyze(frame, case.threshold), [])
