@@ -209,3 +209,11 @@ Findings of later work
      - None yet. A narrower channel needs its own placement run.
      - First placement (runs, placement).
      - open
+   * - LW-3
+     - Three mutants of the RTL survive the testbench: an inverted low bit in the score
+       unit's product comparison, a stuck window-load condition in the correlation sequencer,
+       and a stuck valid flag in the difference unit. None of them can change a port value.
+     - minor
+     - None needed in the design. The reasoning for each is recorded with the mutant run.
+     - Sign-off mutant check (runs, mutants).
+     - listed
