@@ -31,6 +31,8 @@ export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
   $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_WIDTH) + $(CORE_MARGIN_X), $(CORE_HEIGHT) + $(CORE_MARGIN_Y) }')
 export BANK_CHANNEL = 6.0
 export CORRIDOR_HEIGHT = 10.0
+export PASS_THROUGH_PORT_DEPTH = 5.0
+export CORRIDOR_CROSSING_DENSITY = 30
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export TAP_DISTANCE = 25.0
@@ -51,11 +53,38 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
+# parasitics of every stage
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+
 # clock tree
-export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_SETBACK = 3.0
+export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
+  BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export CLOCK_BALANCE_TOLERANCE = 3
+export MEMORY_CLOCK_CELL = BUFx6f_ASAP7_75t_L
+export MEMORY_PIN_CELL = BUFx12f_ASAP7_75t_L
+export MEMORY_CLOCK_OFFSET = 60
+export PASS_THROUGH_EARLY = 25
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
 
 # global route
+export BUS_LAYER_ADJUSTMENT = 0.10
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# detailed route and its trim of the pass-through clocks
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
+export CLOCK_TRIM_TOLERANCE = 8
+export CLOCK_TRIM_STEP = 20
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

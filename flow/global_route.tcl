@@ -1,27 +1,14 @@
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 source $::env(FLOW_SCRIPTS)/netlist.tcl
 
-# pass-through bus on the corridor's layers
-# Each bus net from a stage 1 flip-flop, through its repeaters, to stage 2 keeps to M4-M6, so
-# that the horizontal run stays on M6 and M4 and crosses the centre column in the corridor.
-set block [ord::get_db_block]
-set group [$block findGroup pt_stage_one]
-set bus_nets {}
-foreach inst [$group getInsts] {
-  if {![is_flop $inst]} {
-    continue
-  }
-  set net [[$inst findITerm QN] getNet]
-  while {$net ne "NULL"} {
-    lappend bus_nets [$net getName]
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-        set next [[output_of [$iterm getInst]] getNet]
-      }
-    }
-    set net $next
-  }
+# The router writes its congestion reports only where it finds congestion, so the reports of
+# an earlier run go, and an empty main report stands for none.
+file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
+close [open $::env(REPORTS_DIR)/congestion.rpt w]
+
+# horizontal capacity
+# The bus runs straight along the corridor on M4 and M6 with few vias, and the die's routing is
+# far from full elsewhere, so these two layers keep a smaller reserve than the others.
+foreach layer {M4 M6} {
+  set_global_routing_layer_adjustment $layer $::env(BUS_LAYER_ADJUSTMENT)
 }
-set_net_routing -layers M4-M6 [get_nets $bus_nets]
-utl::info FLW 941 "pass-through bus: [llength $bus_nets] nets kept to M4-M6"

@@ -138,10 +138,23 @@ foreach inst $stage_one {
   set stage_area [expr {$stage_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set stage_length [expr {round(3.0 * $stage_area / ($corridor_top - $corridor_bottom))}]
+
 hold_in_region $block pt_stage_one $stage_one \
   [$core xMin] $corridor_bottom [expr {[$core xMin] + $stage_length}] $corridor_top
 hold_in_region $block pt_stage_two $stage_two \
   [expr {[$core xMax] - $stage_length}] $corridor_bottom [$core xMax] $corridor_top
+
+# port strips
+# The port buffers of the bus, and the output inverters of stage 2, are held in a strip at
+# each corridor mouth, inside the stage region next to the pins, so that every bit crosses the
+# mouth once. Left free, they went to the bank channels beyond the stages and each bit crossed
+# the mouth twice, which overflowed it. The strips are filled after global placement, once the
+# port buffers exist.
+set port_depth [expr {round($::env(PASS_THROUGH_PORT_DEPTH) * $dbu)}]
+hold_in_region $block pt_ports_in {} \
+  [$core xMin] $corridor_bottom [expr {[$core xMin] + $port_depth}] $corridor_top
+hold_in_region $block pt_ports_out {} \
+  [expr {[$core xMax] - $port_depth}] $corridor_bottom [$core xMax] $corridor_top
 
 # corridor keep-out
 # The corridor's stretches between the bank rows stay free of standard cells during global
@@ -154,5 +167,16 @@ odb::dbBlockage_create $block \
 odb::dbBlockage_create $block \
   [expr {$east_group_left + $channel}] $corridor_bottom \
   [expr {[$core xMax] - $stage_length}] $corridor_top
+
+# corridor crossing of the centre column
+# Where the corridor crosses the centre column, the network and the column adders share its
+# tracks with the bus and its repeaters. Global placement keeps their density there at
+# CORRIDOR_CROSSING_DENSITY, which leaves the bus the tracks that the crossing overflowed on.
+# The blockage ends with global placement, like the keep-outs above.
+set micron [expr {double($dbu)}]
+create_blockage -region [list \
+  [expr {($west_group_right - $channel) / $micron}] [expr {$corridor_bottom / $micron}] \
+  [expr {($east_group_left + $channel) / $micron}] [expr {$corridor_top / $micron}]] \
+  -max_density $::env(CORRIDOR_CROSSING_DENSITY)
 
 write_def $::env(RESULTS_DIR)/2_floorplan.def

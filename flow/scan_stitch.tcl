@@ -228,6 +228,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$in_buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block "scan_chain_${chain}_head"]
   [$in_buffer findITerm Y] connect $previous
+  # the scan input's port buffer is kept through the repairs, which would take it out
+  $in_buffer setDoNotTouch 1
 
   puts $report "chain $chain scan_in\[$chain\] [llength $ordered]"
   set last_port ""
