@@ -12,9 +12,14 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gonbad_adr/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/gonbad_adr/base
 IMAGE_STAGE ?= 3_place
 
-# The platform sets the list of barred cells after the design's settings, so it goes on the
-# command line. DFFHQx4 has no scan twin, and RVT is loaded only for the port drivers.
+# The platform sets the list of barred cells, and adds the fill cells of every threshold
+# voltage, after the design's settings, so both go on the command line. The global route hook
+# adds the router's own layer range for the pass-through bus to the flow's. DFFHQx4 has no scan
+# twin, and RVT is loaded only for the port drivers. Fill goes in after routing, so it takes
+# filler cells alone, of each threshold voltage that the rows hold, because decap cells there
+# can break the spacing to the wires already routed.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+FLOW_FILL_CELLS = $(foreach flavour,L SL R,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -24,10 +29,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
   SDC_FILE=$(FLOW_SDC) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  FILL_CELLS='$(FLOW_FILL_CELLS)' \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/global_route.tcl \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-image flow-check flow-figures \
-  flow-early flow-clean
+FINAL_DIR = $(FLOW_WORK)/final
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEW = FLOW_HOME=$(FLOW_HOME) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+  CONSTRAINTS_DIR=$(CURDIR)/constraints $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit flow/views.tcl
+
+.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final views \
+  flow-power-sources flow-image flow-check flow-figures flow-early flow-clean
 
 flow-netlist:
 	mkdir -p $(FLOW_RESULTS)
@@ -45,6 +57,36 @@ flow-cts: flow-place
 
 flow-grt: flow-cts
 	$(ORFS) grt
+
+flow-route: flow-grt
+	$(ORFS) route
+
+# The sign-off and the views read the final layout at fixed paths. The DEF and the database
+# are those written before extraction.
+flow-final: flow-route
+	$(ORFS) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/gonbad_adr.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/gonbad_adr.gds
+	cp $(FLOW_RESULTS)/6_final.odb $(FINAL_DIR)/gonbad_adr.odb
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/gonbad_adr.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/gonbad_adr.spef
+
+# Hand-off views, in one session for each corner's timing model and each mode's constraints.
+# ASAP7 has one set of extraction rules, so the slow and fast SPEF are the same extraction.
+views: flow-final
+	mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=liberty VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/liberty_slow.log 2>&1
+	VIEW_KIND=liberty VIEW_CORNER=fast $(VIEW) > $(VIEWS_DIR)/liberty_fast.log 2>&1
+	VIEW_KIND=abstract VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/abstract.log 2>&1
+	VIEW_KIND=constraints VIEW_MODE=func VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/sdc_func.log 2>&1
+	VIEW_KIND=constraints VIEW_MODE=shift VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/sdc_shift.log 2>&1
+	cp $(FINAL_DIR)/gonbad_adr.gds $(FINAL_DIR)/gonbad_adr.v $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/gonbad_adr.spef $(VIEWS_DIR)/gonbad_adr_slow.spef
+	cp $(FINAL_DIR)/gonbad_adr.spef $(VIEWS_DIR)/gonbad_adr_fast.spef
+
+flow-power-sources:
+	python3 scripts/power_sources.py --def $(FINAL_DIR)/gonbad_adr.def --output signoff/power_sources.toml
 
 flow-image:
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(FLOW_RESULTS)/$(IMAGE_STAGE).def \
