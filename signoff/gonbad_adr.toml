@@ -1,11 +1,14 @@
-include = "signoff/gonbad_adr.limits.toml"
+include = ["signoff/gonbad_adr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/synth/gonbad_adr.v"
-def = "build/flow/final/gonbad_adr.def"
-gds = "build/flow/final/gonbad_adr.gds"
+def = "$final/gonbad_adr.def"
+gds = "$final/gonbad_adr.gds"
 
 [[mode]]
 name = "func"
@@ -32,3 +35,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a chain passes from hclk to clk flip-flops; transparent only in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite: SEQ and NONSEQ are handled alike, and no register holds more than 9 bits, so hwdata[31:8] is never stored"
