@@ -3,12 +3,15 @@ LANES ?= 11
 SIGNOFF_CONFIG = signoff/gonbad_adr.toml
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-test cases-check lint bench mutants early signoff ci clean
+.PHONY: all test model-test cases-check lint bench mutants early signoff ci clean \
+  chain-flush layout-figures sow-report checks
 
-all: flow-grt
+all: views
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/sim.mk
+include tools/equiv.mk
 
 # reference model and its cases
 model-test:
@@ -33,13 +36,40 @@ mutants:
 # constraints and taps on the placed layout
 early: flow-early
 
-# the whole sign-off on the final layout
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/gonbad_adr
+# own checks of the final layout that the sign-off command does not make
+CHECKS_DIR = build/checks
+FLUSH_CHAINS = $(shell sed -n 's/^export SCAN_CHAINS = //p' flow/config.mk)
+CELL_LIBS = $(wildcard $(foreach vt,LVT SLVT RVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+chain-flush:
+	python3 scripts/chain_flush.py --netlist $(FINAL_DIR)/gonbad_adr.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	  --expect-chains $(FLUSH_CHAINS) --liberty $(CELL_LIBS) --memories rtl/sram/*.sv --out $(CHECKS_DIR)/chain_flush
+
+layout-figures:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/layout_figures.py --def $(FINAL_DIR)/gonbad_adr.def --spef $(FINAL_DIR)/gonbad_adr.spef \
+	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --flow-home $(FLOW_HOME) \
+	  --out $(CHECKS_DIR)/layout_figures > $(CHECKS_DIR)/layout_figures.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/layout_figures.txt; exit $$status
+
+sow-report:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/sow_report.py --def $(FINAL_DIR)/gonbad_adr.def --spef $(FINAL_DIR)/gonbad_adr.spef \
+	  --sdc constraints/func.sdc --congestion $(FLOW_REPORTS)/congestion.rpt \
+	  --route-log $(FLOW_WORK)/logs/asap7/gonbad_adr/base/5_1_grt.log --config flow/config.mk \
+	  --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/sow_report > $(CHECKS_DIR)/sow_report.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/sow_report.txt; exit $$status
+
+checks: four-state equiv chain-flush layout-figures sow-report
+
+# the whole sign-off on the final layout, then the own checks
+signoff: views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/gonbad_adr -j 4
+	$(MAKE) checks
 
 test: model-test cases-check lint bench
 
-ci: test mutants synth flow-grt flow-check early
+ci: test mutants synth flow-final flow-check early equiv
 
 clean:
 	rm -rf build/*

@@ -103,6 +103,16 @@ foreach {side input net shift} $sides {
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# placement regions end here
+# The regions only steered placement. The hold buffers of this stage may land anywhere, and the
+# final placement check then holds no cell to a region.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

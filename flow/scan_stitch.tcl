@@ -267,6 +267,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set driver [driver_of [lindex [input_nets $stage] 0]]
   }
   if {$stage eq ""} {
+    set port_net $net
     $scan_out disconnect
     set stage [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
@@ -275,6 +276,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [centre $last_inst] x y
     $stage setLocation $x $y
     $stage setPlacementStatus PLACED
+
+    # the tie that drove the port goes with its net, which kept the port's name
+    if {$port_net ne "NULL"} {
+      foreach iterm [$port_net getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
+        odb::dbNet_destroy $port_net
+      }
+    }
   }
   foreach iterm [$stage getITerms] {
     if {[$iterm isInputSignal]} {
