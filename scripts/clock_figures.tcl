@@ -1,5 +1,15 @@
 source [file dirname [info script]]/load_layout.tcl
 
+# clock gates under a held scan enable
+# With the scan enable held at 1 the timer drops the gates' rising clock arc, which has no
+# condition in their timing view, and every register behind a gate would look unclocked. A gate
+# passes the clock in shift and the tree is the same in both modes, so the case on the scan
+# enable is lifted for these figures.
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+}
+
 set block [ord::get_db_block]
 set out [open $::env(LAYOUT_OUT) w]
 
