@@ -36,9 +36,10 @@ Views
 The Makefile builds all of them from the routed database. The SRAM macros have a typical timing
 view only, and any SRAM path in the Liberty models is an estimate.
 
-The outline is a rectangle 1.4 times as wide as it is tall. It was estimated at about
-300 x 214 um before synthesis (estimate) and is fixed at RTL freeze. The LEF gives the final
-figure.
+The outline is a rectangle 1.4 times as wide as it is tall, fixed at RTL freeze. The die is
+318.654 x 227.610 um, with a core of 314.874 x 224.910 um. The routed layout of ``make
+flow-final`` at commit 4d9eaa9 holds 113,431 standard cells without taps and filler, at 58%
+utilization of the core.
 
 
 Pins
@@ -96,8 +97,29 @@ is on ``hclk``.
 
 In scan shift both clock pins take the tester clock at 200 MHz, in phase.
 
-The insertion delay of ``clk`` and ``hclk`` inside the block is in the Liberty models. Figures:
-not yet measured.
+The insertion delay of ``clk`` and ``hclk`` inside the block is in the Liberty models. The
+``hclk`` tree is padded to the latency of ``clk``, so that the two agree when the tester drives
+them in phase. The figures below are from the routed layout of ``make flow-final`` at commit
+4d9eaa9. Latency and port skew were read by ``signoff run signoff/gonbad_adr.toml --only
+slack,electrical,clocks``, the register arrivals from the flow's final clock report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Clock latency
+     - 386 ps
+   * - Skew at the port registers
+     - 22.5 ps
+   * - ``clk`` arrival at the registers, slow corner
+     - 331 to 379 ps, mean 356 ps
+   * - ``clk`` arrival at the registers, fast corner
+     - 205 to 235 ps, mean 219 ps
+
+The registers of pass-through stage 1 are clocked about 25 ps ahead of the mean, to reduce the
+hold buffers on ``pt_in``. The port budgets below count from the mean.
 
 
 Port budgets
@@ -166,7 +188,8 @@ Pass-through bus
 ``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles. The two register stages have no
 reset and no clock gate. The bus passes data during either reset and whatever the state of the
 core. The first register stands next to the west pins and the second next to the east pins, and
-the bus crosses the block between them in one cycle. During scan shift the pass-through
+the bus crosses the block between them in one cycle on M4 to M6, in the corridor between the
+bank rows. During scan shift the pass-through
 registers are part of the chains, and ``pt_out`` carries scan data.
 
 
@@ -208,7 +231,10 @@ Scan
 ----
 
 The block has full scan on 24 chains from ``scan_in[k]`` to ``scan_out[k]``, with lengths that
-differ by at most one. Chain lengths: not yet measured. ``scan_en`` = 1 selects shift and opens
+differ by at most one. On the routed layout of ``make flow-final`` at commit 4d9eaa9 each chain
+holds 788 or 789 flip-flops, and three of them pass a lockup latch where the chain changes from
+one clock to the other. A shift simulation through every chain of the routed netlist passes
+(``make chain-flush``). ``scan_en`` = 1 selects shift and opens
 all clock gates. Both clock pins take the tester clock at 200 MHz in phase, and ``rst_n`` and
 ``hresetn`` must be held at 1 throughout the test. The four flip-flops of the two reset
 synchronizers are not scanned. ``scan_en`` must be 0 in functional operation.
@@ -220,17 +246,23 @@ Power
 The block has one supply pair, VDD and VSS, with its supply pins on the M9 straps of its mesh.
 The IR analysis assumes bumps placed directly over the block.
 
-* Each supply has its bumps on a square grid of 50 um pitch.
+* Each supply has its bumps on a square grid of 50 um pitch, and the VDD grid is centred on
+  the die.
 * The VSS grid is offset from the VDD grid by 25 um in both directions.
 * Each pad is 16 um square and centred on the M9 strap of its supply nearest to its grid
   point.
 
-The chip's bump map over the block must match this model, or the block's IR result does not
-apply to it. The limit is a static drop of 3% of the supply on each of VDD and VSS. The block is
-flat and fed directly by the bumps, and the whole budget is used at this level. Static IR drop:
-not yet measured.
+On the final layout this model puts 35 VDD bumps and 24 VSS bumps over the block. The chip's
+bump map over the block must match this model, or the block's IR result does not apply to it.
+
+The limit is a static drop of 3% of the supply on each of VDD and VSS. The block is flat and fed
+directly by the bumps, and the whole budget is used at this level. Static IR drop with this bump
+model: not yet measured. The flow's own analysis with its default feed points read 4.7% on each
+rail (``make flow-final`` at commit 4d9eaa9), which does not apply to the bump model.
 
 The power estimate of the SRAM macros is 68.5 mW (4 mW for each of 16 frame banks and 1.5 mW for
 each of the other three). Standard-cell power: not yet measured.
 
 The block uses LVT cells, with SLVT limited to 25% of its cells for the chip's leakage budget.
+SLVT cells are 12.2% of the standard cells of the routed layout (``make flow-final`` at commit
+4d9eaa9).

@@ -10,8 +10,9 @@ compares each pixel of the central 128 x 128 window with the mean of its two rep
 returns the winning vector and the eight 8 x 8 blocks with the largest difference on a 64-bit
 stream. Configuration and status are held in an AHB-Lite slave on a separate fabric clock.
 
-The block ``gonbad_adr`` is one flat hard macro in ASAP7 with 19 SRAM macros and about 82,000
-cells (estimate). The core clock ``clk`` runs at 1.35 GHz (740.7 ps) and the fabric clock
+The block ``gonbad_adr`` is one flat hard macro in ASAP7 with 19 SRAM macros. The statement of
+work sizes it at about 82,000 cells, and the routed layout holds 113,431 standard cells (section
+Layout results). The core clock ``clk`` runs at 1.35 GHz (740.7 ps) and the fabric clock
 ``hclk`` at 400 MHz, asynchronous to it. The behaviour at the ports and registers, with the
 arithmetic of each step, is defined in the Gonbad-ADR interface specification. This plan
 describes how the block is built.
@@ -312,8 +313,10 @@ the core have the same aspect.
 The bare cell area of the units was estimated at 11,700 um² before any synthesis. The first
 synthesis at ``LANES`` = 11 measured 13,981 um² bare and 15,361 um² with scan flip-flops, and
 677 um² of taps. With the 23,535 um² of macros this gives A\ :sub:`core` = 70,667 um² and a core
-of 314.874 x 224.910 um (5,831 sites by 833 rows), 55.9% utilized (runs, area). The placed
-design filled 56.7% of it (runs, placement). The outline is fixed at RTL freeze.
+of 314.874 x 224.910 um (5,831 sites by 833 rows), 55.9% utilized (runs, area). The die is
+318.654 x 227.610 um. The placed design filled 56.7% of the core (runs, placement), and the
+routed layout 58%, with its clock tree and hold buffers (``make flow-final`` at commit 4d9eaa9).
+The outline is fixed at RTL freeze.
 
 Regions
 ~~~~~~~
@@ -339,24 +342,25 @@ Regions
 
    * - Region
      - Contents
-     - Size at the 300 x 214 um estimate
+     - Size in the core of 314.874 x 224.910 um
    * - West and east bank groups
      - 8 frame banks each, 2 rows of 4, with a channel beside each pin edge for the wrapper
        registers
-     - 4 x (16.72 + 6.0) = 90.9 um wide, 2 x 84.0 + 10.0 = 178 um tall
+     - 4 x 22.734 = 90.936 um wide (bank and channel rounded up to whole sites), about
+       2 x 84.0 + 10.0 = 178 um tall
    * - Centre column
      - Network and column adders at mid-height, lanes above and below, template bank, period
        buffers and period estimator at the north end, score and difference at the south end
-     - about 118 um wide
+     - about 133 um wide
    * - North band
      - Input registers, ingest, row projection
-     - about 18 um tall
+     - about 23 um tall
    * - South strip
      - Result buffer, AHB-Lite, crossings, ``hclk`` tree
-     - about 18 um tall
+     - about 23 um tall
 
-The centre column's width and the north band's height are set from the area table of the first
-synthesis so that each region starts at 60% cell density or less. The project's placement
+The centre column's width and the north band's height were set from the area table of the
+first synthesis so that each region starts at 60% cell density or less. The project's placement
 report measures the density of each region.
 
 Macro placement
@@ -368,18 +372,66 @@ these rules.
 * The west group (banks 0 to 7) is mirrored (``MY``) and the east group (banks 8 to 15) is
   unrotated (``R0``). The pin edge of each bank then faces the centre column.
 * Banks go in index order from west to east in both groups. Banks 0 to 3 and 8 to 11 form the
-  upper row, banks 4 to 7 and 12 to 15 the lower row.
+  upper row, banks 4 to 7 and 12 to 15 the lower row. Banks b and b + 8 are then always one
+  group width apart, and b and b + 4 one row apart.
 * Each bank keeps a channel of 6.0 um beside its pin edge for its wrapper registers.
-* The two bank rows leave a gap of 10.0 um at mid-height, which is the pass-through corridor.
+* The two bank rows leave a gap of at least 10.0 um at mid-height, which is the pass-through
+  corridor.
 * The row period buffer, the template bank and the column period buffer stand at the north
   edge of the centre column on its axis, the template bank facing the row buffer across a
   shared channel.
+* Every macro origin lies on a row boundary at which its M4 pins fall on M4 tracks, which can
+  move a macro by a few rows from its nominal place.
 * The macros have a halo of 1.0 um without standard-cell rows.
 
 Bank words cross the neighbouring banks on M6 and M5, since M1 to M4 are blocked over the
 macros, and enter the network on M4 and M6 above and below the corridor. What crosses the lane
 bands vertically is limited to pixels, template words, lane sums and the column sums, one 32-bit
 word a cycle.
+
+Placement regions and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan step also sets the regions and keep-outs below. The regions steer placement up to
+the hold repair after routing, where they are removed, so the hold buffers of that step can go
+anywhere and no cell of the final layout is held to a region. The keep-outs hold only during
+global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Region or keep-out
+     - Cells
+     - Extent
+   * - Read registers of the small memories
+     - The flip-flops that the outputs of the template bank or of a period buffer reach within
+       two gates, and the gates between that serve only them
+     - The 6.0 um channel beside that memory's pin edge, over its height
+   * - Pass-through stage 1 and stage 2
+     - The 256 flip-flops of each stage
+     - The corridor height at the west and at the east core edge, long enough for three times
+       the flip-flops' area, which leaves room for the port buffers and output inverters at
+       half density
+   * - Port strips
+     - The ``pt_in`` port buffers, and the repeaters between stage 2 and ``pt_out``, added
+       after global placement
+     - 5.0 um deep at each corridor mouth, inside the stage region
+   * - Corridor keep-outs
+     - No standard cells during global placement
+     - The corridor between the bank rows, from the stage region to one channel short of the
+       inner banks, whose pins face that end
+   * - Corridor crossing of the centre column
+     - Cell density at most 30% during global placement
+     - The corridor height between the inner channels of the two bank groups
+
+The read registers of the frame banks are not held. The column adders take all 16 words in the
+next cycle at mid-height, and held in the pin channels these registers stood up to 140 um from
+them (runs, placement). Left free, they are placed between their bank and the centre column.
+
+The channels beside the frame banks' pin edges, about 12% of the core, therefore stay nearly
+empty (runs, placement). This is a known weakness of the floorplan. The channel width is kept for
+the routing of the wrapper pins, and a narrower channel has not been tried.
 
 Pins
 ~~~~
@@ -396,48 +448,84 @@ Pins
      - Over the centre third, in bit order.
    * - West
      - ``pt_in[255:0]``
-     - Within the corridor span at mid-height, 128 bits on M4 and 128 on M6.
+     - Within the corridor span at mid-height, in two ordered groups of 128 bits, one on M4
+       and one on M6.
    * - East
      - ``pt_out[255:0]``
      - As ``pt_in``, so that bit k leaves at the height where it entered.
    * - South
      - ``clk``, ``rst_n``, ``scan_en``
-     - At the middle, where the clock trunk starts.
+     - Within 1 um of the middle, where the clock trunk starts.
    * - South
      - ``m_axis_*``
-     - West of the middle.
+     - From 40 um to 2 um west of the middle.
    * - South
      - ``hclk``, ``hresetn``, ``ahb_*``
-     - East of the middle.
+     - From 2 um to 40 um east of the middle.
    * - South
      - ``scan_in[k]``, ``scan_out[k]``
-     - Below the middle of the k-th of 24 equal stripes from west to east.
+     - Within 2 um of the middle of the k-th of 24 equal stripes from west to east.
 
 Horizontal pins use M4 and M6, vertical pins M5 and M7.
 
 Pass-through corridor
 ~~~~~~~~~~~~~~~~~~~~~
 
-The pass-through bus is registered once near the west pins and once near the east pins. Its
-middle hop crosses the die in one cycle (about 282 um at the 300 um estimate). The hop runs on M4
-and M6 through the corridor between the bank rows, with its repeaters in the corridor's rows.
-The corridor of 10.0 um holds 208 tracks of M4 (48 nm pitch) and 156 of M6 (64 nm pitch), and
-the bus takes 128 of each. The M6 power straps block about 14% of the M6 tracks, which leaves
-the M6 half of the bus at about 96% of what remains. It can spread over the bank rows, where M6
-is free because the macros block only M1 to M4. The hop was estimated at about 425 ps with
-repeaters, against the 715.7 ps that remain of the cycle after the setup uncertainty (estimate,
-not yet measured).
+The pass-through bus is registered once at the west pins and once at the east pins, in the stage
+regions above. Its middle hop crosses the die in one cycle on M4 and M6 through the corridor
+between the bank rows, with its repeaters in the corridor's rows. The corridor of 10.0 um holds
+208 tracks of M4 (48 nm pitch) and 156 of M6 (64 nm pitch), and the bus takes 128 of each. The
+M6 power straps block about 14% of the M6 tracks, which leaves the M6 half of the bus at about
+96% of what remains. It can spread over the bank rows, where M6 is free because the macros block
+only M1 to M4.
 
 The bus crosses the centre column at the network, where the bank words converge. Bank words
 therefore enter the network above and below the corridor, and the corridor's M4 and M6 tracks
 are kept free of them.
 
+The hop was estimated at about 425 ps with repeaters before layout. On the routed layout its
+nets hold 73,668 um of wire and its worst setup slack at the slow corner is +129.9 ps, with
+stage 1 clocked 25 ps early (section Clocks) (``make flow-final`` at commit 4d9eaa9, final
+layout report).
+
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals route on M2 to M7, and M1 is used only inside the cells. M8 and M9 carry only the power
-grid. The global router reduces the capacity of M2 to M7 by 25% to leave room for detailed
-routing.
+Signals route on M2 to M7 and clock nets on M4 to M7. M1 is used only inside the cells, and M8
+and M9 carry only the power grid. The global router keeps 25% of the capacity of M2, M3, M5 and
+M7 in reserve for detailed routing, and 10% of M4 and M6. The bus runs straight along the
+corridor on those two layers with few vias, and the rest of the die is far from full.
+
+The nets of the pass-through hop are kept to M4 to M6 by a layer restriction of the router,
+described in the tools notes (Tools, section Global route layers). With all layers open, part of
+the bus went to M2 and the worst setup slack at global route fell from -4.7 ps to -29.0 ps.
+
+Global route
+~~~~~~~~~~~~
+
+The first global route of the placed design had 189 tracks over capacity, on the mid-height
+line where the bus crosses the network and at the mouths of the two corridors (runs, placement).
+These changes brought the overflow to 0 (``make flow-final`` at commit 4d9eaa9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - Port buffers of the bus held in 5 um strips at the pins
+     - Left free, they went to the bank channels beyond the stage regions, and each bus bit
+       crossed the corridor mouth twice.
+   * - Cell density at most 30% during global placement where the corridor crosses the centre
+       column
+     - The network and the column adders share the corridor's tracks there with the bus and its
+       repeaters.
+   * - Reserve of M4 and M6 lowered from 25% to 10%
+     - The bus needs the horizontal tracks of the corridor on these two layers.
+   * - Trunk buffers of the clock placed 3.0 um south of the corridor
+     - At the die centre they stood in the bus's path across the centre column.
+
+The detailed router reports no DRC violation on the same run.
 
 
 Clocks
@@ -446,33 +534,148 @@ Clocks
 Core clock
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge. A placed trunk takes it to the die centre and
-from there to the west bank group, the east bank group and the centre column. Below these three
-branches the clock tree builder makes the leaves.
+``clk`` enters at the middle of the south edge. The tree is built in three parts. A placed trunk
+takes the clock to the die centre and into three branches, the tree builder makes the leaf trees
+below the branches, and a balancing step then sets every leaf tree to the same mean arrival with
+pad buffers in front of its root.
 
-The SRAM clock pins hang on the same tree with a planned early offset. The target is 60 ps ahead
-of the registers, set after the first tree. The offset covers the 50 ps hold time of the SRAM
-inputs and gives the read path part of the cycle. At the fast corner the offset shrinks to about
-36 ps (estimate), which leaves only a few picoseconds over the SRAM hold time for a register that
-drives an SRAM pin directly. Hold at the fast corner on these pins is therefore checked after
-the first tree.
+The trunk and branch buffers are BUFx16f cells, placed by the flow's step before the tree
+builder.
 
-Insertion delay, skew and the measured SRAM offset: not yet measured.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Buffer
+     - Position
+     - Drives
+   * - ``clk_trunk_south``
+     - At the ``clk`` pin on the south core edge
+     - ``clk_trunk_centre``
+   * - ``clk_trunk_centre``
+     - Die centre, 3.0 um south of the corridor
+     - ``clk_branch_column``, ``clk_trunk_sides`` and the memory group buffers
+   * - ``clk_trunk_sides``
+     - As ``clk_trunk_centre``
+     - ``clk_branch_west`` and ``clk_branch_east``
+   * - ``clk_branch_west``, ``clk_branch_east``
+     - In the corridor, at the middle of the west and east bank groups
+     - Every free-running register west of the west group's inner channel, or east of the east
+       group's, pass-through stage 1 and stage 2 included
+   * - ``clk_branch_column``
+     - As ``clk_trunk_centre``
+     - All 18 clock gates and ``clk_column_registers``
+   * - ``clk_column_registers``
+     - As ``clk_trunk_centre``
+     - Every free-running register between the inner channels of the two bank groups, over
+       the whole height of the core
+
+The trunk stands south of the corridor so that the corridor's crossing of the centre column is
+left to the bus. The column branch drives every clock gate itself, so the gated trees start as
+early as the free-running ones. The two side branches share one buffer, so any delay that
+balances them against the column is common to both and stays out of the variation of the
+pass-through hop.
+
+The tree builder makes 22 trees: one on each of the west, east and column-register branches,
+one on the output of each of the 18 clock gates, and the ``hclk`` tree. Each tree then gets the
+slowest pad buffer in front of its root until one more would pass the latest tree's mean
+arrival at the slow corner. The last step is chosen from one more pad of each size and
+threshold voltage (BUFx2 to BUFx6f, LVT or SLVT), a new size for the last pad, or no change,
+whichever comes closest. The aim is agreement within 3 ps. The trunk, branches and pads are
+then fixed through the repairs.
+
+The west branch, which clocks pass-through stage 1, aims 25 ps ahead of the other trees. The
+input delay of ``pt_in`` counts from the registers' mean arrival, so the early clock needs fewer
+hold buffers on the ``pt_in`` paths and gives the 25 ps to the hop across the die.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins are taken off the clock net before the tree builder runs, which would
+otherwise give them a separate tree clocked well before the registers. The memories form five
+groups: each row of four frame banks on each side of the corridor, and the template bank with
+the two period buffers. Each group has a clock buffer (BUFx6f) at the middle of its clock pins,
+fed from ``clk_trunk_centre``, and each memory has a BUFx12f of its own beside its clock pin,
+which loads 25 fF.
+
+The balancing step pads each group buffer to 60 ps ahead of the registers' mean arrival at the
+slow corner. The offset covers the 50 ps hold time of the SRAM inputs and gives the read path
+part of the cycle. It shrinks at the fast corner, so hold into the SRAM inputs at that corner is
+the check that limits it.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The side branches are wires of about 115 um built by the trunk script. On routed wires they
+come out later against the builder's trees than their estimates did. After detailed routing the
+layout is extracted, and each side is set again from the extracted wires, stage 1 at 25 ps
+ahead of the registers' mean and stage 2 on it, within 8 ps. Pad buffers come out where a side
+is late, and go in where it is early, about 20 ps each. Hold is then repaired with a margin of
+5 ps, the same as after the tree, and the changed nets are routed again.
+
+Measured clock figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from the routed layout of ``make flow-final`` at commit 4d9eaa9. Those
+marked sign-off were read by ``signoff run signoff/gonbad_adr.toml --only
+slack,electrical,clocks``, the others from the flow's final clock report. The SRAM figures rest
+on the typical-only SRAM model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Figure
+     - Value
+     - Source
+   * - Worst setup slack
+     - +6.75 ps at SS, +106 ps at TT, +162 ps at FF
+     - sign-off
+   * - Worst hold slack, ``func`` and ``shift``
+     - +1.0 ps at FF, +12.4 ps at TT, +21.4 ps at SS
+     - sign-off
+   * - Clock skew
+     - 49 ps
+     - sign-off
+   * - Clock latency
+     - 386 ps
+     - sign-off
+   * - Clock pin slew at TT
+     - 25.9 ps
+     - sign-off
+   * - Skew at the port registers
+     - 22.5 ps
+     - sign-off
+   * - Register clock arrival at SS
+     - 331 to 379 ps, mean 356 ps
+     - flow report
+   * - Register clock arrival at FF
+     - 205 to 235 ps, mean 219 ps
+     - flow report
+   * - SRAM clocks ahead of the register mean
+     - 47 to 66 ps at SS (aim 60 ps), 33 to 41 ps at FF
+     - flow report
+   * - Hold into the SRAM inputs at FF
+     - +5.1 ps
+     - flow report
 
 Clock gates
 ~~~~~~~~~~~
 
 Each gate is an ``adr_clkgate`` wrapper around an ASAP7 integrated clock gate with its latch
-before the AND. There is one gate for each lane and one each for the network, the column
-projection, the period estimator, the score unit, the difference unit and the ingest unit.
-``scan_en`` drives the ``SE`` input of all gates. The sequencer, result buffer, crossings,
-registers and pass-through registers are not gated.
+before the AND. There are 18 gates, one for each lane and one each for the network, the column
+projection, the period estimator, the correlation sequencer, the score unit, the difference unit
+and the ingest unit. ``scan_en`` drives the ``SE`` input of all gates. The sequencer, result
+buffer, crossings, registers and pass-through registers are not gated.
 
 Fabric clock
 ~~~~~~~~~~~~
 
-``hclk`` enters on the south edge east of the middle and has a small tree in the south strip,
-which holds all ``hclk`` registers.
+``hclk`` enters on the south edge east of the middle and has a tree of its own in the south
+strip, which holds all ``hclk`` registers. Its root is padded to the latency of ``clk`` like the
+other trees. The tester drives both clocks in phase in ``shift``, where the paths between the
+two clocks, the functional crossings included, are timed as synchronous. Without the padding,
+hold in ``shift`` failed by 184 ps (``make flow-final``).
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -481,9 +684,10 @@ Each reset pin drives only its ``adr_rst_sync``. The synchronizer asserts asynch
 releases through two flip-flops, and two further plain flip-flops give the registered reset
 (``core_rst`` on ``clk``, ``fab_rst`` on ``hclk``). The registered reset is an ordinary timed
 net. It drives the synchronous reset of the registers in its domain and forces the clock gates
-of the domain on. ``core_rst`` also gates the two stream ports. Its fan-out is buffered by the
-repair steps like any other net and must close in one cycle. The behaviour of the resets and
-their minimum length are in the interface specification, section Resets.
+of the domain on. ``core_rst`` also gates the two stream ports (Gonbad-ADR design review,
+SR-2). Its fan-out is buffered by the repair steps like any other net and must close in one
+cycle. The behaviour of the resets and their minimum length are in the interface specification,
+section Resets.
 
 
 Scan
@@ -492,19 +696,28 @@ Scan
 The block has full scan on 24 chains. All flip-flops are scan flip-flops except the four
 flip-flops of the two reset synchronizers, which have an asynchronous reset, and ASAP7 has no
 scan flip-flop with one. Synthesis maps plain flip-flops, and a script swaps each for the SDFH
-flip-flop of the same size and threshold voltage after the floorplan. The ASAP7 scan flip-flop
-has only an inverted output, so a flip-flop that used the true output gets an inverter behind
-it.
+or SDFL flip-flop of the same size and threshold voltage after the floorplan. The ASAP7 scan
+flip-flop has only an inverted output, so a flip-flop that used the true output gets an inverter
+behind it.
 
 The chains are stitched by location after global placement. Each chain covers one of 24
 stripes of the core, ordered from west to east and sized so that the chain lengths differ by at
-most one, and starts and ends at its two pins on the south edge. An ``hclk`` flip-flop joins a
-``clk`` chain only behind a lockup latch, because the two trees are built apart and their skew
-can exceed a hold margin. No chain ends on the first stage of a synchronizer, because that
-stage may be metastable and ``scan_out`` is a port. The SRAM macros are not in any chain.
+most one. A chain runs up the west half of its stripe and down the east half, so that it starts
+and ends at its two pins on the south edge. Each ``scan_in`` pin has a port buffer that the
+repairs keep, and each ``scan_out`` pin keeps its port buffer, which takes the last flip-flop of
+the chain in place of the tie cell.
 
-In the RTL ``scan_in`` is unused and ``scan_out`` is tied low. A shift simulation through each
-chain of the final netlist proves the chains. Chain lengths: not yet measured.
+Where a chain holds flip-flops of both clocks, each clock keeps one run of the chain, and each
+change of clock passes a lockup latch (DLLx1) clocked by the clock that launches into it. The
+two trees are built apart, and their skew can exceed a hold margin. No chain ends on a flip-flop
+that receives a crossing, because such a stage may be metastable and ``scan_out`` is a port. The
+two stages of a synchronizer stay next to each other in a chain. The SRAM macros are not in any
+chain.
+
+In the RTL ``scan_in`` is unused and ``scan_out`` is tied low. On the routed layout of ``make
+flow-final`` at commit 4d9eaa9 the chains hold 788 to 789 flip-flops each, and three lockup
+latches (``scan_lockup_*``) lie on chains 13, 14 and 15. The chain flush test, a shift
+simulation through each chain, passes on the routed netlist (``make chain-flush``).
 
 
 Power grid
@@ -521,17 +734,17 @@ The grid has one supply pair, VDD and VSS, for the whole block.
      - Use
    * - M1, M2
      - horizontal
-     - Rails along each cell row (M2 follows M1).
+     - Rails 0.018 um wide along each cell row (M2 follows M1).
    * - M5
      - vertical
-     - Straps on a 5.4 um pitch over the logic, and straps over the macros that connect to
-       their M4 supply pins.
+     - Straps 0.12 um wide on a 5.4 um pitch over the logic, and straps over the macros that
+       connect to their M4 supply pins.
    * - M6
      - horizontal
-     - Straps on a 5.4 um pitch.
+     - Straps 0.288 um wide on a 5.4 um pitch.
    * - M7
      - vertical
-     - Straps on a 10.8 um pitch.
+     - Straps 0.544 um wide on a 10.8 um pitch.
    * - M8
      - horizontal
      - Main mesh, straps 1.6 um wide on a 21.6 um pitch.
@@ -539,17 +752,45 @@ The grid has one supply pair, VDD and VSS, for the whole block.
      - vertical
      - Main mesh, straps 1.6 um wide on a 21.6 um pitch. The supply pins of the block.
 
-The block is fed by bumps over M9. Each supply has a square grid of bumps on a 50 um pitch,
-and the VSS grid is offset from the VDD grid by 25 um in both directions. A bump pad is 16 um
-square and is centred on the M9 strap of its supply that lies nearest to its grid point, which
-puts each pad on its supply. A pad feeds its supply along the whole length of the M9 straps
-under it, not at one point. The sign-off configuration holds this model in ``power.sources``,
-as feed points on the M9 straps under each pad.
+The standard-cell rails connect to M5 directly, and the macro grid keeps the halo of 1.0 um
+around each macro.
+
+Feed model
+~~~~~~~~~~
+
+The block is fed by bumps over M9. Each supply has a square grid of bumps on a 50 um pitch. The
+VDD grid is centred on the die, and the VSS grid is offset from it by 25 um in both directions.
+A bump pad is 16 um square and is centred on the M9 strap of its supply that lies nearest to its
+grid point, which puts each pad on its supply. A pad feeds that strap along its whole width, not
+at one point. The sign-off configuration holds this model in ``power.sources``, as feed points
+every 2 um along the strap under each pad, generated from the final layout by ``make
+flow-power-sources``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Supply
+     - Bumps over the die
+     - Feed points
+   * - VDD
+     - 35
+     - 315
+   * - VSS
+     - 24
+     - 216
+
+IR drop
+~~~~~~~
 
 The limit is a static drop of 3% of the supply on each of VDD and VSS, at the power of the
 testbench's workload. The block is flat, and the whole budget belongs to this level. With one
 feed point per bump the drop was estimated at about 3.4%, over the limit, while pad-sized feed
-regions pass. The feed model therefore decides the result. Static IR drop: not yet measured.
+regions pass, so the feed model decides the result.
+
+The flow's own drop analysis in the final report of ``make flow-final`` at commit 4d9eaa9 read
+4.7% on each rail. It uses the flow's default feed points, not the bump model above, and does
+not show whether the limit is met. Static IR drop with the bump model: not yet measured.
 
 The power figures for the analysis are the macro estimates above (68.5 mW) and the standard
 cells as measured on the workload. Standard-cell power: not yet measured.
@@ -562,7 +803,73 @@ LVT is the default for all cells. The repair steps may use SLVT on the network a
 up to 25% of all cells, which is the chip's leakage budget for this block. The count is taken by
 a script of the project on the final netlist, over all standard cells except tap and filler
 cells, which would otherwise dilute it. RVT cells occur only as tap cells and as the port
-drivers that the constraints assume outside the block. SLVT share: not yet measured.
+drivers that the constraints assume outside the block. On the routed layout of ``make
+flow-final`` at commit 4d9eaa9, 12.2% of the 113,431 standard cells are SLVT.
+
+
+Layout results
+--------------
+
+The routed layout of ``make flow-final`` at commit 4d9eaa9, with the flow run on 8 threads
+(``FLOW_THREADS=8``), gives these figures. Timing is in section Clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Standard cells, without taps and filler
+     - 113,431
+   * - Hold buffers
+     - 8,868
+   * - SLVT share
+     - 12.2%
+   * - Utilization of the core
+     - 58%
+   * - Routed wire length, signal and clock nets
+     - 1,205,629 um
+   * - Pass-through hop, wire length and worst setup slack at SS
+     - 73,668 um, +129.9 ps
+   * - Global route overflow
+     - 0
+   * - Detailed route DRC violations
+     - 0
+   * - Flow run time from the synthesized netlist to GDS
+     - 5 min 5 s
+
+Statement of work report
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The statement of work asks for the worst setup slack and routed wire length of the bank-to-lane
+paths and of the pass-through bus, and for the global route overflow in the central third of the
+outline. ``make sow-report`` gave the figures below on an earlier routed layout of this flow,
+made before the final layout above. The report has not yet been repeated on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path group
+     - Worst setup slack at SS
+     - Routed wire length
+   * - Bank read registers to network words
+     - +112.7 ps
+     - 120,985 um
+   * - Network words to lane inputs
+     - +11.8 ps
+     - 67,243 um
+   * - ``pt_in`` to stage 1
+     - +36.5 ps
+     - 6,156 um
+   * - Stage 1 to stage 2
+     - +129.8 ps
+     - 76,087 um
+   * - Stage 2 to ``pt_out``
+     - +136.3 ps
+     - 6,130 um
+
+The global route overflow in the central third of the outline was 0 on the same layout.
 
 
 Constraints
@@ -587,11 +894,16 @@ Modes and corners
        the lockup latches between the domains are checked.
 
 Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at each corner, the fast
-corner included.
-The setup uncertainty is 25 ps on ``clk`` and 75 ps on ``hclk``, and the hold uncertainty 8 ps on
-both. On-chip variation is a 5% early and late derate on cells and nets, and 10% on the SRAM
+corner included. The setup uncertainty is 25 ps on ``clk`` and 75 ps on ``hclk``, and the hold
+uncertainty 8 ps on both. On-chip variation is a 5% early and late derate on cells and nets, and 10% on the SRAM
 macros, which have only a typical view. Each port, the clocks included, is driven by a
 BUFx4_ASAP7_75t_R, and each output carries 5 fF, about one input and 25 um of wire.
+
+The layout is repaired against ``func`` alone, and its hold repair also covers ``shift``. The
+scan flip-flops keep their checks along each chain whatever ``scan_en`` holds. The paths between
+``clk`` and ``hclk`` and from the ``scan_in`` pins have no hold check in ``func``, so the flow
+takes those exceptions back and gives ``scan_in`` a minimum input delay of 0 from the registers'
+mean clock arrival before it repairs hold.
 
 Port budgets
 ~~~~~~~~~~~~
