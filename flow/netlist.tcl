@@ -110,10 +110,9 @@ proc pin_name {iterm} {
 
 # nets of the pass-through bus from each stage 1 flip-flop through its repeaters to stage 2
 proc pass_through_nets {} {
-  set group [[ord::get_db_block] findGroup pt_stage_one]
   set nets {}
-  foreach inst [$group getInsts] {
-    if {![is_flop $inst]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {u_passthru.stage*} [$inst getName]] || ![is_flop $inst]} {
       continue
     }
     set net [[$inst findITerm QN] getNet]
