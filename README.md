@@ -5,55 +5,67 @@ built as one flat ASAP7 hard macro (`gonbad_adr`). It takes a 256 x 256 frame on
 AXI4-Stream input, finds the cell pitch from the frame's projections, scores the 32 x 32 repeat
 vectors around it by exact normalized cross-correlation on 11 lanes, and returns the winning
 vector and the eight 8 x 8 blocks with the largest difference from the frame's two repeats on a
-64-bit AXI4-Stream output. Configuration is AHB-Lite on a 400 MHz fabric clock; the core runs at
-1.35 GHz. A 256-bit pass-through bus crosses the block with two register stages.
+64-bit AXI4-Stream output. Configuration is AHB-Lite on a 400 MHz fabric clock, and the core
+runs at 1.35 GHz. A 256-bit pass-through bus crosses the block with two register stages.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`,
-`design_review.rst`); run records are in `runs/`; the tools and their versions are listed in
-`tools/README.rst`.
+`design_review.rst`), the run records are in `runs/`, and the tools with their versions and
+the step each one runs are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The figures come from the commit named in each row. The design is **not signed off**: it has
-reached placement and global route, and no whole sign-off run has been made yet.
+The design is **not signed off**. The whole sign-off run on the routed layout ended in FAIL on
+three checks, which were mended in the next layout and pass there in a run of those checks alone
+(runs/signoff.rst); a whole run on that layout has not been made. Layout A is the flow at
+4d9eaa9, layout B the flow at c406684, both from the RTL at ecee146.
 
-| Target (statement of work) | Measured | Run, commit |
+| Target (statement of work) | Measured | Run |
 |---|---|---|
-| Core clock 1.35 GHz (740.7 ps), SS 0.63 V 100 C, OCV, 25 ps setup uncertainty | placed WNS +12.7 ps, TNS 0 (ideal clocks) | runs/placement.rst, ecfa60c |
-| Fabric clock 400 MHz, 75 ps uncertainty | placed slack above 500 ps | runs/placement.rst, ecfa60c |
-| Hold at SS and FF, 8 ps uncertainty | not yet measured | |
-| Frame at most 38,000 cycles at 11 lanes | see the bench figure below | |
-| About 82,000 cells, LANES 5 to 11 | 93,033 cells at LANES = 11 (72,879 at 5, 82,450 at 8) | runs/area.rst, 8969f58 |
-| 19 SRAM macros | 16 x 256x128, 1 x 128x64, 2 x 256x32 | runs/area.rst |
-| Outline 1.4 : 1 at 56% starting utilization | 314.874 x 224.910 um core, 55.9% computed, 56.7% placed | runs/area.rst, runs/placement.rst |
-| SLVT at most 25% of cells | 10.3% at synthesis | runs/area.rst, 8969f58 |
-| Signals on M1 to M7, grid on M8 and M9 | set in the flow; not yet routed | |
-| Static IR drop within 3% per rail | not yet measured | |
-| Global-route overflow | 189 edges, to be 0 before detailed routing | runs/placement.rst, ecfa60c |
-| Scan: 24 balanced chains | 24 chains of 788 to 789 flip-flops | runs/placement.rst, ecfa60c |
+| Core clock 1.35 GHz (740.7 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup slack +6.75 ps at SS, +106 ps at TT, +162 ps at FF | sign-off slack, layout A |
+| Hold at every corner, 8 ps uncertainty | hold slack +1.0 ps at FF, +21.4 ps at SS, +12.4 ps at TT | sign-off slack, layout A |
+| Scan shift at 200 MHz on both clocks | setup +2.26 ns at SS, hold as in func | sign-off slack, layout A |
+| Fabric clock 400 MHz, 75 ps uncertainty | met (in the slack figures above) | sign-off slack, layout A |
+| Frame at most 38,000 cycles at 11 lanes | 35,869 cycles | bench workload run, cb0a06b |
+| About 82,000 cells, LANES 5 to 11 | 93,033 at synthesis with LANES = 11; 113,431 after repair and clock tree | runs/area.rst, runs/route.rst |
+| Outline 1.4 : 1 at 56% starting utilization | core 314.874 x 224.910 um (55.9%), die 318.654 x 227.610 um; 58% routed | runs/area.rst, runs/route.rst |
+| SLVT at most 25% of cells | 12.2% | layout figures script, layout A |
+| Static IR drop within 3% per rail | VDD 2.44% | sign-off ir, layout A (runs/signoff.rst) |
+| Signals on M1 to M7, grid on M8 and M9 | routed so; 0 router violations | runs/route.rst |
+| Global-route overflow in the central third | 0 | statement-of-work report, layout A |
+| 24 balanced scan chains | 24 chains of 788 to 789 flip-flops; chain flush passes | runs/route.rst |
+| Clock skew, latency, clock-pin slew (60 ps at TT) | skew 49 ps, latency 386 ps, slew 25.9 ps, port skew 22.5 ps | sign-off clocks, layout A |
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is `make ci`. It runs the model's tests, checks that the
-generated cases are current, lints the RTL, runs the testbench through the sign-off command
-(`signoff run signoff/gonbad_adr.toml --only lock,design,bench`), synthesizes, runs the layout
-flow through global route, checks the floorplan and scan rules and runs the early sign-off on the
-placed layout.
+The test command, which `.ci/run` calls, is `make ci`. It runs the model's tests, checks that
+the generated cases are current, lints the RTL, runs the testbench, coverage and mutants through
+the sign-off command, synthesizes, runs the layout flow through detailed routing, checks the
+floorplan and scan rules, runs the early sign-off on the placed layout and proves the routed
+netlist equal to the RTL. It took 17 minutes on this machine.
 
-Other targets: `make synth`, `make flow-grt`, `make flow-figures`, `make flow-image`,
-`make signoff` (the whole sign-off on the final layout).
+Other targets: `make synth`, `make flow-final` (to GDS), `make views` (GDS, LEF, Liberty at SS
+and FF, netlist, SPEF and SDC in `build/views/`), `make checks` (four-state check, equivalence,
+chain flush, layout figures, the statement of work's report) and `make signoff` (the views, the
+whole sign-off and the checks).
 
 Tools needed: the sign-off command `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with the
 ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout, Python 3 with numpy and pytest, and the
 synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`.
 
+## RTL freeze
+
+The RTL is frozen at the content of commit ecee146 (`rtl/`), declared with the routed layout and
+the first whole sign-off run. After freeze an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
+
 ## Status
 
-Closed: specification, reference model and cases, full-size RTL, testbench, constraints by mode,
-synthesis, floorplan, power grid, scan stitching, placement and global route.
+Closed: specification, reference model and 31 cases, full-size RTL, testbench (ten runs,
+coverage 99.8% of lines and 99.6% of branches, mutants 29 of 30 and 18 of 20), constraints by
+mode, synthesis, floorplan, power grid, scan, placement, clock tree, global route without
+overflow, detailed routing, GDS, hand-off views, equivalence.
 
-Open: zero global-route overflow, designed clock tree, hold repair, detailed routing, GDS,
-hand-off views, the whole sign-off run, coverage and mutants, gate-level simulation,
-equivalence, IR drop and power.
+Open: a whole sign-off run on layout B; the items in `signoff/pending`; the three surviving
+mutants that no port can show and the other weaknesses listed in `doc/design_review.rst`.
