@@ -26,3 +26,5 @@ count of violations at both corners). The records:
 * ``gatesim.rst``: the bench on the synthesized netlist from random starts.
 * ``mutants.rst``: coverage, mutants and the survivors.
 * ``route.rst``: the clock tree, routing and the two final layouts.
+* ``signoff.rst``: the first whole sign-off run, its failures, the fixes and the checks
+  repeated on layout B.

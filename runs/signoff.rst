@@ -1,0 +1,81 @@
+Whole sign-off run 1
+====================
+
+The sign-off command ran every check on layout A (flow at 4d9eaa9, RTL at ecee146, bench at
+d3d5b6d, configuration at 8cfd022), in both modes and at every corner::
+
+    signoff run signoff/gonbad_adr.toml -D final=build/snap1 --out build/signoff/gonbad_adr -j 4
+
+``build/snap1`` held a copy of the final DEF and GDS of that flow, so that later flow runs could
+not change them under the run. The run took about an hour on 4 cores.
+
+Results
+-------
+
+Excerpt of the run's lines (notes shortened)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    FAIL  structure    3 of 6 items passed
+            fail latch: 3 latches not listed: scan_lockup_13_0, scan_lockup_14_1, scan_lockup_15_2
+            fail unread_input: 25 unread inputs not listed: ahb_htrans[0], ahb_hwdata[10] ...
+            fail drivers: 24 nets with drivers that can fight: scan_out[0], scan_out[10] ...
+    PASS  design       14 of 14 items passed
+    FAIL  placement    3 of 4 items passed
+            fail legal: check_placement: region placement (822): _07902_, _07903_ and 820 more
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 83 crossings with no [[crossing]] entry
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 2154 of 59537 compare points rest on 20000 random cycles
+    PASS  grid         7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  gatesim      20 of 20 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 3.1024 % (at most 3), 21.7 mV at clk_memory_north (152.442, 224.91)
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  routing      6 of 6 items passed
+
+VDD dropped 2.44% and VSS 3.10% at the bump feed model of the plan. Power and IR drop rest on
+the SRAM power estimates of the statement of work and are estimates.
+
+Diagnosis and fixes
+-------------------
+
+* structure, latch and unread inputs: the three lockup latches of the chains that pass from
+  ``hclk`` to ``clk`` flip-flops, and the AHB-Lite inputs that the design never stores
+  (``ahb_htrans[0]``, ``ahb_hwdata[31:8]``), are now listed with their reasons.
+* structure, drivers: where a scan output had no port buffer, the stitch script gave the port a
+  new buffer but left the RTL's tie cell on the old net, which kept the port's name. The stitch
+  now destroys that tie and its net.
+* placement: the regions that held the small memories' read registers and the pass-through
+  stages at placement also held the hold buffers of the last ECO, which landed outside them.
+  The ECO now removes every region before its hold repair.
+* crossings: each crossing is now listed: the request and acknowledge synchronisers, the two
+  reset pins, the registered resets into the other domain, and the two held words.
+
+Layout B (flow at c406684) carries these fixes. On it the same three checks pass::
+
+    signoff run signoff/gonbad_adr.toml -D final=build/snap2 \
+        --only structure,placement,macros,routing,crossings --out build/signoff_snap2 -j 4
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  routing      6 of 6 items passed
+    figures: die_area_um2=72529 core_area_um2=70818 cell_area_um2=17265 wire_length_um=1.2043e+06
+
+The VSS drop is open and listed in ``signoff/pending``. The whole run has not been repeated on
+layout B.

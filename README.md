@@ -17,8 +17,9 @@ the step each one runs are listed in `tools/README.rst`.
 ## Targets and results
 
 The design is **not signed off**. The whole sign-off run on the routed layout ended in FAIL on
-three checks, which were mended in the next layout and pass there in a run of those checks alone
-(runs/signoff.rst); a whole run on that layout has not been made. Layout A is the flow at
+four checks (runs/signoff.rst). Structure, placement and crossings were mended in the next
+layout and pass there in a run of those checks alone; a whole run on that layout has not been
+made. The static drop on VSS, 3.10% against 3%, is open and listed in `signoff/pending`. Layout A is the flow at
 4d9eaa9, layout B the flow at c406684, both from the RTL at ecee146.
 
 | Target (statement of work) | Measured | Run |
@@ -31,7 +32,7 @@ three checks, which were mended in the next layout and pass there in a run of th
 | About 82,000 cells, LANES 5 to 11 | 93,033 at synthesis with LANES = 11; 113,431 after repair and clock tree | runs/area.rst, runs/route.rst |
 | Outline 1.4 : 1 at 56% starting utilization | core 314.874 x 224.910 um (55.9%), die 318.654 x 227.610 um; 58% routed | runs/area.rst, runs/route.rst |
 | SLVT at most 25% of cells | 12.2% | layout figures script, layout A |
-| Static IR drop within 3% per rail | VDD 2.44% | sign-off ir, layout A (runs/signoff.rst) |
+| Static IR drop within 3% per rail | VDD 2.44%, **VSS 3.10% (over)** | sign-off ir, layout A (runs/signoff.rst) |
 | Signals on M1 to M7, grid on M8 and M9 | routed so; 0 router violations | runs/route.rst |
 | Global-route overflow in the central third | 0 | statement-of-work report, layout A |
 | 24 balanced scan chains | 24 chains of 788 to 789 flip-flops; chain flush passes | runs/route.rst |
@@ -67,5 +68,5 @@ coverage 99.8% of lines and 99.6% of branches, mutants 29 of 30 and 18 of 20), c
 mode, synthesis, floorplan, power grid, scan, placement, clock tree, global route without
 overflow, detailed routing, GDS, hand-off views, equivalence.
 
-Open: a whole sign-off run on layout B; the items in `signoff/pending`; the three surviving
+Open: the VSS drop; a whole sign-off run on layout B; the items in `signoff/pending`; the three surviving
 mutants that no port can show and the other weaknesses listed in `doc/design_review.rst`.
