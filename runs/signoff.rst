@@ -46,8 +46,22 @@ Excerpt of the run's lines (notes shortened)::
     PASS  sdc          21 of 21 items passed
     PASS  macros       15 of 15 items passed
     PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 148 of the die's 736 windows; --seed draws others
+            note: 100836 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for gonbad_adr: run once with --record, and commit it
+    figures: bench_frame_cycles=35869 synth_cells=93033 die_area_um2=72529 core_area_um2=70818
+      cell_area_um2=17210 wire_length_um=1.204e+06 power_mw=192.17 period_ns=0.7407
+      setup_slack_ns=0.006751 hold_slack_ns=0.000996 timed_endpoints=81170 exceptions=17
+    SIGNOFF FAIL gonbad_adr (not signed off): 24 passed; failed: structure, crossings, placement,
+      ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-VDD dropped 2.44% and VSS 3.10% at the bump feed model of the plan. Power and IR drop rest on
+VDD dropped 2.44% and VSS 3.10% at the bump feed model of the plan, at 192 mW of workload power. Power and IR drop rest on
 the SRAM power estimates of the statement of work and are estimates.
 
 Diagnosis and fixes
@@ -77,5 +91,8 @@ Layout B (flow at c406684) carries these fixes. On it the same three checks pass
     PASS  routing      6 of 6 items passed
     figures: die_area_um2=72529 core_area_um2=70818 cell_area_um2=17265 wire_length_um=1.2043e+06
 
-The VSS drop is open and listed in ``signoff/pending``. The whole run has not been repeated on
-layout B.
+The VSS drop is open and listed in ``signoff/pending``. The record check needs a whole run made
+with ``--record``, whose figures are then committed in ``runs/signoff.csv``; run 1 was made
+without it, and the row stands in ``signoff/pending`` until the next whole run. The whole run
+has not been repeated on layout B. The DRC deck ran on a sample of 148 of the 736 windows, as
+the command draws them.

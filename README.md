@@ -16,10 +16,12 @@ the step each one runs are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off run on the routed layout ended in FAIL on
-four checks (runs/signoff.rst). Structure, placement and crossings were mended in the next
-layout and pass there in a run of those checks alone; a whole run on that layout has not been
-made. The static drop on VSS, 3.10% against 3%, is open and listed in `signoff/pending`. Layout A is the flow at
+The design is **not signed off**. The whole sign-off run on the routed layout passed 24 checks,
+DRC, LVS, timing in both modes and gate-level simulation among them, and ended in FAIL on five
+(runs/signoff.rst). Structure, placement and crossings were mended in the next layout and pass
+there in a run of those checks alone; a whole run on that layout has not been made. The static
+drop on VSS, 3.10% against 3%, and the record of figures, which needs a whole run with
+`--record`, are open and listed in `signoff/pending`. Layout A is the flow at
 4d9eaa9, layout B the flow at c406684, both from the RTL at ecee146.
 
 | Target (statement of work) | Measured | Run |
