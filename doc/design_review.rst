@@ -115,9 +115,10 @@ A moderate finding leaves behaviour undefined, which cannot then be verified.
      - serious
      - The column adders sit beside the bank-word registers at mid-height, and only the column
        sums, one 32-bit word a cycle, go north.
-     - Run: the first global route (runs, placement) left 17 and 48 overflowing tracks at the
-       network's north and south edges.
-     - open until the overflow is zero
+     - Runs: the first global route (runs, placement) left 17 and 48 overflowing tracks at the
+       network's north and south edges. The routed layouts (runs, route) have no overflow
+       anywhere, the central third included.
+     - covered
    * - SR-1
      - A core reset during RESULT cut a result packet. The consumer took the next result's beats
        as the rest of the cut one and merged two results.
@@ -154,9 +155,9 @@ A moderate finding leaves behaviour undefined, which cannot then be verified.
        neither domain is in reset. Each reset clears its side of both handshakes, and the
        minimum reset length covers the clearing of the other side.
      - Bench run ``+test=domain_reset`` sweeps resets of minimum length cycle by cycle across
-       both crossings. Random start states are left to the gate-level runs of the sign-off
-       command, not yet made.
-     - partly covered
+       both crossings. The sign-off command's gate-level check runs it on the synthesized and
+       the final netlist from three random starts and from all ones (runs, signoff).
+     - covered
    * - SR-5
      - The frame from which a new threshold applied was undefined, and after ``hresetn`` alone
        it was undefined whether the core ever received the defaults.
