@@ -1,5 +1,5 @@
 # gonbad_adr: every result is rebuilt from the committed files by these targets
-LANES ?= 11
+LANES ?= 8
 SIGNOFF_CONFIG = signoff/gonbad_adr.toml
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 

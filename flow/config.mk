@@ -21,8 +21,8 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 # The core size comes from the outline calculation on the synthesized area
 # (core area = (cells with scan + taps + macros) / 0.56, width = 1.4 x height).
 # Rows are 0.270 um and sites 0.054 um, and both sizes lie on that grid.
-export CORE_WIDTH ?= 314.874
-export CORE_HEIGHT ?= 224.910
+export CORE_WIDTH ?= 307.692
+export CORE_HEIGHT ?= 219.780
 export CORE_MARGIN_X = 1.890
 export CORE_MARGIN_Y = 1.350
 export DIE_AREA = 0 0 \

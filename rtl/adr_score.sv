@@ -1,5 +1,5 @@
 module adr_score #(
-  parameter int LANES = 11
+  parameter int LANES = 8
 ) (
   input  logic                   clk,
   input  logic                   rst,
