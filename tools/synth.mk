@@ -1,5 +1,5 @@
 SYNTH_DIR := build/synth
-LANES ?= 11
+LANES ?= 8
 SYNTH_SOURCES := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: synth
