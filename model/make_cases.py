@@ -234,12 +234,23 @@ def flat_template_case(name, value, px, py, seed, threshold, purpose):
 
 def check_last_batch(frame, result, notes):
     best = result.best
-    slot = model.schedule(best.i, best.j, model.LANES)
-    if best.i != 31 or best.j < 22 or slot["pass"] != slot["passes"] - 1:
+    slot = model.schedule(best.i, best.j)
+    if best.i != 31 or slot["pass"] != slot["passes"] - 1:
         fail(f"winner ({best.i}, {best.j}) is not in the last batch")
     notes.append(
-        f"winner is candidate (i {best.i}, j {best.j}), pass {slot['pass']} lane {slot['lane']} at 11 lanes"
+        f"winner is candidate (i {best.i}, j {best.j}), pass {slot['pass']} lane {slot['lane']} at {model.LANES} lanes"
     )
+
+
+def outside_lane_note(notes):
+    slot = model.schedule(16, 32)
+    if slot["pass"] < slot["passes"]:
+        notes.append(f"at {model.LANES} lanes j = 32 falls in pass {slot['pass']} lane {slot['lane']}, which must not be scored")
+    else:
+        notes.append(
+            f"at {model.LANES} lanes the last pass ends at j = 31 and no lane holds j = 32; "
+            "at lane counts that do not divide 32 a lane of the last pass holds it"
+        )
 
 
 def check_outside_wins(frame, result, notes):
@@ -251,6 +262,7 @@ def check_outside_wins(frame, result, notes):
         f"candidate (i 16, j 32) = ({outside.dx}, {outside.dy}) is an exact copy and would have won; "
         f"the grid stops at j = 31, so ({best.dx}, {best.dy}) wins"
     )
+    outside_lane_note(notes)
 
 
 def check_outside_ties(frame, result, notes):
@@ -265,6 +277,7 @@ def check_outside_ties(frame, result, notes):
         f"candidate (i 16, j 32) = ({outside.dx}, {outside.dy}) ties with the winner (index {best.index}); "
         f"with its index wrapped to 10 bits ({outside.index & 1023}) it would have won"
     )
+    outside_lane_note(notes)
 
 
 def tie_check(positions, winner_position):
@@ -276,7 +289,7 @@ def tie_check(positions, winner_position):
         for i, j in sorted(positions, key=lambda p: model.schedule(p[0], p[1])["batch"]):
             slot = model.schedule(i, j)
             listed.append(f"(i {i}, j {j}, index {32 * j + i}, pass {slot['pass']}, lane {slot['lane']})")
-        notes.append("exact tie, in order of arrival at 11 lanes: " + ", ".join(listed))
+        notes.append(f"exact tie, in order of arrival at {model.LANES} lanes: " + ", ".join(listed))
     return check
 
 
@@ -531,7 +544,7 @@ def all_cases():
         flat_template_case("flat_template_255", 255, 18, 14, 203, 0, "flat template at 255 in a textured frame"),
     ]
 
-    positions = [(20, 2), (3, 9), (20, 7)]
+    positions = [(20, 2), (3, 6), (20, 7)]
     cases.append(planted_case(
         "tie_lanes", 36, 47, 501, 16,
         "exact score tie in one pass: the lowest index wins, although a tied candidate of another lane arrives first",
@@ -541,7 +554,7 @@ def all_cases():
     positions = [(25, 3), (2, 25)]
     cases.append(planted_case(
         "tie_passes", 30, 40, 502, 16,
-        "exact score tie between pass 0 and pass 2: the later, higher index must not replace the winner",
+        "exact score tie between the first and the last pass: the later, higher index must not replace the winner",
         [model.candidate_vector(i, j, 30, 40) for i, j in positions],
         extra=tie_check(positions, (25, 3)),
     ))

@@ -194,9 +194,9 @@ def test_flat_template_ranks_nothing():
 
 
 def test_schedule():
-    assert model.schedule(31, 31)["pass"] == 2
-    assert model.schedule(31, 31)["lane"] == 9
+    assert model.schedule(31, 31) == {"pass": 3, "lane": 7, "batch": 127, "passes": 4}
     assert model.schedule(0, 22)["batch"] == 64
+    assert model.schedule(31, 31, lanes=11) == {"pass": 2, "lane": 9, "batch": 95, "passes": 3}
     assert model.schedule(5, 7, lanes=5) == {"pass": 1, "lane": 2, "batch": 37, "passes": 7}
 
 
