@@ -3,7 +3,7 @@ LANES ?= 8
 SIGNOFF_CONFIG = signoff/gonbad_adr.toml
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-test cases-check lint bench mutants early signoff ci clean \
+.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean \
   chain-flush layout-figures sow-report checks
 
 all: views
@@ -28,6 +28,38 @@ lint:
 # testbench on the RTL, as sign-off runs it
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# The bench at the other ends of the accepted lane range. The bench sets no parameter, and
+# Verilator overrides none below its top, so each build takes a copy of the top whose LANES
+# default is changed. The expected results do not depend on the lane count.
+BENCH_LANES ?= 5 11
+BENCH_LANES_DIR ?= build/bench_lanes
+BENCH_LANES_CASES ?= tests/cases
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_LANES_TARGETS = $(addprefix bench-lanes-,$(BENCH_LANES))
+
+.PHONY: $(BENCH_LANES_TARGETS)
+
+bench-lanes: $(BENCH_LANES_TARGETS)
+
+$(BENCH_LANES_TARGETS): bench-lanes-%:
+	case " 5 6 7 8 9 10 11 " in *" $* "*) ;; *) echo "LANES = $*: outside the accepted range 5 to 11"; exit 1;; esac
+	rm -rf $(BENCH_LANES_DIR)/$*
+	mkdir -p $(BENCH_LANES_DIR)/$*
+	sed 's/^  parameter int LANES = [0-9]*$$/  parameter int LANES = $*/' rtl/gonbad_adr.sv > $(BENCH_LANES_DIR)/$*/gonbad_adr.sv
+	grep -qx '  parameter int LANES = $*' $(BENCH_LANES_DIR)/$*/gonbad_adr.sv
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+	  --x-initial unique --x-assign unique --top-module gonbad_adr_tb -Itb --Mdir $(BENCH_LANES_DIR)/$*/obj -o bench \
+	  rtl/sram/*.sv tb/cells/*.v $(filter-out rtl/gonbad_adr.sv,$(RTL_FILES)) $(BENCH_LANES_DIR)/$*/gonbad_adr.sv \
+	  $(BENCH_FILES) > $(BENCH_LANES_DIR)/$*/build.log 2>&1 || { tail -20 $(BENCH_LANES_DIR)/$*/build.log; exit 1; }
+	for run in workload cases; do \
+	  $(BENCH_LANES_DIR)/$*/obj/bench +verilator+seed+1 +test=$$run +seed=1 +cases=$(BENCH_LANES_CASES) \
+	    > $(BENCH_LANES_DIR)/$*/$$run.log 2>&1; \
+	  status=$$?; \
+	  grep -q '^BENCH PASS$$' $(BENCH_LANES_DIR)/$*/$$run.log && ! grep -q 'BENCH FAIL' $(BENCH_LANES_DIR)/$*/$$run.log \
+	    && [ $$status -eq 0 ] || { tail -5 $(BENCH_LANES_DIR)/$*/$$run.log; echo "LANES = $* $$run: FAIL"; exit 1; }; \
+	  echo "LANES = $* $$run: pass $$(grep -h '^FIGURE' $(BENCH_LANES_DIR)/$*/$$run.log)"; \
+	done
 
 # coverage and mutants of the RTL against the testbench
 mutants:
@@ -69,7 +101,7 @@ signoff: views
 
 test: model-test cases-check lint bench
 
-ci: test mutants synth flow-final flow-check early equiv
+ci: test bench-lanes mutants synth flow-final flow-check early equiv
 
 clean:
 	rm -rf build/*
