@@ -317,6 +317,20 @@ def corner_case(name, px, py, vector, seed, threshold):
     return planted_case(name, px, py, seed, threshold, purpose, [vector], extra=extra)
 
 
+def lane_case(lane, px, py, i, j, seed):
+    # a fault in one lane's window or sums shows only where that lane holds the winner
+    purpose = f"the only exact copy of the template lies in lane {lane} at {model.LANES} lanes (i = {i}, j = {j})"
+
+    def extra(frame, result, notes):
+        slot = model.schedule(result.best.i, result.best.j)
+        if slot["lane"] != lane:
+            fail(f"winner is in lane {slot['lane']}, not in lane {lane}")
+        notes.append(f"winner is in pass {slot['pass']} lane {slot['lane']} at {model.LANES} lanes")
+
+    vector = model.candidate_vector(i, j, px, py)
+    return planted_case(f"winner_lane{lane}", px, py, seed, 16, purpose, [vector], extra=extra)
+
+
 def defects_case():
     blobs = [
         (80, 90, 6.0, 90.0),
@@ -581,6 +595,9 @@ def all_cases():
         corner_case("corner_high_high", 47, 47, (62, 62), 702, 255),
         corner_case("corner_low_high", 8, 47, (-8, 62), 703, 16),
         corner_case("corner_high_low", 47, 8, (62, -8), 704, 0),
+        lane_case(1, 21, 19, 9, 9, 801),
+        lane_case(5, 27, 13, 22, 29, 802),
+        lane_case(6, 14, 33, 3, 14, 803),
         defects_case(),
         block_ties_case(),
         negative_case(),
