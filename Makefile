@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/gonbad_adr.toml
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean \
-  chain-flush layout-figures sow-report checks
+  chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks
 
 all: views
 
@@ -84,15 +84,59 @@ layout-figures:
 	  --out $(CHECKS_DIR)/layout_figures > $(CHECKS_DIR)/layout_figures.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/layout_figures.txt; exit $$status
 
+# The statement of work's report, written to doc/report.rst. SOW_RUN names the layout's run in
+# it. The router's reports of the layout's flow run give the overflow.
+SOW_RUN ?= in $(FINAL_DIR)
+SOW_CONGESTION ?= $(FLOW_REPORTS)/congestion.rpt
+SOW_ROUTE_LOG ?= $(FLOW_WORK)/logs/asap7/gonbad_adr/base/5_1_grt.log
+SOW_RST ?= doc/report.rst
+
 sow-report:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/sow_report.py --def $(FINAL_DIR)/gonbad_adr.def --spef $(FINAL_DIR)/gonbad_adr.spef \
-	  --sdc constraints/func.sdc --congestion $(FLOW_REPORTS)/congestion.rpt \
-	  --route-log $(FLOW_WORK)/logs/asap7/gonbad_adr/base/5_1_grt.log --config flow/config.mk \
-	  --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/sow_report > $(CHECKS_DIR)/sow_report.txt; \
+	  --sdc constraints/func.sdc --congestion $(SOW_CONGESTION) --route-log $(SOW_ROUTE_LOG) \
+	  --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/sow_report --rst $(SOW_RST) --run '$(SOW_RUN)' \
+	  > $(CHECKS_DIR)/sow_report.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/sow_report.txt; exit $$status
 
-checks: four-state equiv chain-flush layout-figures sow-report
+# clock-to-output of the fast timing view against flat timing of the routed layout at FF
+LIBERTY_CHECK_VIEW ?= $(VIEWS_DIR)/gonbad_adr_fast.lib
+LIBERTY_CHECK_PORTS = pt_out[0] pt_out[255] m_axis_tdata[0] m_axis_tdata[63] m_axis_tvalid s_axis_tready \
+  ahb_hrdata[0] ahb_hreadyout
+
+liberty-check:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/liberty_check.py --liberty $(LIBERTY_CHECK_VIEW) --corner FF --def $(FINAL_DIR)/gonbad_adr.def \
+	  --spef $(FINAL_DIR)/gonbad_adr.spef --sdc constraints/func.sdc $(foreach port,$(LIBERTY_CHECK_PORTS),--port '$(port)') \
+	  --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/liberty_check > $(CHECKS_DIR)/liberty_check.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/liberty_check.txt; exit $$status
+
+# worst slack at the port groups in functional mode, at the slow and fast corners
+port-slack:
+	mkdir -p $(CHECKS_DIR)
+	for corner in SS FF; do \
+	  FLOW_HOME=$(FLOW_HOME) LAYOUT_CORNER=$$corner LAYOUT_DEF=$(abspath $(FINAL_DIR))/gonbad_adr.def \
+	    LAYOUT_SPEF=$(abspath $(FINAL_DIR))/gonbad_adr.spef LAYOUT_PARASITICS=spef LAYOUT_SDC=$(CURDIR)/constraints/func.sdc \
+	    LAYOUT_WORK=$(abspath $(CHECKS_DIR)) LAYOUT_OUT=$(abspath $(CHECKS_DIR))/port_slack_$$corner.txt \
+	    openroad -exit -no_init -threads 3 scripts/port_slack.tcl > $(CHECKS_DIR)/port_slack_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/port_slack_$$corner.log; exit 1; }; \
+	  cat $(CHECKS_DIR)/port_slack_$$corner.txt; \
+	done
+
+# pin table of the integration notes, from the committed abstract
+pin-table:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/pin_table.py --lef views/gonbad_adr.lef --source views/gonbad_adr.lef > $(CHECKS_DIR)/pins.rst
+	mv $(CHECKS_DIR)/pins.rst doc/pins.rst
+
+# committed copies of the small hand-off views
+VIEW_FILES = gonbad_adr.lef gonbad_adr_slow.lib gonbad_adr_fast.lib gonbad_adr_func.sdc gonbad_adr_shift.sdc
+
+views-copy:
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
+
+checks: four-state equiv chain-flush layout-figures sow-report liberty-check
 
 # the whole sign-off on the final layout, then the own checks
 signoff: views

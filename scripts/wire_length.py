@@ -1,7 +1,8 @@
 """Routed length of listed nets of a DEF, run by OpenROAD's Python (openroad -python).
 
-Reads the nets from the file that LAYOUT_NETS names, one 'net LABEL NAME' line each, and
-writes 'length LABEL NAME MICRONS' or 'unrouted LABEL NAME' to LAYOUT_OUT.
+Reads the nets from the file that LAYOUT_NETS names, one 'KIND LABEL NAME' line each for the
+kinds 'net' and 'path', and writes 'length KIND LABEL NAME MICRONS', 'unrouted KIND LABEL NAME'
+or 'missing KIND LABEL NAME' to LAYOUT_OUT.
 """
 
 import os
@@ -23,16 +24,16 @@ units = block.getDbUnitsPerMicron()
 with open(os.environ["LAYOUT_NETS"]) as listed, open(os.environ["LAYOUT_OUT"], "w") as out:
     for line in listed:
         words = line.split()
-        if len(words) != 3 or words[0] != "net":
+        if len(words) != 3 or words[0] not in ("net", "path"):
             continue
-        label, name = words[1], words[2]
+        kind, label, name = words
         net = block.findNet(name)
         if net is None:
-            out.write("missing %s %s\n" % (label, name))
+            out.write("missing %s %s %s\n" % (kind, label, name))
             continue
         wire = net.getWire()
         if wire is None:
-            out.write("unrouted %s %s\n" % (label, name))
+            out.write("unrouted %s %s %s\n" % (kind, label, name))
         else:
-            out.write("length %s %s %.3f\n" % (label, name, wire.getLength() / units))
+            out.write("length %s %s %s %.3f\n" % (kind, label, name, wire.getLength() / units))
     out.write("done\n")

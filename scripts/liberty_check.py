@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Compare the clock-to-output arcs of a block's Liberty view with flat timing of the routed block.
+
+For each named output the latest and earliest arrival from the clock port, timed on the routed
+layout with its SPEF at one corner, must equal the late and early arcs of the view at the same
+clock slew (none) and output load, within the tolerance. The view's arcs carry no on-chip
+variation, so the timing of the top applies its derates to them as to any cell, and so does
+this comparison, with the global derates of the constraints.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from layout_session import SessionError, add_session_arguments, timing_session, work_folder
+
+HERE = Path(__file__).resolve().parent
+ARRIVAL = re.compile(r"^arrival (\S+) (max|min) (\w+) (-?[\d.]+)$")
+LOAD = re.compile(r"^\s*set_load\s+([\d.]+)\s+\[all_outputs\]\s*$", re.M)
+DERATE = re.compile(r"^\s*set_timing_derate\s+-(early|late)\s+([\d.]+)\s*$", re.M)
+
+
+class CheckError(Exception):
+    pass
+
+
+def groups(text, start):
+    """The body of the braced group that opens at or after start, and the index after it."""
+    opening = text.index("{", start)
+    depth = 0
+    for index in range(opening, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[opening + 1:index], index + 1
+    raise CheckError("unbalanced braces in the Liberty view")
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+
+
+class Liberty:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.text = text
+        self.templates = {}
+        for match in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)", text):
+            body, _ = groups(text, match.end())
+            variables = dict(re.findall(r"(variable_\d)\s*:\s*(\w+)\s*;", body))
+            indices = {name: numbers(values) for name, values in re.findall(r"(index_\d)\s*\(\s*\"([^\"]*)\"", body)}
+            self.templates[match.group(1)] = (variables, indices)
+
+    def pin(self, name):
+        match = re.search(r"\bpin\s*\(\s*\"?%s\"?\s*\)" % re.escape(name), self.text)
+        if not match:
+            raise CheckError("the Liberty view has no pin %s" % name)
+        body, _ = groups(self.text, match.end())
+        return body
+
+    def lookup(self, table_name, table, slew, load):
+        variables, indices = self.templates[table_name]
+        values = numbers(re.search(r"values\s*\((.*?)\)\s*;", table, re.S).group(1))
+        axes = {}
+        for key, variable in variables.items():
+            index = indices["index_" + key[-1]]
+            axes[variable] = index
+        slews = axes.get("input_net_transition")
+        loads = axes.get("total_output_net_capacitance")
+        if not slews or not loads or len(values) != len(slews) * len(loads):
+            raise CheckError("table %s is not a slew-by-load table" % table_name)
+        if variables["variable_1"] != "input_net_transition":
+            raise CheckError("table %s has load as its first variable" % table_name)
+        grid = [values[row * len(loads):(row + 1) * len(loads)] for row in range(len(slews))]
+        return bilinear(slews, loads, grid, slew, load)
+
+    def arcs(self, pin_name, clock):
+        """Late and early clock-to-output delay of a pin as {side: (table lists)}."""
+        body = self.pin(pin_name)
+        found = {}
+        position = 0
+        while True:
+            match = re.search(r"\btiming\s*\(\s*\)", body[position:])
+            if not match:
+                break
+            timing, position = groups(body, position + match.end())
+            related = re.search(r"related_pin\s*:\s*\"?(\w+)\"?\s*;", timing)
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", timing)
+            if not related or related.group(1) != clock or not kind or kind.group(1) != "rising_edge":
+                continue
+            # the writer puts the early times in the group with an sdf_cond
+            side = "min" if "sdf_cond" in timing else "max"
+            if side in found:
+                raise CheckError("%s has two %s arcs from %s" % (pin_name, side, clock))
+            tables = []
+            for table in ("cell_rise", "cell_fall"):
+                table_match = re.search(r"\b%s\s*\(\s*(\w+)\s*\)" % table, timing)
+                if not table_match:
+                    raise CheckError("%s: arc from %s has no %s" % (pin_name, clock, table))
+                content, _ = groups(timing, table_match.end())
+                tables.append((table_match.group(1), content))
+            found[side] = tables
+        if set(found) != {"max", "min"}:
+            raise CheckError("%s: no late and early arcs from %s" % (pin_name, clock))
+        return found
+
+
+def bilinear(xs, ys, grid, x, y):
+    def bracket(axis, value):
+        for index in range(len(axis) - 1):
+            if value <= axis[index + 1]:
+                return index
+        return len(axis) - 2
+
+    i = bracket(xs, x)
+    j = bracket(ys, y)
+    tx = (x - xs[i]) / (xs[i + 1] - xs[i])
+    ty = (y - ys[j]) / (ys[j + 1] - ys[j])
+    low = grid[i][j] + (grid[i][j + 1] - grid[i][j]) * ty
+    high = grid[i + 1][j] + (grid[i + 1][j + 1] - grid[i + 1][j]) * ty
+    return low + (high - low) * tx
+
+
+def model_sdc(sdc, work):
+    """The constraints without their driving cells, as the timing views are written."""
+    text = Path(sdc).read_text()
+    match = LOAD.search(text)
+    if not match:
+        raise CheckError("%s sets no load on all outputs" % sdc)
+    derates = {side: float(value) for side, value in DERATE.findall(text)}
+    if set(derates) != {"early", "late"}:
+        raise CheckError("%s sets no global early and late derate" % sdc)
+    kept = [line for line in text.splitlines() if not line.strip().startswith("set_driving_cell")]
+    path = work / "model.sdc"
+    path.write_text("\n".join(kept) + "\n")
+    return path, float(match.group(1)), derates
+
+
+def flat_arrivals(arguments, sdc, work):
+    out = work / "arrivals.txt"
+    lines = timing_session(arguments, HERE / "liberty_check.tcl", arguments.corner, sdc, out, work / "arrivals.log",
+                           CHECK_PORTS=" ".join(arguments.port))
+    arrivals = {}
+    for line in lines:
+        match = ARRIVAL.match(line)
+        if match:
+            arrivals[match.group(1), match.group(2)] = (match.group(3), float(match.group(4)))
+        elif line != "done":
+            raise CheckError("line not understood in %s: %r" % (out, line))
+    return arrivals
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--liberty", required=True, help="timing view of the block at the corner")
+    parser.add_argument("--sdc", required=True, help="functional-mode constraints")
+    parser.add_argument("--corner", required=True, choices=["SS", "TT", "FF"])
+    parser.add_argument("--port", action="append", required=True, help="output port, repeated")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="largest difference in ps")
+    add_session_arguments(parser)
+    arguments = parser.parse_args()
+
+    try:
+        work = work_folder(arguments, arguments.liberty, arguments.sdc)
+        liberty = Liberty(arguments.liberty)
+        sdc, load, derates = model_sdc(arguments.sdc, work)
+        arrivals = flat_arrivals(arguments, sdc, work)
+        rows = []
+        for port in arguments.port:
+            clock = arrivals[port, "max"][0]
+            arcs = liberty.arcs(port, clock)
+            for side, pick, derate in (("max", max, derates["late"]), ("min", min, derates["early"])):
+                view = derate * pick(liberty.lookup(name, table, 0.0, load) for name, table in arcs[side])
+                flat = arrivals[port, side][1]
+                rows.append((port, clock, side, flat, view, view - flat))
+    except (CheckError, SessionError, OSError, KeyError) as error:
+        print("liberty_check: %s" % error, file=sys.stderr)
+        return 1
+
+    print("view %s against the routed layout at %s, load %.2f fF, view derated by %.2f late and %.2f early"
+          % (arguments.liberty, arguments.corner, load, derates["late"], derates["early"]))
+    print("%-22s %-6s %-5s %10s %10s %10s" % ("port", "clock", "side", "flat ps", "view ps", "difference"))
+    worst = 0.0
+    for port, clock, side, flat, view, difference in rows:
+        print("%-22s %-6s %-5s %10.2f %10.2f %+10.2f" % (port, clock, side, flat, view, difference))
+        worst = max(worst, abs(difference))
+    if worst > arguments.tolerance:
+        print("FAIL: the view differs from flat timing by up to %.2f ps, over %.2f ps" % (worst, arguments.tolerance))
+        return 1
+    print("LIBERTY CHECK PASS: within %.2f ps (largest difference %.2f ps)" % (arguments.tolerance, worst))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
