@@ -33,12 +33,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/global_route.tcl \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-FINAL_DIR = $(FLOW_WORK)/final
+FINAL_DIR ?= $(FLOW_WORK)/final
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEW = FLOW_HOME=$(FLOW_HOME) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
   CONSTRAINTS_DIR=$(CURDIR)/constraints $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit flow/views.tcl
 
-.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final views \
+.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final views views-only \
   flow-power-sources flow-image flow-check flow-figures flow-early flow-clean
 
 flow-netlist:
@@ -72,18 +72,25 @@ flow-final: flow-route
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/gonbad_adr.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/gonbad_adr.spef
 
-# Hand-off views, in one session for each corner's timing model and each mode's constraints.
-# ASAP7 has one set of extraction rules, so the slow and fast SPEF are the same extraction.
+# Hand-off views, in one session for each corner's timing model, each mode's clock arrival at
+# the fast corner and each mode's constraints. ASAP7 has one set of extraction rules, so the
+# slow and fast SPEF are the same extraction. views-only builds them from FINAL_DIR as it stands.
 views: flow-final
+	$(MAKE) --no-print-directory views-only
+
+views-only:
 	mkdir -p $(VIEWS_DIR)
 	VIEW_KIND=liberty VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/liberty_slow.log 2>&1
 	VIEW_KIND=liberty VIEW_CORNER=fast $(VIEW) > $(VIEWS_DIR)/liberty_fast.log 2>&1
 	VIEW_KIND=abstract VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/abstract.log 2>&1
+	VIEW_KIND=arrival VIEW_MODE=func VIEW_CORNER=fast $(VIEW) > $(VIEWS_DIR)/arrival_func.log 2>&1
+	VIEW_KIND=arrival VIEW_MODE=shift VIEW_CORNER=fast $(VIEW) > $(VIEWS_DIR)/arrival_shift.log 2>&1
 	VIEW_KIND=constraints VIEW_MODE=func VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/sdc_func.log 2>&1
 	VIEW_KIND=constraints VIEW_MODE=shift VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/sdc_shift.log 2>&1
 	cp $(FINAL_DIR)/gonbad_adr.gds $(FINAL_DIR)/gonbad_adr.v $(VIEWS_DIR)/
 	cp $(FINAL_DIR)/gonbad_adr.spef $(VIEWS_DIR)/gonbad_adr_slow.spef
 	cp $(FINAL_DIR)/gonbad_adr.spef $(VIEWS_DIR)/gonbad_adr_fast.spef
+	python3 scripts/view_checksums.py --views $(VIEWS_DIR) > $(VIEWS_DIR)/checksums.txt
 
 flow-power-sources:
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/gonbad_adr.def --output signoff/power_sources.toml
