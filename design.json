@@ -3,6 +3,7 @@
   "files": [
     "rtl/adr_sync2.sv",
     "rtl/adr_rst_sync.sv",
+    "rtl/adr_reset_seen.sv",
     "rtl/adr_clkgate.sv",
     "rtl/adr_bank.sv",
     "rtl/adr_tbank.sv",

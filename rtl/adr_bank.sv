@@ -36,6 +36,4 @@ module adr_bank (
     end
   end
 
-  no_read_during_write: assert property (@(posedge clk) !(wr_en === 1'b1 && rd_en === 1'b1));
-
 endmodule

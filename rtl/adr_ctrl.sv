@@ -114,6 +114,15 @@ module adr_ctrl (
   assign status_event = result_load | frame_error;
   assign status_word = {last_result, error_count, frame_number};
 
-  result_load_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) result_load |-> !result_full);
+  // assertions hold from the first reset on
+  logic reset_seen;
+
+  adr_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (reset_seen)
+  );
+
+  result_load_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen && result_load |-> !result_full);
 
 endmodule

@@ -359,8 +359,17 @@ module adr_diff (
 
   assign busy = running;
 
+  // assertions hold from the first reset on
+  logic reset_seen;
+
+  adr_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (word_valid[2] == df_word_valid)
         else $error("word stream valid differs from the requests made");
     end

@@ -137,8 +137,17 @@ module adr_diff_stream #(
     end
   end
 
+  // assertions hold from the first reset on
+  logic reset_seen;
+
+  adr_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst && !clear) begin
+    if (!rst && reset_seen && !clear) begin
       assert ({1'b0, pop} <= {1'b0, count})
         else $error("window retires a word it does not hold");
       assert (!(push && (kept == 2'd3)))

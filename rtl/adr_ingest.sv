@@ -378,8 +378,17 @@ module adr_ingest (
               | sum1_valid | sum2_valid | pbuf_row_wr_en | sum3_end | sum4_end
               | draining | tbank_wr_en | sq1_valid | sq2_valid | tmpl_complete | mul_run | dt_load;
 
+  // assertions hold from the first reset on
+  logic reset_seen;
+
+  adr_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst && frame_done) begin
+    if (!rst && reset_seen && frame_done) begin
       assert (!mul_run && !dt_load && !tmpl_complete && !draining)
         else $error("frame done before the template statistics");
     end

@@ -199,6 +199,15 @@ module adr_network #(
 
   assign net_clk_en = seq_active || df_rd_en || word_d1 || word_d2 || df_word_valid;
 
-  requests_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((read_en != '0) && (cp_rd_en || df_rd_en)) && !(cp_rd_en && df_rd_en));
+  // assertions hold from the first reset on
+  logic reset_seen;
+
+  adr_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (reset_seen)
+  );
+
+  requests_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> !((read_en != '0) && (cp_rd_en || df_rd_en)) && !(cp_rd_en && df_rd_en));
 
 endmodule

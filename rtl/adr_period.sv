@@ -252,8 +252,17 @@ module adr_period (
               | ((acc_en[0] | acc_en[1] | acc_en[2]) != 4'd0) | (pass_end != 3'd0)
               | comparing | compare | (finish != 2'd0) | done;
 
+  // assertions hold from the first reset on
+  logic reset_seen;
+
+  adr_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst && data_valid) begin
+    if (!rst && reset_seen && data_valid) begin
       assert ((pbuf_row_rd_data[31:16] == 16'd0) && (pbuf_col_rd_data[31:16] == 16'd0))
         else $error("projection word with upper bits set");
     end

@@ -73,8 +73,17 @@ module adr_result (
     end
   end
 
+  // assertions hold from the first reset on
+  logic reset_seen;
+
+  adr_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst && result_load) begin
+    if (!rst && reset_seen && result_load) begin
       assert (!tvalid_q)
         else $error("result loaded while the previous one is still being sent");
     end

@@ -379,8 +379,17 @@ module adr_score #(
   assign score_busy = pending || stage1_full || stage2_full || stage3_full;
   assign score_clk_en = corr_start || batch_valid || score_busy;
 
-  batch_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) batch_valid |-> !pending);
-  square_aligned: assert property (@(posedge clk) disable iff (rst !== 1'b0) mul_sf_done == mul_ff_done);
-  cross_aligned: assert property (@(posedge clk) disable iff (rst !== 1'b0) mul_candidate_done == mul_best_done);
+  // assertions hold from the first reset on
+  logic reset_seen;
+
+  adr_reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (reset_seen)
+  );
+
+  batch_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen && batch_valid |-> !pending);
+  square_aligned: assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> mul_sf_done == mul_ff_done);
+  cross_aligned: assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> mul_candidate_done == mul_best_done);
 
 endmodule

@@ -369,6 +369,21 @@ module gonbad_adr #(
     .rd_data (pbuf_col_rd_data)
   );
 
+  // assertions hold from the first reset on
+  logic core_reset_seen;
+
+  adr_reset_seen u_core_reset_seen (
+    .clk  (clk),
+    .rst  (core_rst),
+    .seen (core_reset_seen)
+  );
+
+  // single-port macros: no read in a write cycle
+  bank_no_read_during_write: assert property (@(posedge clk) core_reset_seen |-> $countones(bank_wr_en & bank_rd_en) == 0);
+  tbank_no_read_during_write: assert property (@(posedge clk) core_reset_seen |-> !(tbank_wr_en === 1'b1 && tb_rd_en === 1'b1));
+  pbuf_row_no_read_during_write: assert property (@(posedge clk) core_reset_seen |-> !(pbuf_row_wr_en === 1'b1 && pbuf_row_rd_en === 1'b1));
+  pbuf_col_no_read_during_write: assert property (@(posedge clk) core_reset_seen |-> !(pbuf_col_wr_en === 1'b1 && pbuf_col_rd_en === 1'b1));
+
   // frame input
   adr_ingest u_ingest (
     .clk              (ingest_clk),
