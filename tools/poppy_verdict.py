@@ -3,6 +3,7 @@
 
 The bench's own lines start with its name in lower case and a colon, and its verdict line with
 the name in capitals and PASS or FAIL. Any other line must be a known note or warning of Poppy.
+With --any-lines the bench may print lines of any form, and its PASS line must be the last.
 """
 
 import re
@@ -18,26 +19,33 @@ ERROR = re.compile(r"^(ERROR|FATAL|Error|Fatal)\b|^\s+Time: \d+\s+Scope: ")
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: poppy_verdict.py EXIT_STATUS LOG BENCH_NAME", file=sys.stderr)
+    args = sys.argv[1:]
+    any_lines = args[:1] == ["--any-lines"]
+    if any_lines:
+        args = args[1:]
+    if len(args) != 3:
+        print("usage: poppy_verdict.py [--any-lines] EXIT_STATUS LOG BENCH_NAME", file=sys.stderr)
         return 2
-    status, log, prefix = int(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
+    status, log, prefix = int(args[0]), Path(args[1]), args[2]
     passed = False
     faults = []
     own = prefix.lower() + ": "
-    for line in log.read_text().splitlines():
+    lines = log.read_text().splitlines()
+    for line in lines:
         if line.startswith(own):
             continue
         if line.startswith(prefix + " PASS"):
             passed = True
         elif ERROR.match(line) or line.startswith(prefix + " FAIL"):
             faults.append(line)
-        elif not any(pattern.match(line) for pattern in KNOWN):
+        elif not any_lines and not any(pattern.match(line) for pattern in KNOWN):
             faults.append("line not understood: %s" % line)
     if status != 0:
         faults.append("Poppy ended with exit %d" % status)
     if not passed:
         faults.append("no line '%s PASS'" % prefix)
+    elif any_lines and not [line for line in lines if line.strip()][-1].startswith(prefix + " PASS"):
+        faults.append("'%s PASS' is not the last line" % prefix)
     for fault in faults[:20]:
         print("%s: %s" % (log, fault))
     if faults:
