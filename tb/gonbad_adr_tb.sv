@@ -76,6 +76,7 @@ module gonbad_adr_tb;
   realtime hclk_period = 2.5;
   realtime hclk_phase = 0.0;
   realtime watchdog = 0.0;
+  bit minimum_start = 1'b0;
   bit clocks_on = 1'b0;
 
   tb_random rng_test;
@@ -907,6 +908,7 @@ module gonbad_adr_tb;
     #0.1;
     rst_n = 1'b0;
     hresetn = 1'b0;
+    minimum = minimum || minimum_start;
     core_length = minimum ? reset_minimum() : reset_minimum() + 0.001 * rng_test.range(0, 20000);
     fabric_length = minimum ? reset_minimum() : reset_minimum() + 0.001 * rng_test.range(0, 20000);
     fork
@@ -970,6 +972,7 @@ module gonbad_adr_tb;
     if ($value$plusargs("part=%d", value)) part = value;
     if ($value$plusargs("parts=%d", value)) parts = value;
     if ($value$plusargs("period_ns=%f", period_ns)) begin end
+    if ($test$plusargs("minimum_reset")) minimum_start = 1'b1;
     rng_test = new(64'(seed) * 4 + 1);
     rng_source = new(64'(seed) * 4 + 2);
     rng_sink = new(64'(seed) * 4 + 3);

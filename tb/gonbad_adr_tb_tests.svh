@@ -604,16 +604,17 @@
   endtask
 
   // configuration crossing sweep point
+  // The write ends at the second hclk edge after the start, and a registered reset rises two
+  // edges of its clock after its pin falls. Counting from the start, the registered fabric reset
+  // can rise in the write's last cycle and in every cycle of the transfer that the write starts.
   task automatic config_sweep_point(int kind, int delay);
-    int count_before;
     bit enable;
     string what;
     what = $sformatf("configuration crossing, reset kind %0d at cycle %0d", kind, delay);
-    count_before = bus_done_count;
+    @(posedge hclk);
     fork
       bus_write(ADDR_CTRL, 32'h0);
       begin
-        wait (bus_done_count > count_before);
         #(clear_of_clk(delay * clk_period + random_in_cycle()));
         sweep_reset(kind);
       end
@@ -632,19 +633,24 @@
   endtask
 
   // status crossing sweep point
+  // The one-beat frame is taken at the third clk edge after the start, so the registered core
+  // reset can rise before the frame, at the edge that takes it, and in every cycle of the
+  // transfer of its framing error.
   task automatic status_sweep_point(int kind, int delay, int index);
     int id;
     logic [31:0] last_word;
     string what;
     what = $sformatf("status crossing, reset kind %0d at cycle %0d", kind, delay);
-    id = new_job(index, 0, 1, 0, 0, 1'b0);
-    wait_started(id, 2000, what);
+    @(posedge clk);
     fork
       begin
         #(clear_of_clk(delay * clk_period + random_in_cycle()));
         sweep_reset(kind);
       end
       begin
+        repeat (2) @(posedge clk);
+        id = new_job(index, 0, 1, 0, 0, 1'b0);
+        wait_started(id, 2000, what);
         if (kind == 1) begin
           repeat (4) @(posedge clk);
           input_held_open = 1'b1;
@@ -739,10 +745,10 @@
 
     // minimum resets across both crossings
     for (int kind = 0; kind < 3; kind++) begin
-      for (int delay = 0; delay < 24; delay++) config_sweep_point(kind, delay);
+      for (int delay = 0; delay < 40; delay++) config_sweep_point(kind, delay);
     end
     for (int kind = 0; kind < 3; kind++) begin
-      for (int delay = 0; delay < 24; delay++) status_sweep_point(kind, delay, index_a);
+      for (int delay = 0; delay < 40; delay++) status_sweep_point(kind, delay, index_a);
     end
 
     // frame D offered through a core reset
