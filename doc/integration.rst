@@ -7,7 +7,11 @@ the image computer carries four instances, one for each review channel, and the 
 independent of each other. The block sits between the detector front end on the west and the
 classification engine on the east, and the 256-bit bus between the two passes through it. The
 behaviour at the ports and registers is defined in the Gonbad-ADR interface specification. These
-notes give what the chip needs to place, connect, clock, test and power the block.
+notes give what the chip needs to place, connect, clock, time, test and power the block.
+
+Figures marked *trial* come from the routed 11-lane layout B (the flow at commit c406684), from
+which the views were built as a trial with the scripts of commit 9a668dc. They are to be
+replaced by those of the signed-off 8-lane layout.
 
 
 Views
@@ -15,76 +19,77 @@ Views
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 28 50
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``gonbad_adr.gds``
      - Full layout with the standard-cell layouts merged in. The kit provides no layout for
        the SRAM macros, so the GDS holds only their placement.
    * - LEF
+     - ``gonbad_adr.lef``
      - Outline, pins with their layers and positions, obstructions, and the supply pins on M9.
-   * - Liberty
-     - Timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner.
+   * - Liberty, slow corner
+     - ``gonbad_adr_slow.lib``
+     - Timing model at SS, 0.63 V, 100 C.
+   * - Liberty, fast corner
+     - ``gonbad_adr_fast.lib``
+     - Timing model at FF, 0.77 V.
    * - Netlist
+     - ``gonbad_adr.v``
      - Final Verilog netlist with the scan chains.
    * - SPEF
-     - Extracted parasitics of the final layout.
+     - ``gonbad_adr_slow.spef``, ``gonbad_adr_fast.spef``
+     - Extracted parasitics of the final layout. ASAP7 has one set of extraction rules, so the
+       two files hold the same extraction.
    * - SDC
+     - ``gonbad_adr_func.sdc``, ``gonbad_adr_shift.sdc``
      - Constraints of the two modes, ``func`` and ``shift``.
 
-The Makefile builds all of them from the routed database. The SRAM macros have a typical timing
-view only, and any SRAM path in the Liberty models is an estimate.
+``make views`` builds all of them in ``build/views/`` from the final layout of the flow, and
+``make views-only FINAL_DIR=DIR VIEWS_DIR=DIR`` builds them from a given layout folder without
+running the flow. The LEF, Liberty and SDC views are kept in the repository under ``views/``
+(``make views-copy``), each with a first line that names its generator. The sizes and SHA-256
+checksums of the large views are listed in ``checksums.txt`` beside them.
 
-The outline is a rectangle 1.4 times as wide as it is tall, fixed at RTL freeze. The die is
-318.654 x 227.610 um, with a core of 314.874 x 224.910 um. The routed layout of ``make
-flow-final`` at commit 4d9eaa9 holds 113,431 standard cells without taps and filler, at 58%
-utilization of the core.
+Each Liberty view is written in a session of its own with the libraries of its corner alone.
+Its constraints are the functional ones without the driving cells of the inputs, which would
+otherwise be counted into every arc. The arcs carry no on-chip variation: the chip's timing
+applies its own derates to them, as to any cell. The SRAM paths inside the views rest on the
+typical-only SRAM models (section SRAM macros).
+
+The SDC views stand alone and source no other file. The block's own constraints take each port
+delay from the register whose clock arrival lies nearest the mean arrival, so that the port
+budgets follow the clock tree. In the SDC views these delays are numbers counted from the clock
+port: each maximum delay includes the mean arrival at the slow corner, and each minimum delay
+the mean arrival at the fast corner. The SDC views give both figures in their first lines.
+
+``make liberty-check`` compares the clock-to-output arcs of the fast view, derated as above,
+with flat timing of the routed layout at FF for eight outputs. On the trial views the
+comparison fails: the arcs leave out the delay of the wire from the last output buffer to the
+pin. The view of ``m_axis_tdata[0]``, whose output buffer drives 5.9 ps of wire to its pin,
+is 7.1 ps faster than flat timing, and the other seven outputs are within 2.6 ps (*trial*, run
+record Hand-off views and the statement of work's report). Until this is mended, the chip's
+setup check at the block's outputs must allow 8 ps for it. The early arcs are short by the same
+amount, which leaves hold at the receiving registers on the safe side.
+
+The outline is a rectangle 1.4 times as wide as it is tall, fixed at RTL freeze. The 8-lane die
+is 311.472 x 222.480 um, with a core of 307.692 x 219.780 um.
 
 
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 10 40
+Pins on the west and east edges are on M4 and M6, pins on the north and south edges on M5, and
+the scan pins on M5 and M7. M8 and M9 over the block hold its power mesh, and no
+chip signal crosses the block. The table is generated from the committed LEF view (*trial*).
 
-   * - Edge
-     - Ports
-     - Pins
-     - Position
-   * - North
-     - ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
-     - 131
-     - Centre third of the edge.
-   * - West
-     - ``pt_in[255:0]``
-     - 256
-     - Mid-height, within the 10 um corridor between the bank rows.
-   * - East
-     - ``pt_out[255:0]``
-     - 256
-     - As ``pt_in``. Bit k leaves at the height at which it enters.
-   * - South
-     - ``clk``, ``rst_n``, ``scan_en``
-     - 3
-     - Middle of the edge.
-   * - South
-     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
-     - 67
-     - West of the middle.
-   * - South
-     - ``hclk``, ``hresetn``, ``ahb_*``
-     - 88
-     - East of the middle.
-   * - South
-     - ``scan_in[23:0]``, ``scan_out[23:0]``
-     - 48
-     - Spread over the edge, the pair of chain k below the k-th of 24 stripes.
+.. include:: pins.rst
 
-Pins on the west and east edges are on M4 and M6, pins on the north and south edges on M5 and
-M7. The LEF gives each position. M8 and M9 over the block hold its power mesh, and no chip
-signal crosses the block.
+Bit k of ``pt_out`` leaves the east edge at about the height at which bit k of ``pt_in``
+enters the west edge, so that the bus continues straight across the block.
 
 
 Clocks
@@ -93,42 +98,39 @@ Clocks
 ``clk`` is the core clock at 1.35 GHz and ``hclk`` the fabric clock at 400 MHz. The two are
 asynchronous in functional operation, and the block makes all crossings between them itself.
 The frame stream, the result stream and the pass-through bus are on ``clk``, the AHB-Lite slave
-is on ``hclk``.
+is on ``hclk``. In scan shift both clock pins take the tester clock at 200 MHz, in phase.
 
-In scan shift both clock pins take the tester clock at 200 MHz, in phase.
-
-The insertion delay of ``clk`` and ``hclk`` inside the block is in the Liberty models. The
-``hclk`` tree is padded to the latency of ``clk``, so that the two agree when the tester drives
-them in phase. The figures below are from the routed layout of ``make flow-final`` at commit
-4d9eaa9. Latency and port skew were read by ``signoff run signoff/gonbad_adr.toml --only
-slack,electrical,clocks``, the register arrivals from the flow's final clock report.
+The insertion delay from each clock pin to the registers is in the Liberty views. The chip's
+clock tree must deliver each clock to the block's pin earlier than to the chip's own registers
+that exchange data with the block, by the block's mean arrival at that corner, so that both
+sides see the clock edge together. The mean arrivals below were measured by ``make views``
+(*trial*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
-   * - Figure
-     - Value
-   * - Clock latency
-     - 386 ps
-   * - Skew at the port registers
-     - 22.5 ps
-   * - ``clk`` arrival at the registers, slow corner
-     - 331 to 379 ps, mean 356 ps
-   * - ``clk`` arrival at the registers, fast corner
-     - 205 to 235 ps, mean 219 ps
+   * - Mean clock arrival at the registers
+     - Slow corner
+     - Fast corner
+   * - ``clk``
+     - 377.3 ps
+     - 229.6 ps
+   * - ``hclk``
+     - 409.9 ps
+     - 231.5 ps
 
-The registers of pass-through stage 1 are clocked about 25 ps ahead of the mean, to reduce the
-hold buffers on ``pt_in``. The port budgets below count from the mean.
+The ``hclk`` tree is padded towards the latency of ``clk``. On the trial layout it arrives
+32.6 ps after ``clk`` at the slow corner and 1.9 ps after it at the fast corner.
 
 
-Port budgets
-------------
+Port timing
+-----------
 
-The block assumes the external delays below, counted from the mean arrival of the clock at its
-port registers. The neighbour must deliver each input within the input delay, and it has the
-output delay to take each output. The figures of a stream hold for all of its signals, the ready
-included.
+The block assumes the external delays below in each mode, counted from the mean arrival of the
+clock at its registers. The neighbour must deliver each input within the input delay, and it has
+the output delay to take each output. The figures of a stream hold for all of its signals, the
+ready included.
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +156,112 @@ included.
      - ``hclk``
      - 1.25 ns
      - 1.1 ns
-   * - all ports in ``shift``
+   * - all data and scan ports in ``shift``
      - their clock
      - 2.0 ns
      - 2.0 ns
 
 Minimum delays are 0, and the block meets hold without help from outside. Each input is assumed
 to be driven by a BUFx4_ASAP7_75t_R, and each output to carry 5 fF, about one input and 25 um
-of wire. ``rst_n``, ``hresetn`` and the scan ports have no functional budget.
+of wire. ``rst_n`` and ``hresetn`` have no budget but a maximum delay of one core period to the
+reset synchronizers in functional mode, and the scan ports have a budget in ``shift`` alone.
+
+Counted from the clock pin, as in the SDC views, the functional budgets become the delays
+below, with the trial arrivals above. A maximum input delay adds the arrival at the slow corner
+to the budget and a maximum output delay subtracts it. The minimum delays are the arrival at
+the fast corner, added for inputs and subtracted for outputs.
+
+.. list-table:: Functional port delays from the clock pin (*trial*)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Input, max
+     - Input, min
+     - Output, max
+     - Output, min
+   * - ``s_axis_*``
+     - 710.3 ps
+     - 229.6 ps
+     - -44.3 ps
+     - -229.6 ps
+   * - ``m_axis_*``
+     - 673.3 ps
+     - 229.6 ps
+     - -81.3 ps
+     - -229.6 ps
+   * - ``pt_*``
+     - 784.3 ps
+     - 229.6 ps
+     - 29.7 ps
+     - -229.6 ps
+   * - ``ahb_*``
+     - 1,659.9 ps
+     - 231.5 ps
+     - 690.1 ps
+     - -231.5 ps
+
+
+Margins for the chip's timing
+-----------------------------
+
+The block's own timing against the port budgets leaves the slack below, in functional mode,
+with setup at the slow corner and hold at the fast corner (*trial*, ``make port-slack``). A chip
+whose interface paths take less than the budgets gains the difference, and one whose paths take
+more loses it. The frame stream inputs leave almost nothing, so the front end must keep to its
+333 ps. Flat timing of the chip sees the block's boundary with the chip's own clock tree and
+wires, and can read the hold slack inside the block a few ps lower than the block's own timing
+does. The smallest hold slacks below, at the AHB-Lite inputs and inside the block, are the
+ones for the chip's flat timing to confirm.
+
+.. list-table:: Worst slack at the port groups, functional mode (*trial*)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Paths
+     - Setup at SS
+     - Hold at FF
+   * - Frame stream inputs (``s_axis_tdata``, ``tvalid``, ``tlast``)
+     - +1.0 ps
+     - +18.3 ps
+   * - ``s_axis_tready``
+     - +132.5 ps
+     - +68.6 ps
+   * - Result stream outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
+     - +196.5 ps
+     - +43.9 ps
+   * - ``m_axis_tready``
+     - +86.7 ps
+     - +19.7 ps
+   * - ``pt_in``
+     - +32.4 ps
+     - +18.2 ps
+   * - ``pt_out``
+     - +125.8 ps
+     - +51.4 ps
+   * - AHB-Lite inputs
+     - +844.1 ps
+     - +10.7 ps
+   * - AHB-Lite outputs
+     - +964.8 ps
+     - +52.7 ps
+   * - Whole block, all paths
+     - +1.0 ps
+     - +7.9 ps
+
+
+Pass-through bus
+----------------
+
+``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles, through two register stages on
+the rising edge of ``clk``: stage 1 (``u_passthru.stage``) next to the west pins and stage 2
+(``u_passthru.pt_out``) next to the east pins. Neither stage has a reset or a clock gate, so the
+bus passes data during either reset and whatever the state of the core. The hop from stage 1 to
+stage 2 crosses the block in one cycle on M4 to M6, in the corridor between the bank rows.
+The clock of stage 1 is set about 25 ps ahead of the registers' mean arrival, which gives that
+time to the hop. During scan shift both stages are part of the chains, and ``pt_out`` carries scan data.
+The statement of work's report in this folder gives the slack and wire length of each part of
+the bus.
 
 
 Resets
@@ -169,28 +269,15 @@ Resets
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are active low,
 asserted asynchronously, and released inside the block through a synchronizer. Each must be held
-low for at least 8 ``clk`` cycles plus 4 ``hclk`` cycles, added, with both clocks running. In
-functional operation that is 15.9 ns. The two can be asserted and released in any order.
+low for at least 8 ``clk`` cycles plus 4 ``hclk`` cycles, with both clocks running: 15.9 ns in
+functional operation and 60 ns in scan shift. The two can be asserted and released in any
+order.
 
-A core reset drops the frame in progress and any result not yet sent. The output stream may end
-in the middle of a result, and the next result starts with a header. The fabric registers keep
-their values and are sent to the core again after the reset. A fabric reset returns ``CTRL`` and
-``THRESH`` to their defaults and leaves the core to finish its frame.
-
-A transfer on either stream can still complete at the first two or three ``clk`` edges after
-``rst_n`` falls. None completes after that until the reset ends. After the core reset the input
-opens once the configuration has arrived from the fabric.
-
-
-Pass-through bus
-----------------
-
-``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles. The two register stages have no
-reset and no clock gate. The bus passes data during either reset and whatever the state of the
-core. The first register stands next to the west pins and the second next to the east pins, and
-the bus crosses the block between them in one cycle on M4 to M6, in the corridor between the
-bank rows. During scan shift the pass-through
-registers are part of the chains, and ``pt_out`` carries scan data.
+A core reset alone drops the frame in progress and any result not yet sent, while the fabric
+registers keep their values and are sent to the core again after the reset. A fabric reset alone
+returns the registers to their defaults and lets the core finish its frame. Neither affects the
+pass-through bus. The Gonbad-ADR interface specification, section Resets, gives the outcome of
+each reset alone and of both, and the derivation of the minimum length.
 
 
 Result stream
@@ -231,38 +318,65 @@ Scan
 ----
 
 The block has full scan on 24 chains from ``scan_in[k]`` to ``scan_out[k]``, with lengths that
-differ by at most one. On the routed layout of ``make flow-final`` at commit 4d9eaa9 each chain
-holds 788 or 789 flip-flops, and three of them pass a lockup latch where the chain changes from
-one clock to the other. A shift simulation through every chain of the routed netlist passes
-(``make chain-flush``). ``scan_en`` = 1 selects shift and opens
-all clock gates. Both clock pins take the tester clock at 200 MHz in phase, and ``rst_n`` and
-``hresetn`` must be held at 1 throughout the test. The four flip-flops of the two reset
-synchronizers are not scanned. ``scan_en`` must be 0 in functional operation.
+differ by at most one. ``scan_en`` = 1 selects shift and opens all clock gates, and ``scan_en``
+must be 0 in functional operation. Both clock pins take the tester clock at 200 MHz in phase,
+and ``rst_n`` and ``hresetn`` must be held at 1 throughout the test. The four flip-flops of the
+two reset synchronizers are not scanned, and the SRAM macros are in no chain.
+
+The ASAP7 scan flip-flop has only an inverted output, so the data of a chain is inverted at
+each flip-flop whose inverted output feeds the next scan input. The test patterns must follow
+the final netlist, which gives each chain's members and order.
+
+Where a chain holds flip-flops of both clocks, the ``hclk`` flip-flops come first from
+``scan_in``, then a lockup latch (DLLx1, named ``scan_lockup_<chain>_<count>``) clocked by
+``hclk``, then the ``clk`` flip-flops up to ``scan_out``. The latch is transparent while
+``hclk`` is low, so the bit that the last ``hclk`` flip-flop launches at a rising edge reaches
+the first ``clk`` flip-flop half a tester period later, which covers the skew between the two
+trees.
+
+.. list-table:: Chains with a lockup latch (*trial*)
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Chain
+     - ``hclk`` flip-flops, then
+     - Latch
+     - ``clk`` flip-flops
+   * - 13
+     - 28
+     - ``scan_lockup_13_0``
+     - 762
+   * - 14
+     - 28
+     - ``scan_lockup_14_1``
+     - 762
+   * - 15
+     - 58
+     - ``scan_lockup_15_2``
+     - 732
+
+The other 21 chains hold ``clk`` flip-flops alone. On the trial layout each chain holds 788 or
+789 flip-flops. A shift simulation through every chain of the routed netlist passes (``make
+chain-flush``).
+
+
+SRAM macros
+-----------
+
+The 19 SRAM macros (16 of fakeram_256x128, one of fakeram7_128x64 and two of fakeram7_256x32)
+have a typical timing view only, which every corner reads. The constraints derate their cell
+delays by 10% (0.90 early, 1.10 late) on top of the 5% on-chip variation, at every corner.
+Every timing figure that includes an SRAM path, in these notes and in the Liberty views, is
+therefore an estimate. The macros' pins lie on their west edges on M4, and their obstructions
+cover M1 to M4.
+
+The kit's behavioural models of these macros are not used, because the model of
+fakeram_256x128 ORs the write data into the stored word and fakeram7_128x64 has none. The
+testbench, the sign-off's simulations and the chain flush test use the project's own models in
+``rtl/sram/``, and a chip-level simulation should use the same models.
 
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, with its supply pins on the M9 straps of its mesh.
-The IR analysis assumes bumps placed directly over the block.
-
-* Each supply has its bumps on a square grid of 50 um pitch, and the VDD grid is centred on
-  the die.
-* The VSS grid is offset from the VDD grid by 25 um in both directions.
-* Each pad is 16 um square and centred on the M9 strap of its supply nearest to its grid
-  point.
-
-On the final layout this model puts 35 VDD bumps and 24 VSS bumps over the block. The chip's
-bump map over the block must match this model, or the block's IR result does not apply to it.
-
-The limit is a static drop of 3% of the supply on each of VDD and VSS. The block is flat and fed
-directly by the bumps, and the whole budget is used at this level. Static IR drop with this bump
-model: not yet measured. The flow's own analysis with its default feed points read 4.7% on each
-rail (``make flow-final`` at commit 4d9eaa9), which does not apply to the bump model.
-
-The power estimate of the SRAM macros is 68.5 mW (4 mW for each of 16 frame banks and 1.5 mW for
-each of the other three). Standard-cell power: not yet measured.
-
-The block uses LVT cells, with SLVT limited to 25% of its cells for the chip's leakage budget.
-SLVT cells are 12.2% of the standard cells of the routed layout (``make flow-final`` at commit
-4d9eaa9).

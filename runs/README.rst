@@ -26,5 +26,7 @@ count of violations at both corners). The records:
 * ``gatesim.rst``: the bench on the synthesized netlist from random starts.
 * ``mutants.rst``: coverage, mutants and the survivors.
 * ``route.rst``: the clock tree, routing and the two final layouts.
+* ``handoff.rst``: the hand-off views, the check of the fast Liberty view and the statement of
+  work's report, as a trial on layout B.
 * ``signoff.rst``: the first whole sign-off run, its failures, the fixes and the checks
   repeated on layout B.

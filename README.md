@@ -11,7 +11,8 @@ runs at 1.35 GHz. A 256-bit pass-through bus crosses the block with two register
 ![routed layout](runs/routed.png)
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`,
-`design_review.rst`), the run records are in `runs/`, and the tools with their versions and
+`design_review.rst`), with the statement of work's report in `doc/report.rst` and the small
+hand-off views in `views/`. The run records are in `runs/`, and the tools with their versions and
 the step each one runs are listed in `tools/README.rst`.
 
 ## Targets and results
@@ -36,7 +37,7 @@ drop on VSS, 3.10% against 3%, and the record of figures, which needs a whole ru
 | SLVT at most 25% of cells | 12.2% | layout figures script, layout A |
 | Static IR drop within 3% per rail | VDD 2.44%, **VSS 3.10% (over)** | sign-off ir, layout A (runs/signoff.rst) |
 | Signals on M1 to M7, grid on M8 and M9 | routed so; 0 router violations | runs/route.rst |
-| Global-route overflow in the central third | 0 | statement-of-work report, layout A |
+| Global-route overflow in the central third | 0 on every layer | doc/report.rst, layout B |
 | 24 balanced scan chains | 24 chains of 788 to 789 flip-flops; chain flush passes | runs/route.rst |
 | Clock skew, latency, clock-pin slew (60 ps at TT) | skew 49 ps, latency 386 ps, slew 25.9 ps, port skew 22.5 ps | sign-off clocks, layout A |
 
@@ -49,9 +50,11 @@ floorplan and scan rules, runs the early sign-off on the placed layout and prove
 netlist equal to the RTL. It took 17 minutes on this machine.
 
 Other targets: `make synth`, `make flow-final` (to GDS), `make views` (GDS, LEF, Liberty at SS
-and FF, netlist, SPEF and SDC in `build/views/`), `make checks` (four-state check, equivalence,
-chain flush, layout figures, the statement of work's report) and `make signoff` (the views, the
-whole sign-off and the checks).
+and FF, netlist, SPEF and SDC in `build/views/`; `make views-only FINAL_DIR=DIR` builds them from
+a given layout without the flow, and `make views-copy` copies the small ones to `views/`),
+`make checks` (four-state check, equivalence, chain flush, layout figures, the statement of
+work's report, the check of the fast Liberty view) and `make signoff` (the views, the whole
+sign-off and the checks).
 
 Tools needed: the sign-off command `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with the
 ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout, Python 3 with numpy and pytest, and the
