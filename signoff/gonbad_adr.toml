@@ -81,3 +81,18 @@ scheme = "qualified"
 from = ["u_cdc.u_config.hold"]
 to = ["u_cdc.cfg_enable", "u_cdc.cfg_thresh"]
 reason = "configuration word held unchanged from its request toggle until the acknowledge returns; captured on the synchronised request"
+
+[[fault]]
+name = "passthru_one_stage"
+patch = "tests/faults/passthru_one_stage.patch"
+fails = "bench"
+
+[[fault]]
+name = "tie_last_index"
+patch = "tests/faults/tie_last_index.patch"
+fails = "bench"
+
+[[fault]]
+name = "header_unmarked"
+patch = "tests/faults/header_unmarked.patch"
+fails = "bench"
