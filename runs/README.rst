@@ -23,7 +23,8 @@ count of violations at both corners). The records:
 * ``placement.rst``: placed timing, region densities, global-route overflow, the runs that set
   the floorplan.
 * ``early.rst``: the sign-off command's early checks on the placed DEF.
-* ``gatesim.rst``: the bench on the synthesized netlist from random starts.
+* ``gatesim.rst``: the bench on the synthesized netlist and on the RTL from random starts, and
+  the reach of the reset sweeps across the crossings.
 * ``mutants.rst``: coverage, mutants and the survivors.
 * ``route.rst``: the clock tree, routing and the two final layouts.
 * ``handoff.rst``: the hand-off views, the check of the fast Liberty view and the statement of
