@@ -103,4 +103,4 @@ set tree_nets [concat [list [$west_net getName] [$east_net getName] [$registers_
 
 # The flow's tree step reads its options after this hook, so the list of nets found here
 # goes in with them.
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets]
+set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets] $::env(CLOCK_TREE_OPTIONS)]

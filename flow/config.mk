@@ -59,6 +59,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+# further options of the tree builder, none by default
+export CLOCK_TREE_OPTIONS ?=
 export CLOCK_TRUNK_SETBACK = 3.0
 export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
@@ -72,13 +74,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
+# Sign-off's extraction has read setup a few ps worse than the flow's own, so the repairs aim
+# above zero.
+export SETUP_SLACK_MARGIN = 15
 
 # global route
+# The flow's own repair of this stage is replaced by route_repair.tcl, which trims the
+# pass-through clocks before it repairs.
 export BUS_LAYER_ADJUSTMENT = 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
-export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route and its trim of the pass-through clocks
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl

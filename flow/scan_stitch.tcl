@@ -156,6 +156,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Up the west half and down the east half, so that both ends lie at the south edge next to the
 # chain's ports. Where clocks mix, the clock met first keeps the head of the chain, and each
 # change of clock passes a lockup latch clocked by the clock that launches into it.
+# In each half the flip-flops of one clock gate, or of the free-running tree, follow each other,
+# groups in the order of their mean height. Hops between the trees of two gates, whose
+# insertion delays differ, took two thirds of the hold buffers when the chain followed height
+# alone.
+proc by_clock_gate {units order} {
+  set groups [dict create]
+  foreach unit $units {
+    set inst [lindex $unit 2 0]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $unit
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum 0
+    foreach unit $members {
+      incr sum [lindex $unit 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set sequence {}
+  foreach entry [lsort -integer $order -index 0 $keyed] {
+    lappend sequence {*}[lsort -integer $order -index 1 [lindex $entry 1]]
+  }
+  return $sequence
+}
+
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -163,8 +188,8 @@ set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set stripe [lsort -integer -index 0 [lindex $stripes $chain]]
   set half [expr {[llength $stripe] / 2}]
-  set west [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+  set west [by_clock_gate [lrange $stripe 0 [expr {$half - 1}]] -increasing]
+  set east [by_clock_gate [lrange $stripe $half end] -decreasing]
   set sequence {}
   foreach unit [concat $west $east] {
     lappend sequence {*}[lindex $unit 2]
