@@ -30,6 +30,17 @@ def work_folder(arguments, *inputs):
     return work
 
 
+def run_openroad(command, environment, log, timeout):
+    """Exit code of an OpenROAD run, with its output in the log."""
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise SessionError("OpenROAD ran past %d s (log %s)" % (timeout, log))
+    return result.returncode
+
+
 def timing_session(arguments, script, corner, sdc, out, log, **settings):
     """Output lines of the script, which ends them with 'done' and reports faults as 'error' lines."""
     if out.exists():
@@ -39,18 +50,13 @@ def timing_session(arguments, script, corner, sdc, out, log, **settings):
                        LAYOUT_PARASITICS="spef", LAYOUT_SPEF=str(Path(arguments.spef).resolve()),
                        LAYOUT_WORK=str(out.parent), LAYOUT_OUT=str(out), **settings)
     command = ["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), str(script)]
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        raise SessionError("OpenROAD ran past %d s (log %s)" % (arguments.timeout, log))
+    returncode = run_openroad(command, environment, log, arguments.timeout)
     lines = out.read_text().splitlines() if out.exists() else []
     errors = [line[6:] for line in lines if line.startswith("error ")]
     if errors:
         raise SessionError("; ".join(errors))
-    if result.returncode != 0 or "done" not in lines:
-        raise SessionError("OpenROAD ended with exit %d (log %s)" % (result.returncode, log))
+    if returncode != 0 or "done" not in lines:
+        raise SessionError("OpenROAD ended with exit %d (log %s)" % (returncode, log))
     faults = spef_faults(log)
     if faults:
         raise SessionError("%d parasitics not read, first: %s" % (len(faults), faults[0]))

@@ -12,7 +12,7 @@ from pathlib import Path
 
 from congestion_count import ENTRY
 from layout_db import overlap
-from layout_session import SessionError, add_session_arguments, timing_session, work_folder
+from layout_session import SessionError, add_session_arguments, run_openroad, timing_session, work_folder
 
 HERE = Path(__file__).resolve().parent
 CLASSES = {
@@ -95,14 +95,9 @@ def wire_lengths(arguments, nets_file, classes, work):
     environment = dict(os.environ, FLOW_HOME=arguments.flow_home, LAYOUT_DEF=str(Path(arguments.def_file).resolve()),
                        LAYOUT_NETS=str(nets_file), LAYOUT_OUT=str(out))
     command = ["openroad", "-python", "-exit", "-no_init", str(HERE / "wire_length.py")]
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        raise ReportError("OpenROAD ran past %d s (log %s)" % (arguments.timeout, log))
-    if result.returncode != 0 or not out.exists():
-        raise ReportError("OpenROAD ended with exit %d (log %s)" % (result.returncode, log))
+    returncode = run_openroad(command, environment, log, arguments.timeout)
+    if returncode != 0 or not out.exists():
+        raise ReportError("OpenROAD ended with exit %d (log %s)" % (returncode, log))
     finished = False
     for line in out.read_text().splitlines():
         match = LENGTH.match(line)
