@@ -11,14 +11,17 @@ returns the winning vector and the eight 8 x 8 blocks with the largest differenc
 stream. Configuration and status are held in an AHB-Lite slave on a separate fabric clock.
 
 The block ``gonbad_adr`` is one flat hard macro in ASAP7 with 19 SRAM macros. The statement of
-work sizes it at about 82,000 cells, and the routed layout holds 113,431 standard cells (section
-Layout results). The core clock ``clk`` runs at 1.35 GHz (740.7 ps) and the fabric clock
-``hclk`` at 400 MHz, asynchronous to it. The behaviour at the ports and registers, with the
-arithmetic of each step, is defined in the Gonbad-ADR interface specification. This plan
-describes how the block is built.
+work sizes it at about 82,000 cells, and synthesis at 8 lanes gives 82,450 cells. The layout
+figures in this plan, from the routed layout of section Layout results with its 113,431 standard
+cells, come from layouts made at 11 lanes and have not been repeated at 8. The core clock
+``clk`` runs at 1.35 GHz (740.7 ps) and the fabric clock ``hclk`` at 400 MHz, asynchronous to
+it. The behaviour at the ports and registers, with the arithmetic of each step, is defined in
+the Gonbad-ADR interface specification. This plan describes how the block is built.
 
-Parameter ``LANES`` sets the number of correlator lanes. It is 11, and 5 to 11 are accepted.
-Results do not depend on it, only the frame time does.
+Parameter ``LANES`` sets the number of correlator lanes. It is 8, the lane count whose synthesis
+comes nearest to the statement of work's size, and 5 to 11 are accepted. Results do not depend
+on it, only the frame time does. The testbench runs at 8 lanes, and ``make bench-lanes`` runs its
+cases and its workload at 5 and 11 lanes.
 
 
 Units
@@ -110,7 +113,7 @@ waits there with its banks and its top 8, and the input stays closed.
 Cycle budget
 ~~~~~~~~~~~~
 
-The step figures below are estimates at ``LANES`` = 11. The frame cycle count is measured by the
+The step figures below are estimates at ``LANES`` = 8. The frame cycle count is measured by the
 testbench's workload run, from the first beat of a frame accepted to the last beat of its result
 accepted, with the input at line rate and the output always ready.
 
@@ -131,11 +134,12 @@ accepted, with the input at line rate and the output always ready.
      - 2,600
      - 10 passes of 4 lags over 256 entries, both projections side by side
    * - CORR
-     - 24,576 and pipeline
-     - 3 passes of 8,192 cycles
+     - 32,768 and pipeline
+     - 4 passes of 8,192 cycles
    * - SCORE
-     - about 195
-     - drain of the last batch of 11 candidates through the sequential comparisons
+     - about 160
+     - drain of the last batch of 8 candidates through the sequential comparisons, 17 cycles
+       each
    * - DIFF
      - 4,096 and pipeline
      - 128 rows of 32 cycles
@@ -143,14 +147,17 @@ accepted, with the input at line rate and the output always ready.
      - 9
      - 9 beats
    * - Frame, estimate
-     - about 35,800
-     - goal at most 38,000
+     - about 44,000
+     - goal at most 46,192
    * - Frame, measured
-     - 35,869
-     - sign-off bench check, run ``+test=workload``, at commit cb0a06b
+     - 44,027
+     - sign-off bench check, run ``+test=workload``, at commit 5f703dd
 
-The correlation takes 8,192 cycles for each of ceil(32/L) passes, and the frame time steps
-with the lane count. Only L = 11 meets the goal.
+The statement of work gives about 38,000 cycles at 11 lanes. The goal at 8 lanes adds the
+fourth pass of 8,192 cycles, which gives 46,192. The correlation takes 8,192 cycles for each of
+ceil(32/L) passes, and the frame time steps with the lane count. L = 8 to 11 meet the goal. The
+measured frames at 5, 8 and 11 lanes differ by their passes and by 17 cycles for each candidate
+of the last batch, which is the rate of the drain.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +194,17 @@ with the lane count. Only L = 11 meets the goal.
      - 43,900
      - 43,900
      - 35,700
+   * - Frame cycles, measured
+     - 68,501
+     - not run
+     - not run
+     - 44,027
+     - not run
+     - not run
+     - 35,869
+
+The measured frames at 5 and 11 lanes come from the workload run of ``make bench-lanes``, and
+the one at 8 lanes from the sign-off bench check, all at commit 5f703dd.
 
 
 Memories
@@ -274,7 +292,10 @@ Pass p gives lane l the row offset j = Lp + l. Within a pass the column offset i
 (columns 4q to 4q + 3). That is 8,192 cycles a pass. Lane l then reads frame row
 96 + py + Lp + r + l, so the L lanes read L consecutive rows that lie in L different banks, and
 all lanes share the column offset and the template word. A lane with Lp + l > 31 holds no
-candidate. It is not ranked and its clock stays gated.
+candidate. It is not ranked and its clock stays gated. At L = 8 the four passes end at j = 31,
+so no lane is idle. The rule serves the lane counts that do not divide 32, 5 and 11 among them,
+at which the last pass has a lane at j = 32. The cases ``outside_grid_py8`` and
+``outside_grid_py16`` put an exact repeat of the template at j = 32, which must not be scored.
 
 Frame rows and columns used by the correlation lie between 104 and 205.
 
@@ -310,13 +331,17 @@ depends on the number of rows and is found by iteration. H is rounded up to whol
 west and 1.35 um (5 rows) north and south. The margins keep the ratio of 1.4, so the die and
 the core have the same aspect.
 
-The bare cell area of the units was estimated at 11,700 um² before any synthesis. The first
-synthesis at ``LANES`` = 11 measured 13,981 um² bare and 15,361 um² with scan flip-flops, and
-677 um² of taps. With the 23,535 um² of macros this gives A\ :sub:`core` = 70,667 um² and a core
-of 314.874 x 224.910 um (5,831 sites by 833 rows), 55.9% utilized (runs, area). The die is
-318.654 x 227.610 um. The placed design filled 56.7% of the core (runs, placement), and the
-routed layout 58%, with its clock tree and hold buffers (``make flow-final`` at commit 4d9eaa9).
-The outline is fixed at RTL freeze.
+The bare cell area of the units was estimated at 11,700 um² before any synthesis. Synthesis at
+``LANES`` = 8 (``make synth`` at commit acae4f8) measured 82,450 cells, 12,402.5 um² bare and
+13,665.6 um² with scan flip-flops, and 669.1 um² of taps. With the 23,535 um² of macros this
+gives A\ :sub:`core` = 67,624.5 um² and a core of 307.692 x 219.780 um (5,698 sites by 814 rows),
+56.0% utilized (``scripts/outline.py`` on that netlist). The die is 311.472 x 222.480 um. The
+outline is fixed at RTL freeze.
+
+The layouts so far were made at ``LANES`` = 11, whose first synthesis measured 15,361 um² with
+scan flip-flops and gave a core of 314.874 x 224.910 um (runs, area). That placed design filled
+56.7% of its core (runs, placement), and the routed layout 58%, with its clock tree and hold
+buffers (``make flow-final`` at commit 4d9eaa9).
 
 Regions
 ~~~~~~~
@@ -328,9 +353,9 @@ Regions
     | ingest, row projection                              (north band) |
     | B0  B1  B2  B3   | template bank, period   | B8  B9  B10 B11     |
     |                  | buffers, period         |                     |
-    |                  | lanes 0 to 5            |                     |
+    |                  | lanes 0 to 3            |                     |
     pt_in   corridor     network, colproj, ctrl    corridor      pt_out
-    | B4  B5  B6  B7   | lanes 6 to 10           | B12 B13 B14 B15     |
+    | B4  B5  B6  B7   | lanes 4 to 7            | B12 B13 B14 B15     |
     |                  | score, difference       |                     |
     | result, AHB-Lite, crossings, hclk tree              (south strip) |
     +------------------------------------------------------------------+
@@ -342,7 +367,7 @@ Regions
 
    * - Region
      - Contents
-     - Size in the core of 314.874 x 224.910 um
+     - Size in the core of 307.692 x 219.780 um
    * - West and east bank groups
      - 8 frame banks each, 2 rows of 4, with a channel beside each pin edge for the wrapper
        registers
@@ -351,13 +376,13 @@ Regions
    * - Centre column
      - Network and column adders at mid-height, lanes above and below, template bank, period
        buffers and period estimator at the north end, score and difference at the south end
-     - about 133 um wide
+     - about 126 um wide
    * - North band
      - Input registers, ingest, row projection
-     - about 23 um tall
+     - about 21 um tall
    * - South strip
      - Result buffer, AHB-Lite, crossings, ``hclk`` tree
-     - about 23 um tall
+     - about 21 um tall
 
 The centre column's width and the north band's height were set from the area table of the
 first synthesis so that each region starts at 60% cell density or less. The project's placement
@@ -564,7 +589,7 @@ builder.
        group's, pass-through stage 1 and stage 2 included
    * - ``clk_branch_column``
      - As ``clk_trunk_centre``
-     - All 18 clock gates and ``clk_column_registers``
+     - Every clock gate and ``clk_column_registers``
    * - ``clk_column_registers``
      - As ``clk_trunk_centre``
      - Every free-running register between the inner channels of the two bank groups, over
@@ -576,10 +601,10 @@ early as the free-running ones. The two side branches share one buffer, so any d
 balances them against the column is common to both and stays out of the variation of the
 pass-through hop.
 
-The tree builder makes 22 trees: one on each of the west, east and column-register branches,
-one on the output of each of the 18 clock gates, and the ``hclk`` tree. Each tree then gets the
-slowest pad buffer in front of its root until one more would pass the latest tree's mean
-arrival at the slow corner. The last step is chosen from one more pad of each size and
+The tree builder makes 19 trees at 8 lanes: one on each of the west, east and column-register
+branches, one on the output of each of the 15 clock gates, and the ``hclk`` tree. Each tree
+then gets the slowest pad buffer in front of its root until one more would pass the latest
+tree's mean arrival at the slow corner. The last step is chosen from one more pad of each size and
 threshold voltage (BUFx2 to BUFx6f, LVT or SLVT), a new size for the last pad, or no change,
 whichever comes closest. The aim is agreement within 3 ps. The trunk, branches and pads are
 then fixed through the repairs.
@@ -663,7 +688,7 @@ Clock gates
 ~~~~~~~~~~~
 
 Each gate is an ``adr_clkgate`` wrapper around an ASAP7 integrated clock gate with its latch
-before the AND. There are 18 gates, one for each lane and one each for the network, the column
+before the AND. There are 15 gates, one for each lane and one each for the network, the column
 projection, the period estimator, the correlation sequencer, the score unit, the difference unit
 and the ingest unit. ``scan_en`` drives the ``SE`` input of all gates. The sequencer, result
 buffer, crossings, registers and pass-through registers are not gated.
