@@ -41,7 +41,7 @@ VIEW = FLOW_HOME=$(FLOW_HOME) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
 .PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final views views-only \
   flow-power-sources flow-image flow-check flow-figures flow-early flow-clean
 
-flow-netlist:
+flow-netlist: synth
 	mkdir -p $(FLOW_RESULTS)
 	cp -p $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp -p $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
