@@ -29,7 +29,10 @@ export DIE_AREA = 0 0 \
   $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y) }')
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
   $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_WIDTH) + $(CORE_MARGIN_X), $(CORE_HEIGHT) + $(CORE_MARGIN_Y) }')
-export BANK_CHANNEL = 6.0
+# Each bank's wrapper registers and hold buffers measure about 45 um2 on the 8-lane layouts,
+# far less than the channel beside its pin edge holds. The channel was 6 um at 11 lanes; at 4
+# um the layout routed without violations, and the 8 um freed widen the centre column.
+export BANK_CHANNEL = 4.0
 export CORRIDOR_HEIGHT = 10.0
 export PASS_THROUGH_PORT_DEPTH = 5.0
 export CORRIDOR_CROSSING_DENSITY = 30
@@ -58,9 +61,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
-export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
-# further options of the tree builder, none by default
-export CLOCK_TREE_OPTIONS ?=
+# The trunk and the trees are built of SLVT buffers. Against LVT ones the registers' mean
+# clock arrival at SS fell from 359 to 303 ps, and the hold buffers from 3,092 to 2,444.
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+CLOCK_TREE_CELLS = $(foreach size,4 4f 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CLOCK_TREE_OPTIONS ?= -buf_list {$(CLOCK_TREE_CELLS)}
 export CLOCK_TRUNK_SETBACK = 3.0
 export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
