@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/gonbad_adr.toml
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean \
-  chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks
+  chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers
 
 all: views
 
@@ -136,7 +136,14 @@ views-copy:
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 
-checks: four-state equiv chain-flush layout-figures sow-report liberty-check
+# hold buffers of the final layout by endpoint class
+hold-buffers:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/hold_buffers.py --netlist $(FINAL_DIR)/gonbad_adr.v --def $(FINAL_DIR)/gonbad_adr.def \
+	  --flow-home $(FLOW_HOME) --expect-some > $(CHECKS_DIR)/hold_buffers.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/hold_buffers.txt; exit $$status
+
+checks: four-state equiv chain-flush layout-figures sow-report liberty-check hold-buffers
 
 # the whole sign-off on the final layout, then the own checks
 signoff: views
