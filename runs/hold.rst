@@ -52,7 +52,7 @@ Each exited with status 1::
 Not checked. The classes come from connectivity alone. No hold slack was read, so a buffer whose
 endpoints fall in two classes is counted in the first (281 in A, 287 in B), even where the hold
 check that called for it belongs to the other class. The causes of the pass-through, SRAM and
-register-to-register classes were not examined. The 8-lane layouts have not been counted.
+register-to-register classes were not examined on the 11-lane layouts.
 
 =====================  ======  ======  ========  ======  ======  ========
 Class                  A       Share   A um2     B       Share   B um2
@@ -99,3 +99,41 @@ gates, and between the gated and ungated trees, that exceeds what a direct Q to 
 The clock skew at each hop was not measured. A chain order that keeps the flip-flops of each
 clock gate together would remove most of these crossings, and balancing the insertion delays of
 the gate trees would reduce the buffers on the crossings that remain.
+
+At 8 lanes
+----------
+
+The first 8-lane layout (flow at acae4f8) held 7,428 hold buffers among 100,028 standard cells.
+Two thirds were again scan shift, and 4,164 of them sat on SI hops between the trees of two
+different clock gates, or between a gated and the free-running tree. The scan stitch then
+ordered each chain by height alone, so a chain passed from one gate's tree to another's about
+every eighth flip-flop, and each such hop carries the difference of two insertion delays.
+
+The stitch now keeps the flip-flops of one clock gate, or of the free-running tree, together in
+each half of a stripe, groups in the order of their mean height (``flow/scan_stitch.tcl``).
+Hops across gate trees fell from 2,202 to 218. The later changes of the closure runs
+(runs/closure.rst) took off the rest: the pass-through clocks trimmed before the global-route
+repair, and the SLVT clock tree, whose lower insertion leaves less on-chip variation for hold to
+cover. Counted with ``make hold-buffers`` on the final layout of the flow at 78401bc:
+
+=====================  ==========  ======  =========  ======
+Class                  First       Share   Final      Share
+=====================  ==========  ======  =========  ======
+scan shift             4,988       67.2%   728        28.7%
+SRAM input             236         3.2%    87         3.4%
+pass-through           1,034       13.9%   838        33.1%
+port                   141         1.9%    151        6.0%
+register to register   951         12.8%   716        28.3%
+other                  78          1.1%    14         0.6%
+total                  7,428       100%    2,534      100%
+standard cells         100,028             95,099
+=====================  ==========  ======  =========  ======
+
+The pass-through class is now the largest. Its 256 chains start at the ``pt_in`` ports, whose
+minimum input delay of 0 counts from the registers' mean clock arrival. Stage 1 is clocked about
+25 ps ahead of that mean, and the 5% on-chip variation on the two clock paths, which share only
+the trunk, takes most of it back, so each bit still needs about three buffers at the fast corner.
+A larger offset would move stage 1 out of the window that sign-off allows registers on port
+paths, so the class stays. The register-to-register buffers lie mostly in u_ingest, u_result, u_cdc
+and u_network. Their cause was not examined; the units that face ``hclk`` suggest the paths
+between the two clocks that shift mode times, which was not checked.

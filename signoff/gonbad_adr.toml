@@ -96,3 +96,15 @@ fails = "bench"
 name = "header_unmarked"
 patch = "tests/faults/header_unmarked.patch"
 fails = "bench"
+
+[[rebuilt]]
+committed = "views/gonbad_adr.lef"
+built = "build/views/gonbad_adr.lef"
+
+[[rebuilt]]
+committed = "views/gonbad_adr_*.lib"
+built = "build/views/gonbad_adr_*.lib"
+
+[[rebuilt]]
+committed = "views/gonbad_adr_*.sdc"
+built = "build/views/gonbad_adr_*.sdc"
