@@ -18,9 +18,14 @@ proc span {low high} {
 }
 
 # frame input, north over the centre third
-set frame_pins [concat [bus_bits s_axis_tdata 128] s_axis_tvalid s_axis_tlast s_axis_tready]
+# The ready output stands at the east end of the third, apart from the inputs. Among them its
+# port buffer found no room next to the pin, whose row the input buffers fill, and the wire to
+# the pin that the timing model leaves out cost 2.4 ps.
+set frame_pins [concat [bus_bits s_axis_tdata 128] s_axis_tvalid s_axis_tlast]
+set frame_end [expr {2.0 * $die_width / 3.0}]
 set_io_pin_constraint -pin_names $frame_pins -group -order \
-  -region top:[span [expr {$die_width / 3.0}] [expr {2.0 * $die_width / 3.0}]]
+  -region top:[span [expr {$die_width / 3.0}] [expr {$frame_end - 5.0}]]
+set_io_pin_constraint -pin_names s_axis_tready -region top:[span [expr {$frame_end - 3.0}] [expr {$frame_end - 1.0}]]
 
 # pass-through bus, in line with the corridor between the bank rows
 set corridor_bottom 0

@@ -1,3 +1,4 @@
+source $::env(FLOW_SCRIPTS)/output_cells.tcl
 write_def $::env(RESULTS_DIR)/3_place.def
 
 # placed timing, worst at the slow corner
