@@ -145,9 +145,12 @@ hold-buffers:
 
 checks: four-state equiv chain-flush layout-figures sow-report liberty-check hold-buffers
 
-# the whole sign-off on the final layout, then the own checks
+# the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
+# the release bars
+SIGNOFF_FLAGS ?=
+
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/gonbad_adr -j 4
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/gonbad_adr -j 4
 	$(MAKE) checks
 
 test: model-test cases-check lint bench
