@@ -371,12 +371,12 @@ Regions
    * - West and east bank groups
      - 8 frame banks each, 2 rows of 4, with a channel beside each pin edge for the wrapper
        registers
-     - 4 x 22.734 = 90.936 um wide (bank and channel rounded up to whole sites), about
+     - 4 x 20.736 = 82.944 um wide (bank and channel rounded up to whole sites), about
        2 x 84.0 + 10.0 = 178 um tall
    * - Centre column
      - Network and column adders at mid-height, lanes above and below, template bank, period
        buffers and period estimator at the north end, score and difference at the south end
-     - about 126 um wide
+     - about 142 um wide
    * - North band
      - Input registers, ingest, row projection
      - about 21 um tall
@@ -399,7 +399,7 @@ these rules.
 * Banks go in index order from west to east in both groups. Banks 0 to 3 and 8 to 11 form the
   upper row, banks 4 to 7 and 12 to 15 the lower row. Banks b and b + 8 are then always one
   group width apart, and b and b + 4 one row apart.
-* Each bank keeps a channel of 6.0 um beside its pin edge for its wrapper registers.
+* Each bank keeps a channel of 4.0 um beside its pin edge for its wrapper registers.
 * The two bank rows leave a gap of at least 10.0 um at mid-height, which is the pass-through
   corridor.
 * The row period buffer, the template bank and the column period buffer stand at the north
@@ -432,7 +432,7 @@ global placement.
    * - Read registers of the small memories
      - The flip-flops that the outputs of the template bank or of a period buffer reach within
        two gates, and the gates between that serve only them
-     - The 6.0 um channel beside that memory's pin edge, over its height
+     - The 4.0 um channel beside that memory's pin edge, over its height
    * - Pass-through stage 1 and stage 2
      - The 256 flip-flops of each stage
      - The corridor height at the west and at the east core edge, long enough for three times
@@ -454,9 +454,10 @@ The read registers of the frame banks are not held. The column adders take all 1
 next cycle at mid-height, and held in the pin channels these registers stood up to 140 um from
 them (runs, placement). Left free, they are placed between their bank and the centre column.
 
-The channels beside the frame banks' pin edges, about 12% of the core, therefore stay nearly
-empty (runs, placement). This is a known weakness of the floorplan. The channel width is kept for
-the routing of the wrapper pins, and a narrower channel has not been tried.
+The channels beside the frame banks' pin edges were 6.0 um at 11 lanes and stayed nearly empty
+(runs, placement). A bank's wrapper registers and their hold buffers measure about 45 um² on the
+8-lane layouts, and the channels are now 4.0 um, which routed without violations and leaves the
+8 um gained to the centre column (runs, closure). Narrower channels have not been tried.
 
 Pins
 ~~~~
@@ -564,8 +565,10 @@ takes the clock to the die centre and into three branches, the tree builder make
 below the branches, and a balancing step then sets every leaf tree to the same mean arrival with
 pad buffers in front of its root.
 
-The trunk and branch buffers are BUFx16f cells, placed by the flow's step before the tree
-builder.
+The trunk and branch buffers are SLVT BUFx16f cells, placed by the flow's step before the tree
+builder, which builds the leaf trees of SLVT buffers (BUFx4 to BUFx24). Against LVT buffers the
+registers' mean clock arrival at SS fell from 359 to 303 ps, and the hold buffers from 3,092 to
+2,444 (runs, closure). They are the only SLVT cells outside the repairs.
 
 .. list-table::
    :header-rows: 1
@@ -728,7 +731,10 @@ behind it.
 The chains are stitched by location after global placement. Each chain covers one of 24
 stripes of the core, ordered from west to east and sized so that the chain lengths differ by at
 most one. A chain runs up the west half of its stripe and down the east half, so that it starts
-and ends at its two pins on the south edge. Each ``scan_in`` pin has a port buffer that the
+and ends at its two pins on the south edge. In each half the flip-flops of one clock gate, or
+of the free-running tree, follow each other, groups in the order of their mean height, because
+a hop between two gates' trees carries the difference of their insertion delays and needed hold
+buffers on nine hops in ten (runs, hold). Each ``scan_in`` pin has a port buffer that the
 repairs keep, and each ``scan_out`` pin keeps its port buffer, which takes the last flip-flop of
 the chain in place of the tie cell.
 
@@ -740,8 +746,8 @@ two stages of a synchronizer stay next to each other in a chain. The SRAM macros
 chain.
 
 In the RTL ``scan_in`` is unused and ``scan_out`` is tied low. On the routed layout of ``make
-flow-final`` at commit 4d9eaa9 the chains hold 788 to 789 flip-flops each, and three lockup
-latches (``scan_lockup_*``) lie on chains 13, 14 and 15. The chain flush test, a shift
+flow-final`` at commit 78401bc the chains hold 721 to 722 flip-flops each, and three lockup
+latches (``scan_lockup_*``) lie on chains 12, 13 and 14. The chain flush test, a shift
 simulation through each chain, passes on the routed netlist (``make chain-flush``).
 
 
@@ -772,10 +778,11 @@ The grid has one supply pair, VDD and VSS, for the whole block.
      - Straps 0.544 um wide on a 10.8 um pitch.
    * - M8
      - horizontal
-     - Main mesh, straps 1.6 um wide on a 21.6 um pitch.
+     - Main mesh, straps 2.0 um wide (the deck's largest) at 1.0 um spacing, every 7.2 um for
+       each supply.
    * - M9
      - vertical
-     - Main mesh, straps 1.6 um wide on a 21.6 um pitch. The supply pins of the block.
+     - Main mesh, as M8. The supply pins of the block.
 
 The standard-cell rails connect to M5 directly, and the macro grid keeps the halo of 1.0 um
 around each macro.
@@ -783,8 +790,10 @@ around each macro.
 Feed model
 ~~~~~~~~~~
 
-The block is fed by bumps over M9. Each supply has a square grid of bumps on a 50 um pitch. The
-VDD grid is centred on the die, and the VSS grid is offset from it by 25 um in both directions.
+The block is fed by bumps over M9. Each supply has a square grid of bumps on a 50 um pitch, and
+both supplies use the same pitch and pad size. The VDD grid lies 12.5 um below and left of the
+die centre and the VSS grid 12.5 um above and right of it, so both supplies get the same number
+of bumps for any outline, and no figure of the model is set for one supply alone.
 A bump pad is 16 um square and is centred on the M9 strap of its supply that lies nearest to its
 grid point, which puts each pad on its supply. A pad feeds that strap along its whole width, not
 at one point. The sign-off configuration holds this model in ``power.sources``, as feed points
@@ -799,8 +808,8 @@ flow-power-sources``.
      - Bumps over the die
      - Feed points
    * - VDD
-     - 35
-     - 315
+     - 24
+     - 216
    * - VSS
      - 24
      - 216
@@ -813,19 +822,20 @@ testbench's workload. The block is flat, and the whole budget belongs to this le
 feed point per bump the drop was estimated at about 3.4%, over the limit, while pad-sized feed
 regions pass, so the feed model decides the result.
 
-The flow's own drop analysis in the final report of ``make flow-final`` at commit 4d9eaa9 read
-4.7% on each rail. It uses the flow's default feed points, not the bump model above, and does
-not show whether the limit is met. Static IR drop with the bump model: not yet measured.
-
 The power figures for the analysis are the macro estimates above (68.5 mW) and the standard
-cells as measured on the workload. Standard-cell power: not yet measured.
+cells as measured on the workload. On the first 8-lane layout with the earlier mesh of 1.6 um
+straps every 21.6 um, the drop was 4.65% on VDD and 4.18% on VSS, worst in the strips along the
+die edges that hold no bump of that supply, whose current crosses the M8 and M9 mesh sideways.
+The wider and denser mesh above brought it to 1.95% and 2.14% (runs, power). The figures of the
+final layout are those of the whole sign-off run (runs, signoff).
 
 
 Threshold voltage
 -----------------
 
-LVT is the default for all cells. The repair steps may use SLVT on the network and lane paths,
-up to 25% of all cells, which is the chip's leakage budget for this block. The count is taken by
+LVT is the default for all cells. The clock trunk and trees are SLVT, and the repair steps may
+use SLVT on any path short of time, up to 25% of all cells, which is the chip's leakage budget
+for this block. The count is taken by
 a script of the project on the final netlist, over all standard cells except tap and filler
 cells, which would otherwise dilute it. RVT cells occur only as tap cells and as the port
 drivers that the constraints assume outside the block. On the routed layout of ``make

@@ -1,19 +1,20 @@
 Area and outline at first synthesis
 ===================================
 
-The full design at ``LANES = 11`` was synthesized at the slow corner (SS) with LVT and SLVT
+The full design at ``LANES = 8`` was synthesized at the slow corner (SS) with LVT and SLVT
 cells against the functional constraints (``constraints/func.sdc``, core clock 740.7 ps), with
 the SRAMs as black boxes from their Liberty views. The cells were then counted and measured by
-unit from the flat netlist, whose cell names begin with the instance of their unit.
+unit from the flat netlist, whose cell names begin with the instance of their unit. The lane
+count is 8, the count that comes nearest the statement of work's 82,000 cells (section Lane
+count below); the first synthesis at 11 lanes is kept in that section.
 
-Source: RTL at commit ecee146, constraints at bdf104e and the synthesis script at 8969f58
-(the same content as when the table was made).
+Source: RTL at commit acae4f8 (the same netlist as the RTL at 28d13a3, whose changes are
+assertions only), constraints at bdf104e and the synthesis script at 703be1b.
 
 Commands, from the repository root::
 
-    make -f tools/synth.mk synth
+    make synth
     python3 scripts/outline.py build/synth/gonbad_adr.v
-    sta -no_init -exit scripts/unit_slack.tcl
 
 Cells and area by unit
 ----------------------
@@ -26,38 +27,38 @@ an asynchronous reset. Areas are in um².
 ===================  ==============  ======  ======  ==========  =====  ========  =========
 Instance             Module          Copies  Cells   Flip-flops  SLVT   Area      With scan
 ===================  ==============  ======  ======  ==========  =====  ========  =========
-u_lane               adr_lane            11  20,117       3,652  3,900   2,977.8    3,244.0
-u_network            adr_network          1  17,796       2,367    493   2,802.2    2,974.8
-u_period             adr_period           1  15,465       3,147  1,987   2,293.1    2,522.5
-u_score              adr_score            1   8,881       1,839    333   1,305.6    1,439.7
-u_diff               adr_diff             1   7,869       2,146    546   1,184.0    1,340.5
-u_colproj            adr_colproj          1   7,966       1,449  1,143   1,225.4    1,331.1
-u_bank               adr_bank            16   4,480       2,064     50     881.8    1,032.3
-u_ingest             adr_ingest           1   3,850         917    419     577.5      644.3
+u_period             adr_period           1  15,485       3,147  2,110   2,292.5    2,521.9
+u_lane               adr_lane             8  14,601       2,656  2,677   2,162.2    2,355.9
+u_network            adr_network          1  13,219       1,779    380   2,084.5    2,214.2
+u_score              adr_score            1   8,727       1,839    325   1,288.1    1,422.1
+u_diff               adr_diff             1   7,769       2,146    415   1,187.8    1,344.3
+u_colproj            adr_colproj          1   7,863       1,449    841   1,213.0    1,318.6
+u_bank               adr_bank            16   4,970       2,064     44     902.9    1,053.4
+u_ingest             adr_ingest           1   3,831         917    441     574.6      641.5
 u_passthru           adr_passthru         1     768         512      0     160.5      197.8
-(between units)      gonbad_adr           1   3,426           0    580     170.4      170.4
-u_result             adr_result           1     767         262     40     128.6      147.7
-u_corrseq            adr_corrseq          1     697         214     27     107.1      122.7
-u_cdc                adr_cdc              1     410         165      6      71.1       83.2
-u_ctrl               adr_ctrl             1     165          64      2      29.1       33.8
-u_tbank              adr_tbank            1     141          65      1      27.7       32.5
+u_result             adr_result           1     770         262     18     129.7      148.8
+(between units)      gonbad_adr           1   2,861           0    418     142.1      142.1
+u_corrseq            adr_corrseq          1     638         196     28      98.4      112.7
+u_cdc                adr_cdc              1     411         165      3      71.1       83.1
+u_ctrl               adr_ctrl             1     166          64      2      29.1       33.8
+u_tbank              adr_tbank            1     140          65      0      27.7       32.5
 u_ahb                adr_ahb              1      69          27      1      11.7       13.7
-u_pbuf_row           adr_pbuf             1      50          17      1       8.2        9.4
-u_pbuf_col           adr_pbuf             1      51          17      2       8.2        9.4
-clock gates          adr_clkgate         18      53           0      4       8.2        8.2
-u_core_rst_sync      adr_rst_sync         1       6           4      1       1.4        1.6
+u_pbuf_col           adr_pbuf             1      52          17      0       8.3        9.5
+u_pbuf_row           adr_pbuf             1      51          17      1       8.2        9.5
+clock gates          adr_clkgate         15      47           0      2       7.1        7.1
+u_core_rst_sync      adr_rst_sync         1       6           4      1       1.5        1.6
 u_fab_rst_sync       adr_rst_sync         1       6           4      0       1.4        1.6
-**total**                                    93,033      18,932  9,536  13,981.3   15,361.1
+**total**                                    82,450      17,330  7,707  12,402.5   13,665.6
 ===================  ==============  ======  ======  ==========  =====  ========  =========
 
-The clock gates count the enable logic that synthesis grouped with them (``X_start | X_busy |
-rst``). The cells between units are mostly buffers and inverters on nets that cross units.
+The clock gates count the enable logic that synthesis grouped with them. The cells between
+units are mostly buffers and inverters on nets that cross units.
 
-The netlist also holds the 19 SRAM macros. Its 18 clock gates (ICGx2_ASAP7_75t_L) are counted
-with the cells. Of the 18,932 flip-flops, 18,928 become scan flip-flops. SLVT cells are
-9,536 of 93,033, or 10.3% (the limit is 25%). No DFFHQx4, SDF or fractional-size cell is used.
+The netlist also holds the 19 SRAM macros. Its 15 clock gates (ICGx2_ASAP7_75t_L) are counted
+with the cells. Of the 17,330 flip-flops, 17,326 become scan flip-flops. SLVT cells are
+7,707 of 82,450, or 9.3% (the limit is 25%). No DFFHQx4, SDF or fractional-size cell is used.
 
-The bare cell area is 13,981 um², against the plan's estimate of at least 11,700 um².
+The bare cell area is 12,402 um², against the plan's estimate of at least 11,700 um².
 
 Outline
 -------
@@ -75,22 +76,23 @@ every macro in each row that it spans, which gives 23,231 cells.
 =======================================  =============
 Term                                     Value
 =======================================  =============
-standard cells with scan flip-flops      15,361.1 um²
-taps (23,231 cells)                      677.4 um²
+standard cells with scan flip-flops      13,665.6 um²
+taps (22,946 cells)                      669.1 um²
 macros (19)                              23,535.1 um²
-sum                                      39,573.6 um²
-core area, sum / 0.56                    70,667.2 um²
-height, sqrt(70,667.2 / 1.4)             224.670 um
-height on the row grid (833 x 0.270)     224.910 um
-width, 1.4 x 224.910                     314.874 um
-width on the site grid (5,831 x 0.054)   314.874 um
-core                                     314.874 x 224.910 um
-core area                                70,818.3 um²
-starting utilization                     55.9%
+sum                                      37,869.7 um²
+core area, sum / 0.56                    67,624.5 um²
+height, sqrt(67,624.5 / 1.4)             219.780 um
+height on the row grid (814 x 0.270)     219.780 um
+width, 1.4 x 219.780                     307.692 um
+width on the site grid (5,698 x 0.054)   307.692 um
+core                                     307.692 x 219.780 um
+core area                                67,624.5 um²
+starting utilization                     56.0%
 =======================================  =============
 
-The core is 314.874 um wide (east-west) and 224.910 um tall. The margin between core and die
-is left to the floorplan.
+The core is 307.692 um wide (east-west) and 219.780 um tall. With margins of 1.89 um east and
+west and 1.35 um north and south the die is 311.472 x 222.480 um, 69,296 um², which the
+specification's goal bounds at 69,300 um².
 
 Cell area by floorplan region
 -----------------------------
@@ -101,26 +103,29 @@ that the cells need at 60% density.
 ===================  ===============================================  ========  ========
 Region               Units                                            Cells     At 60%
 ===================  ===============================================  ========  ========
-centre column        lanes, network, colproj, sequencer, period,      13,033.9  21,723.2
+centre column        lanes, network, colproj, sequencer, period,      11,348.3  18,913.8
                      score, difference, template bank and period
                      buffer registers, their clock gates
-bank channels        read registers of the 16 frame banks              1,032.3   1,720.5
-north band           ingest                                              645.2   1,075.3
-south strip          result, CDC, control, AHB, reset synchronizers      281.6     469.3
+bank channels        read registers of the 16 frame banks              1,053.4   1,755.7
+north band           ingest                                              641.5   1,069.2
+south strip          result, CDC, control, AHB, reset synchronizers      282.6     471.0
 corridor             pass-through registers                              197.8     329.7
-between units        buffers and inverters on long nets                  170.4     284.0
+between units        buffers and inverters on long nets                  142.1     236.8
 ===================  ===============================================  ========  ========
 
 With the template bank and the two period buffers (1,063 um² of macro), the centre column needs
-22,786 um², which over the full core height is a column about 101 um wide.
+19,977 um², which over the full core height is a column about 91 um wide. The floorplan gives it
+about 142 um between the banks' channels, and the regions of the centre column started at 48 to
+53% cell density on the final layout, after buffers, repair and the clock tree (runs, closure).
 
 Lane count
 ----------
 
-The plan sets 11 lanes and accepts 5 to 11. The count at 11 is about 13% over the planned
-82,000 cells, so the lane count was also tried at 5 and 8, each with
-``make -f tools/synth.mk synth LANES=N SYNTH_DIR=build/synth/lanes_N``. The design was not
-padded or cut. Each lane adds about 1,830 cells, and the network grows with it.
+The plan first set 11 lanes and accepts 5 to 11. The count at 11 was about 13% over the
+planned 82,000 cells, so the lane count was also tried at 5 and 8, each with
+``make -f tools/synth.mk synth LANES=N SYNTH_DIR=build/synth/lanes_N`` (synthesis script at
+8969f58). The design was not padded or cut. Each lane adds about 1,830 cells, and the network
+grows with it. LANES = 8 comes nearest the statement of work's size and is the top's default.
 
 ======  ======  ==========  ======  ========  ==================  =====
 Lanes   Cells   Flip-flops  SLVT    Area um²  Core um             Util.
@@ -134,13 +139,12 @@ Timing at synthesis
 -------------------
 
 The estimate of the layout that synthesis makes (wire loads by a rough placement, buffers on
-wide nets and at the ports, the clock taken as ideal at the registers) misses 740.7 ps by 1 ps
-(``build/synth/synth.log``). Its latest path runs from ``s_axis_tdata`` (input budget 333 ps)
-into the row-sum adders of ``u_ingest``. The plain timing of ``build/synth/results.txt``, with
-wire loads by fan-out and no buffering of wide nets, gives WNS -193.0 ps and TNS -47,928 ps.
-Its 20 worst endpoints (``build/synth/paths.txt``) are the partial products of the period
-estimator's multipliers, whose ``op_b`` register feeds four of them, and the products of the
-lanes, fed by ``u_network.lane_tmpl``.
+wide nets and at the ports, the clock taken as ideal at the registers) meets 740.7 ps with 0 ps
+to spare at 8 lanes (``build/synth/synth.log``). Its latest path runs inside ``u_ingest``, from
+``mul_bits`` to ``mul_prod``. The plain timing of ``build/synth/results.txt``, with wire loads by
+fan-out and no buffering of wide nets, gives WNS -135.3 ps and TNS -56,344 ps.
+
+The unit table below was made at 11 lanes and was not repeated at 8.
 
 Timed by OpenSTA with ideal clocks and no wires (``scripts/unit_slack.tcl``), three endpoints
 fail, all by gate delay alone:

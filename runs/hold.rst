@@ -111,28 +111,28 @@ every eighth flip-flop, and each such hop carries the difference of two insertio
 
 The stitch now keeps the flip-flops of one clock gate, or of the free-running tree, together in
 each half of a stripe, groups in the order of their mean height (``flow/scan_stitch.tcl``).
-Hops across gate trees fell from 2,202 to 218. The later changes of the closure runs
+Hops across gate trees fell from 2,202 to 235. The later changes of the closure runs
 (runs/closure.rst) took off the rest: the pass-through clocks trimmed before the global-route
 repair, and the SLVT clock tree, whose lower insertion leaves less on-chip variation for hold to
-cover. Counted with ``make hold-buffers`` on the final layout of the flow at 78401bc:
+cover. Counted with ``make hold-buffers`` on the final layout of the flow at 6d2c788:
 
 =====================  ==========  ======  =========  ======
 Class                  First       Share   Final      Share
 =====================  ==========  ======  =========  ======
-scan shift             4,988       67.2%   728        28.7%
-SRAM input             236         3.2%    87         3.4%
-pass-through           1,034       13.9%   838        33.1%
-port                   141         1.9%    151        6.0%
-register to register   951         12.8%   716        28.3%
-other                  78          1.1%    14         0.6%
-total                  7,428       100%    2,534      100%
-standard cells         100,028             95,099
+scan shift             4,988       67.2%   831        28.7%
+SRAM input             236         3.2%    150        5.2%
+pass-through           1,034       13.9%   1,022      35.3%
+port                   141         1.9%    131        4.5%
+register to register   951         12.8%   741        25.6%
+other                  78          1.1%    18         0.6%
+total                  7,428       100%    2,893      100%
+standard cells         100,028             95,353
 =====================  ==========  ======  =========  ======
 
 The pass-through class is now the largest. Its 256 chains start at the ``pt_in`` ports, whose
 minimum input delay of 0 counts from the registers' mean clock arrival. Stage 1 is clocked about
 25 ps ahead of that mean, and the 5% on-chip variation on the two clock paths, which share only
-the trunk, takes most of it back, so each bit still needs about three buffers at the fast corner.
+the trunk, takes most of it back, so each bit still needs about four buffers.
 A larger offset would move stage 1 out of the window that sign-off allows registers on port
 paths, so the class stays. The register-to-register buffers lie mostly in u_ingest, u_result, u_cdc
 and u_network. Their cause was not examined; the units that face ``hclk`` suggest the paths
