@@ -9,9 +9,9 @@ classification engine on the east, and the 256-bit bus between the two passes th
 behaviour at the ports and registers is defined in the Gonbad-ADR interface specification. These
 notes give what the chip needs to place, connect, clock, time, test and power the block.
 
-Figures marked *trial* come from the routed 11-lane layout B (the flow at commit c406684), from
-which the views were built as a trial with the scripts of commit 9a668dc. They are to be
-replaced by those of the signed-off 8-lane layout.
+The figures in these notes are those of the final layout at ``LANES`` = 8, the flow at commit
+6d2c788, and of the views built from it (commit 51e9d8b). The run record Hand-off views and the
+statement of work's report gives the commands that measured them.
 
 
 Views
@@ -67,16 +67,14 @@ port: each maximum delay includes the mean arrival at the slow corner, and each 
 the mean arrival at the fast corner. The SDC views give both figures in their first lines.
 
 ``make liberty-check`` compares the clock-to-output arcs of the fast view, derated as above,
-with flat timing of the routed layout at FF for eight outputs. On the trial views the
-comparison fails: the arcs leave out the delay of the wire from the last output buffer to the
-pin. The view of ``m_axis_tdata[0]``, whose output buffer drives 5.9 ps of wire to its pin,
-is 7.1 ps faster than flat timing, and the other seven outputs are within 2.6 ps (*trial*, run
-record Hand-off views and the statement of work's report). Until this is mended, the chip's
-setup check at the block's outputs must allow 8 ps for it. The early arcs are short by the same
-amount, which leaves hold at the receiving registers on the safe side.
+with flat timing of the routed layout at FF for eight outputs. The last cell of each output
+stands at its pin, so the wire that the view leaves out is short. On the final views the
+comparison passes: every arc, late and early, is within 0.95 ps of flat timing, against a
+tolerance of 2 ps. The largest differences are on ``pt_out[0]``, where the view is 0.70 ps
+faster late and 0.95 ps faster early.
 
-The outline is a rectangle 1.4 times as wide as it is tall, fixed at RTL freeze. The 8-lane die
-is 311.472 x 222.480 um, with a core of 307.692 x 219.780 um.
+The outline is a rectangle 1.4 times as wide as it is tall, fixed at RTL freeze. The die is
+311.472 x 222.480 um, with a core of 307.692 x 219.780 um.
 
 
 Pins
@@ -84,7 +82,7 @@ Pins
 
 Pins on the west and east edges are on M4 and M6, pins on the north and south edges on M5, and
 the scan pins on M5 and M7. M8 and M9 over the block hold its power mesh, and no
-chip signal crosses the block. The table is generated from the committed LEF view (*trial*).
+chip signal crosses the block. The table is generated from the committed LEF view.
 
 .. include:: pins.rst
 
@@ -103,8 +101,8 @@ is on ``hclk``. In scan shift both clock pins take the tester clock at 200 MHz, 
 The insertion delay from each clock pin to the registers is in the Liberty views. The chip's
 clock tree must deliver each clock to the block's pin earlier than to the chip's own registers
 that exchange data with the block, by the block's mean arrival at that corner, so that both
-sides see the clock edge together. The mean arrivals below were measured by ``make views``
-(*trial*).
+sides see the clock edge together. The mean arrivals below were measured by ``make views`` and
+stand in the first lines of the SDC views.
 
 .. list-table::
    :header-rows: 1
@@ -114,14 +112,14 @@ sides see the clock edge together. The mean arrivals below were measured by ``ma
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 377.3 ps
-     - 229.6 ps
+     - 309.8 ps
+     - 197.1 ps
    * - ``hclk``
-     - 409.9 ps
-     - 231.5 ps
+     - 322.4 ps
+     - 182.9 ps
 
-The ``hclk`` tree is padded towards the latency of ``clk``. On the trial layout it arrives
-32.6 ps after ``clk`` at the slow corner and 1.9 ps after it at the fast corner.
+The ``hclk`` tree is padded towards the latency of ``clk``. It arrives 12.6 ps after ``clk`` at
+the slow corner and 14.2 ps before it at the fast corner.
 
 
 Port timing
@@ -167,11 +165,11 @@ of wire. ``rst_n`` and ``hresetn`` have no budget but a maximum delay of one cor
 reset synchronizers in functional mode, and the scan ports have a budget in ``shift`` alone.
 
 Counted from the clock pin, as in the SDC views, the functional budgets become the delays
-below, with the trial arrivals above. A maximum input delay adds the arrival at the slow corner
+below, with the arrivals above. A maximum input delay adds the arrival at the slow corner
 to the budget and a maximum output delay subtracts it. The minimum delays are the arrival at
 the fast corner, added for inputs and subtracted for outputs.
 
-.. list-table:: Functional port delays from the clock pin (*trial*)
+.. list-table:: Functional port delays from the clock pin
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -181,40 +179,41 @@ the fast corner, added for inputs and subtracted for outputs.
      - Output, max
      - Output, min
    * - ``s_axis_*``
-     - 710.3 ps
-     - 229.6 ps
-     - -44.3 ps
-     - -229.6 ps
+     - 642.8 ps
+     - 197.1 ps
+     - 23.2 ps
+     - -197.1 ps
    * - ``m_axis_*``
-     - 673.3 ps
-     - 229.6 ps
-     - -81.3 ps
-     - -229.6 ps
+     - 605.8 ps
+     - 197.1 ps
+     - -13.8 ps
+     - -197.1 ps
    * - ``pt_*``
-     - 784.3 ps
-     - 229.6 ps
-     - 29.7 ps
-     - -229.6 ps
+     - 716.8 ps
+     - 197.1 ps
+     - 97.2 ps
+     - -197.1 ps
    * - ``ahb_*``
-     - 1,659.9 ps
-     - 231.5 ps
-     - 690.1 ps
-     - -231.5 ps
+     - 1,572.4 ps
+     - 182.9 ps
+     - 777.6 ps
+     - -182.9 ps
 
 
 Margins for the chip's timing
 -----------------------------
 
 The block's own timing against the port budgets leaves the slack below, in functional mode,
-with setup at the slow corner and hold at the fast corner (*trial*, ``make port-slack``). A chip
-whose interface paths take less than the budgets gains the difference, and one whose paths take
-more loses it. The frame stream inputs leave almost nothing, so the front end must keep to its
-333 ps. Flat timing of the chip sees the block's boundary with the chip's own clock tree and
-wires, and can read the hold slack inside the block a few ps lower than the block's own timing
-does. The smallest hold slacks below, at the AHB-Lite inputs and inside the block, are the
-ones for the chip's flat timing to confirm.
+with setup at the slow corner and hold at the fast corner (``make port-slack`` on the layout of
+the flow at 6d2c788). A chip whose interface paths take less than the budgets gains the
+difference, and one whose paths take more loses it. The frame stream inputs leave the least
+setup slack, 22.3 ps, so the front end must keep to its 333 ps. Flat timing of the chip sees the
+block's boundary with the chip's own clock tree and wires, and can read the hold slack inside
+the block a few ps lower than the block's own timing does. The smallest hold slacks below, at
+the AHB-Lite inputs, at ``pt_in`` and inside the block, are the ones for the chip's flat timing
+to confirm.
 
-.. list-table:: Worst slack at the port groups, functional mode (*trial*)
+.. list-table:: Worst slack at the port groups, functional mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -222,32 +221,57 @@ ones for the chip's flat timing to confirm.
      - Setup at SS
      - Hold at FF
    * - Frame stream inputs (``s_axis_tdata``, ``tvalid``, ``tlast``)
-     - +1.0 ps
-     - +18.3 ps
+     - +22.3 ps
+     - +17.8 ps
    * - ``s_axis_tready``
-     - +132.5 ps
-     - +68.6 ps
+     - +139.4 ps
+     - +95.1 ps
    * - Result stream outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-     - +196.5 ps
-     - +43.9 ps
+     - +193.7 ps
+     - +47.5 ps
    * - ``m_axis_tready``
-     - +86.7 ps
-     - +19.7 ps
+     - +56.8 ps
+     - +20.8 ps
    * - ``pt_in``
-     - +32.4 ps
-     - +18.2 ps
+     - +65.1 ps
+     - +13.6 ps
    * - ``pt_out``
-     - +125.8 ps
-     - +51.4 ps
+     - +133.2 ps
+     - +46.5 ps
    * - AHB-Lite inputs
-     - +844.1 ps
-     - +10.7 ps
+     - +830.3 ps
+     - +10.5 ps
    * - AHB-Lite outputs
-     - +964.8 ps
-     - +52.7 ps
+     - +956.4 ps
+     - +49.4 ps
    * - Whole block, all paths
-     - +1.0 ps
-     - +7.9 ps
+     - +22.3 ps
+     - +7.3 ps
+
+The sign-off command's slack check on the same layout gives the block's worst slack over all
+paths in functional mode at each corner, from its extraction of the layout. Its worst setup path
+at SS is a frame stream input, ``s_axis_tdata[80]`` into the first row sums of ``u_ingest``,
+and its worst hold path at FF lies inside ``u_network``. The worst hold path from an AHB-Lite
+input, ``ahb_hwdata[0]``, has +10.3 ps at FF. The figures are read from the check's timing
+reports of a run with ``--only slack``, which did not write its summary or time shift mode at
+TT and FF. The closing whole sign-off run is recorded in runs/signoff.rst.
+
+.. list-table:: Sign-off slack over all paths, functional mode
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slack
+     - SS
+     - TT
+     - FF
+   * - Setup
+     - +24.5 ps
+     - +114.5 ps
+     - +164.7 ps
+   * - Hold
+     - +20.6 ps
+     - +12.0 ps
+     - +7.2 ps
 
 
 Pass-through bus
@@ -334,7 +358,7 @@ Where a chain holds flip-flops of both clocks, the ``hclk`` flip-flops come firs
 the first ``clk`` flip-flop half a tester period later, which covers the skew between the two
 trees.
 
-.. list-table:: Chains with a lockup latch (*trial*)
+.. list-table:: Chains with a lockup latch
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -342,22 +366,27 @@ trees.
      - ``hclk`` flip-flops, then
      - Latch
      - ``clk`` flip-flops
-   * - 13
+   * - 11
+     - 11
+     - ``scan_lockup_11_0``
+     - 711
+   * - 12
      - 28
-     - ``scan_lockup_13_0``
-     - 762
+     - ``scan_lockup_12_1``
+     - 694
+   * - 13
+     - 44
+     - ``scan_lockup_13_2``
+     - 678
    * - 14
      - 28
-     - ``scan_lockup_14_1``
-     - 762
-   * - 15
-     - 58
-     - ``scan_lockup_15_2``
-     - 732
+     - ``scan_lockup_14_3``
+     - 694
 
-The other 21 chains hold ``clk`` flip-flops alone. On the trial layout each chain holds 788 or
-789 flip-flops. A shift simulation through every chain of the routed netlist passes (``make
-chain-flush``).
+The other 20 chains hold ``clk`` flip-flops alone. Chains 22 and 23 hold 721 flip-flops and the
+other 22 chains 722, 17,326 in all. The chains and their order are those that the flow wrote
+with the final layout (``scan_chains.txt``). A shift simulation through every chain of the final
+netlist passes (``make chain-flush``).
 
 
 SRAM macros

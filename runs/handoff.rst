@@ -1,22 +1,23 @@
 Hand-off views and the statement of work's report
 =================================================
 
-The hand-off views, the statement of work's report and the figures of the integration notes were
-made as a trial on a copy of the routed layout B (the flow at c406684, 11 lanes), with the
-scripts of commit 9a668dc. The copy holds the DEF, database, GDS, netlist and SPEF of the
-flow's final stage, and the global router's log and congestion report come from the same flow
-run::
+The hand-off views, the statement of work's report and the figures of the integration notes are
+those of the final layout, the flow at 6d2c788 with ``LANES`` = 8. The DEF, database, GDS,
+netlist, SPEF and scan chain list of the flow's final stage were copied twice, to
+``build/snap12`` and to ``build/final``, and the two copies are equal file for file. The views
+were built from ``build/snap12``, which their session logs name, and are committed in 51e9d8b.
+The report and the checks below ran on ``build/final`` with the scripts of commit 1c83a3b, and the
+router's log and congestion report come from the same flow run::
 
-    make views-only FINAL_DIR=build/h_snap VIEWS_DIR=build/h_views FLOW_THREADS=3
-    make sow-report FINAL_DIR=build/h_snap SOW_CONGESTION=OLD/congestion.rpt SOW_ROUTE_LOG=OLD/5_1_grt.log \
-      SOW_RUN='B (the flow at commit c406684, 11 lanes), as a trial'
-    make liberty-check FINAL_DIR=build/h_snap VIEWS_DIR=build/h_views
-    make port-slack FINAL_DIR=build/h_snap
-    make views-copy VIEWS_DIR=build/h_views
     make pin-table
+    make sow-report FINAL_DIR=build/final FLOW_WORK=$PWD/build/flow_r12 CHECKS_DIR=build/h2_checks \
+      SOW_RUN='of the flow at 6d2c788 (LANES = 8), copied to build/final'
+    make liberty-check FINAL_DIR=build/final VIEWS_DIR=$PWD/build/views CHECKS_DIR=build/h2_checks
+    make port-slack FINAL_DIR=build/final VIEWS_DIR=$PWD/build/views CHECKS_DIR=build/h2_checks
 
-The seven view sessions took 43 s. Each timing script loads the layout in about two minutes, and
-the report took three.
+The same views, report and checks were first made as a trial on the 11-lane layout B (the flow
+at c406684), with the scripts of commit 9a668dc. The changes that trial led to are recorded
+below, with layout B's figures beside the final ones.
 
 Views
 -----
@@ -29,67 +30,85 @@ The SDC views were written by ``write_sdc``, which kept the reference pins of th
 so they named internal clock pins of one layout. The constraints session now turns each such
 delay into a number counted from the clock port, with the mean arrival at the slow corner in a
 maximum delay and at the fast corner in a minimum delay, the latter from a session of its own at
-FF. The views begin with a line that names their generator in place of the writer's own.
+FF. The views begin with a line that names their generator in place of the writer's own. On
+the final layout the mean arrivals are 309.8 ps (``clk``) and 322.4 ps (``hclk``) at SS, and
+197.1 ps and 182.9 ps at FF.
 
-A scratch copy of the sign-off configuration with three ``[[rebuilt]]`` entries (LEF, both
-Liberty views, both SDC views) passed ``--only rebuilt`` with 5 of 5 items against the copies
-in ``views/``. The entries are not in ``signoff/gonbad_adr.toml``.
+The LEF, both Liberty views and both SDC views are named under ``[[rebuilt]]`` in the sign-off
+configuration, which compares the copies in ``views/`` with a fresh build. The committed copies
+equal those in ``build/views`` byte for byte. ``build/views/checksums.txt`` gives the size and
+SHA-256 checksum of the GDS, the netlist and both SPEF files.
 
 Liberty check
 -------------
 
-The first comparison of the fast view with flat timing at FF failed on every port: the view's
-late arcs were 16 to 22 ps below flat timing and its early arcs 7 to 14 ps above it. The view
-carries no on-chip variation, and flat timing applies the constraints' 0.95 and 1.05. The chip
-applies its own derates to the view as to any cell, so the check now derates the view in the
-same way. The comparison then leaves a difference that follows the wire from the last output
-buffer to the pin, which the view leaves out. The router's own timer gave the same flat
-arrivals within 0.1 ps. In ``m_axis_tdata[0]`` that wire takes 5.9 ps (rise) at FF.
+The first comparison of the fast view with flat timing at FF, on layout B, failed on every port:
+the view's late arcs were 16 to 22 ps below flat timing and its early arcs 7 to 14 ps above it.
+The view carries no on-chip variation, and flat timing applies the constraints' 0.95 and 1.05.
+The chip applies its own derates to the view as to any cell, so the check derates the view in
+the same way. On layout B that left a difference that followed the wire from the last output
+buffer to the pin, which the view leaves out: 5.9 ps of wire at FF in ``m_axis_tdata[0]``.
 
-======================  ======  ================  ================  ================
-Port                    Side    Flat timing (ps)  View, raw (ps)    View, derated
-======================  ======  ================  ================  ================
-``pt_out[0]``           late    324.27            308.23            323.64 (-0.6)
-``pt_out[0]``           early   283.73            297.67            282.79 (-0.9)
-``m_axis_tdata[0]``     late    307.83            286.39            300.71 (-7.1)
-``m_axis_tdata[0]``     early   267.77            274.38            260.66 (-7.1)
-``m_axis_tdata[63]``    early   262.49            273.56            259.88 (-2.6)
-``ahb_hrdata[0]``       late    432.35            410.30            430.82 (-1.5)
-======================  ======  ================  ================  ================
+The flow now places the last cell of each output at its pin after detailed placement and fixes
+it there (run record Closure at 8 lanes, trial 6, and the flow at 6d2c788). On the final layout every arc of
+the eight ports is within 0.95 ps of flat timing::
 
-With a tolerance of 2 ps the check still fails on ``m_axis_tdata[0]`` (7.1 ps) and
-``m_axis_tdata[63]`` (2.6 ps), and passes the other six ports. It stays in as a listed miss.
-Either the output buffers move next to their pins, or the chip keeps 8 ps of setup margin at
-the block's outputs. With the slow view given in place of the fast one it failed by up to
-354.5 ps, as it must.
+    pt_out[0]              clk    min       241.26     240.31      -0.95
+    m_axis_tdata[0]        clk    max       277.09     277.06      -0.03
+    s_axis_tready          clk    max       348.95     349.20      +0.25
+    LIBERTY CHECK PASS: within 2.00 ps (largest difference 0.95 ps)
+
+Difference of the derated view from flat timing, in ps:
+
+======================  ======  ========  =====
+Port                    Side    Layout B  Final
+======================  ======  ========  =====
+``pt_out[0]``           late    -0.6      -0.70
+``pt_out[0]``           early   -0.9      -0.95
+``m_axis_tdata[0]``     late    -7.1      -0.03
+``m_axis_tdata[0]``     early   -7.1      -0.34
+``m_axis_tdata[63]``    early   -2.6      -0.58
+``ahb_hrdata[0]``       late    -1.5      -0.01
+largest of 16 arcs              7.1       0.95
+check at 2 ps                   fail      pass
+======================  ======  ========  =====
+
+With the slow view given in place of the fast one the check failed on the final layout, as it
+must::
+
+    make liberty-check FINAL_DIR=build/final VIEWS_DIR=$PWD/build/views CHECKS_DIR=build/h2_checks_bad \
+      LIBERTY_CHECK_VIEW=$PWD/build/views/gonbad_adr_slow.lib
+
+    FAIL: the view differs from flat timing by up to 316.35 ps, over 2.00 ps
 
 Statement of work report
 ------------------------
 
-The report now follows the frame data from the frame banks' read-data pins through each
-register stage to the lane registers, one class a stage, and the pass-through bus in its three
-parts. For each class it gives the worst path's ends, slack and wire, and the count, total wire
-and longest net of the class. It reads the overflow by layer from the router's final table,
-and counts the central third from the congestion report, which gives directions and no layers.
-On layout B every layer shows 0, so the central third is 0 on every layer.
+The report follows the frame data from the frame banks' read-data pins through each register
+stage to the lane registers, one class a stage, and the pass-through bus in its three parts.
+For each class it gives the worst path's ends, slack and wire, and the count, total wire and
+longest net of the class. It reads the overflow by layer from the router's final table, and
+counts the central third from the congestion report, which gives directions and no layers. The
+router leaves that report empty where nothing overflows, as in the final layout, whose final
+table shows 0 on every layer.
 
-==============================================  =========  ==========  ============
-Class                                           Slack      Path wire   Class wire
-==============================================  =========  ==========  ============
-frame bank read data to bank read registers     +264.2 ps  271.6 um    293,804.6 um
-bank read registers to lane windows             +109.0 ps  188.2 um    121,643.2 um
-lane windows to lane pixel registers            +306.9 ps  154.0 um    38,751.2 um
-lane pixel registers to lane registers          +11.6 ps   40.1 um     44,086.3 um
-pt_in to stage 1                                +32.4 ps   37.0 um     6,704.3 um
-stage 1 to stage 2                              +121.6 ps  294.6 um    75,946.8 um
-stage 2 to pt_out                               +125.8 ps  34.4 um     5,916.1 um
-==============================================  =========  ==========  ============
+==============================================  =========  =========  ==========  ==========
+Class                                           Slack, B   Slack      Path wire   Class wire
+==============================================  =========  =========  ==========  ==========
+frame bank read data to bank read registers     +264.2 ps  +321.6 ps  220.3 um    253,699.6 um
+bank read registers to lane windows             +109.0 ps  +117.7 ps  192.0 um    136,653.1 um
+lane windows to lane pixel registers            +306.9 ps  +308.5 ps  178.1 um    29,789.0 um
+lane pixel registers to lane registers          +11.6 ps   +24.5 ps   90.9 um     32,134.7 um
+pt_in to stage 1                                +32.4 ps   +65.1 ps   37.9 um     6,456.0 um
+stage 1 to stage 2                              +121.6 ps  +78.7 ps   273.7 um    74,763.8 um
+stage 2 to pt_out                               +125.8 ps  +133.2 ps  33.2 um     6,259.6 um
+==============================================  =========  =========  ==========  ==========
 
-The first class is long for a register that the plan puts beside its bank: its worst path runs
-271.6 um from ``u_bank[11]`` to its read register, and the class holds 4,096 nets. Its slack is
-large, and the placement of the read registers was not examined further.
+The wire columns are those of the final layout. The first class is long for a register that the
+plan puts beside its bank: its worst path runs 220.3 um from ``u_bank[10]`` to its read
+register. Its slack is large, and the placement of the read registers was not examined further.
 
-The report fails where it cannot measure. Each of these inputs was given once:
+The report fails where it cannot measure. Each of these inputs was given once, on layout B:
 
 * a layout folder without a DEF: ``sow_report: no file build/h_missing/gonbad_adr.def``;
 * a copy of the router's log with a word added to the M4 row of its final table: ``line not
@@ -97,12 +116,46 @@ The report fails where it cannot measure. Each of these inputs was given once:
 * a copy of the DEF in which the lane pixel registers are renamed: ``sow_report: no cell found
   for lane_pixels``.
 
+Port slack
+----------
+
+Worst slack at the port groups in functional mode, setup at SS and hold at FF:
+
+=========================  ==========  ==========  ==========  ==========
+Ports                      Setup, B    Setup       Hold, B     Hold
+=========================  ==========  ==========  ==========  ==========
+frame stream inputs        +1.0 ps     +22.3 ps    +18.3 ps    +17.8 ps
+``s_axis_tready``          +132.5 ps   +139.4 ps   +68.6 ps    +95.1 ps
+result stream outputs      +196.5 ps   +193.7 ps   +43.9 ps    +47.5 ps
+``m_axis_tready``          +86.7 ps    +56.8 ps    +19.7 ps    +20.8 ps
+``pt_in``                  +32.4 ps    +65.1 ps    +18.2 ps    +13.6 ps
+``pt_out``                 +125.8 ps   +133.2 ps   +51.4 ps    +46.5 ps
+AHB-Lite inputs            +844.1 ps   +830.3 ps   +10.7 ps    +10.5 ps
+AHB-Lite outputs           +964.8 ps   +956.4 ps   +52.7 ps    +49.4 ps
+whole block                +1.0 ps     +22.3 ps    +7.9 ps     +7.3 ps
+=========================  ==========  ==========  ==========  ==========
+
+Scan chains
+-----------
+
+The chain list of the final layout holds 24 chains, 22 of 722 flip-flops and 2 of 721, with a
+lockup latch on chains 11 to 14, where a chain passes from ``hclk`` to ``clk`` flip-flops. The
+shift simulation of ``make chain-flush`` was run through the script with 3 threads in place of
+the rule's 4, on the netlist and chain list of ``build/final``::
+
+    python3 scripts/chain_flush.py --netlist build/final/gonbad_adr.v \
+      --chains build/final/scan_chains.txt --expect-chains 24 --liberty ... \
+      --memories rtl/sram/*.sv --out build/h2_checks/chain_flush --threads 3
+
+    chain_flush: 24 chains of 721 to 722 flip-flops, building the simulation
+    CHAIN FLUSH PASS: 24 chains, 256 bits compared on each
+
+
 Not done
 --------
 
-The views, report and figures are of the 11-lane layout B and are to be made again on the
-signed-off 8-lane layout. The SDC views were not timed against the block's own constraints to
-show equal slack; their port delays count from the mean arrival, where the constraints count
-from the register nearest it. ASAP7 has one set of extraction rules, so the slow and fast SPEF
-are the same extraction. A layer's overflow in the central third is exact only where the layer
-has none on the whole die.
+The SDC views were not timed against the block's own constraints to show equal slack; their
+port delays count from the mean arrival, where the constraints count from the register nearest
+it. ASAP7 has one set of extraction rules, so the slow and fast SPEF are the same extraction. A
+layer's overflow in the central third is exact only where the layer has none on the whole die.
+The report's failures on bad inputs were not given again on the final layout.
