@@ -746,8 +746,8 @@ two stages of a synchronizer stay next to each other in a chain. The SRAM macros
 chain.
 
 In the RTL ``scan_in`` is unused and ``scan_out`` is tied low. On the routed layout of ``make
-flow-final`` at commit 78401bc the chains hold 721 to 722 flip-flops each, and three lockup
-latches (``scan_lockup_*``) lie on chains 12, 13 and 14. The chain flush test, a shift
+flow-final`` at commit 6d2c788 the chains hold 721 to 722 flip-flops each, and four lockup
+latches (``scan_lockup_*``) lie on chains 11, 12, 13 and 14. The chain flush test, a shift
 simulation through each chain, passes on the routed netlist (``make chain-flush``).
 
 
