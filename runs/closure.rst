@@ -1,0 +1,103 @@
+Closure at 8 lanes
+==================
+
+The first 8-lane layout came from the 11-lane flow with the new outline (flow at acae4f8). Its
+sign-off slack run passed, with setup +6.0 ps at SS and hold +7.2 ps at FF, and it held 7,428
+hold buffers. The trial runs below each made one change on the run before and were judged by
+the flow's final report and by the sign-off command's slack check alone
+(``signoff run --only slack``). They ran in the working tree, so they name the change and not a
+commit. Trial 6 is the flow at 78401bc, which reproduced it exactly (equal DEF), and the final
+layout, trial 7, is the flow at 6d2c788.
+
+Paths and causes
+----------------
+
+On the first layout the 20 worst setup paths at SS were of three kinds: the column adders, from
+the frame banks' read registers to ``u_colproj.quad_sum``; the period estimator's multiply
+pipeline (``u_period.*.part_low``, ``part_high``); and the frame inputs into the first row sums
+of ``u_ingest``. The worst, +1.1 ps in the flow's own timing, launched from a bank read register
+on the column's free-running tree, 386 ps after the clock edge, and was captured in ``u_colproj``
+on its gated tree at 318 ps. Its clock paths part below the column branch, so the 5% on-chip
+variation applies to about 250 and 185 ps of tree that the two do not share.
+
+The trees were as deep as the deepest gated tree required: ``u_colproj`` and ``u_network`` had
+five levels below their gates, because a few dozen of their registers (the period buffer's write
+registers, the lane template registers) lie 100 um and more from the rest. Every other tree was
+padded up to those, so each register's clock had about 90 ps of pad buffers.
+
+The hold buffers are counted by class in runs/hold.rst. Two thirds sat on scan hops between two
+clock gates' trees.
+
+Trial runs
+----------
+
+Hold buffers are counted by ``scripts/hold_buffers.py``, the mean clock arrival is that of the
+flow's final report at SS (late arrival, with the 5% derate), and the slacks are the sign-off
+command's.
+
+=====  ===========================================  =====  ======  =======  ======  ======  ======
+Trial  Change                                       Hold   Cells   Mean ps  Spread  Setup   Hold
+                                                    buf.                    ps      SS ps   FF ps
+=====  ===========================================  =====  ======  =======  ======  ======  ======
+0      first 8-lane layout                          7,428  100,028 352.9    38.3    +6.0    +7.2
+1      scan chains ordered by clock gate            4,096  96,413  n/a      n/a     n/a     n/a
+2      trim before the global-route repair, repair  3,092  95,998  359.4    43.8    +21.0   +7.6
+       margin 15 ps, M8 and M9 mesh of runs/power
+3      as 2, tree clusters of up to 40 sinks        3,319  96,636  367.1    37.6    n/a     n/a
+4      as 2, SLVT trunk and tree buffers            2,444  95,273  302.8    32.0    +15.9   +7.5
+5      as 4, bank channels 4 um                     2,824  95,141  307.9    28.1    +17.7   +7.6
+6      as 5, last cells of the outputs at the pins  2,534  95,099  298.1    40.5    +21.7   +7.4
+7      as 6, those cells fixed after detailed       2,893  95,353  309.9    29.9    see     see
+       placement; s_axis_tready apart                                               below   below
+=====  ===========================================  =====  ======  =======  ======  ======  ======
+
+Trial 1 took the hops across gate trees from 2,202 to 341 and three quarters of the scan
+class's hold buffers with them. In trial 2 the pass-through clocks were trimmed on the global routes
+before the repair at that stage, which the flow had done before the trim. The repairs' setup
+margin of 15 ps, where sign-off's extraction had read a few picoseconds worse than the flow,
+lifted setup at SS to +21.0 ps.
+
+Two changes aimed at shallower trees did nothing: the tree builder's clock-gate copies
+(``-clone_clock_gates``) built the same trees, and clusters of up to 40 sinks (trial 3) left
+``u_colproj`` at five levels and the mean 8 ps later. SLVT buffers in the trunk and trees
+(trial 4) took the mean arrival down by 57 ps and the hold buffers by 650. Setup at SS came out
+5 ps lower than trial 2, on the frame inputs into ``u_ingest``, whose budget counts from the
+mean arrival and so gains nothing from a shorter tree. The SLVT tree was kept for the hold
+buffers, area and insertion.
+
+With 4 um bank channels (trial 5) the centre regions start at 49 to 50% cell density, against
+48 and 55% with 6 um, and the layout routed without violations. Each bank's wrapper registers
+and their hold buffers measure about 45 um², which a 4 um channel of 84 um holds at 13%.
+Narrower channels were not tried.
+
+The fast timing view left out the wire from the last output cell to its pin, up to 7.1 ps on
+``m_axis_tdata[0]`` (runs/handoff.rst). In trial 6 those cells are placed at their pins after
+global placement, and the view agrees with flat timing within 0.5 ps on the result stream. On
+``s_axis_tready`` it was still 2.4 ps off, since the legalizer moved its buffer 10 um from the
+pin into a row full of the frame input buffers, and in a run that moved that pin apart from
+the inputs the later repairs moved the buffer 25 um back towards its driver (3.4 ps). In trial
+7 the cells are placed at their pins after detailed placement and then fixed, and
+``s_axis_tready`` stands at the east end of the frame pins, apart from the inputs. The view then
+agrees with flat timing within 0.95 ps on every checked output (``make liberty-check``). The
+whole sign-off run on this layout is recorded in runs/signoff.rst.
+
+Region densities at placement of the final layout (``make flow-figures``):
+
+=============  ========  =======
+Region         Free um²  Density
+=============  ========  =======
+north band     5,666.6   0.187
+south strip    6,230.8   0.127
+west group     3,611.6   0.067
+east group     3,615.2   0.073
+centre north   11,487.2  0.525
+centre middle  1,565.6   0.183
+centre south   11,912.5  0.476
+=============  ========  =======
+
+Global routing of the final layout had no overflow anywhere, and detailed routing left no
+violation.
+
+Not done. The gated trees of ``u_colproj`` and ``u_network`` still set the depth of every
+tree. Placing their far registers nearer the rest, or copying their gates by hand, was not
+tried.
