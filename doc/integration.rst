@@ -409,3 +409,22 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, with its supply pins on the M9 straps of its mesh.
+Its static drop is analysed with flip-chip bumps directly over the block, taken as ideal
+supplies. Both supplies use one bump pitch and one pad size, those assumed for the chip's bump
+map, and one rule places them for any outline. The bumps of each supply lie on a square grid of
+50 um pitch, and each pad is 16 um square. The VDD grid lies 12.5 um below and to the left of
+the die centre and the VSS grid 12.5 um above and to the right of it, so the bumps of the two
+supplies alternate and both supplies get the same number of bumps (24 each on this die). Each
+pad lands on the M9 strap of its supply nearest its grid point, at most 3.6 um away, and feeds
+that strap along its 16 um. No figure of the model is set for one supply alone. The chip's bump
+map over the block must match this model, or the block's drop must be analysed again with the
+chip's bumps.
+
+The specification's limit is a static drop of 3% of the supply on each rail, from the chip's
+supply to the cells, and the drops of the chip and the block add. With ideal supplies at the
+bumps the block drops 1.71% on VDD and 1.94% on VSS at 185.2 mW on the testbench's workload at
+TT, of which 141.7 mW are the SRAM estimates (whole sign-off run 2, runs/signoff.rst). The block
+therefore takes 2.0% of the 3% on each rail, and the chip's package, bumps and own distribution
+must hold their drop at the bumps over the block within 1.0% (7 mV). With the bump array 12.5 um
+off in both directions the block took up to 2.5% on the earlier layout (runs, power).
+

@@ -13,11 +13,16 @@ placement   ecfa60c      global route     +12.7   0       n/a     189       n/a 
 early       ecfa60c      placement        n/a     n/a     n/a     n/a       n/a  n/a
 route (A)   4d9eaa9      GDS              +6.75   0       +1.0    0         0    n/a
 route (B)   c406684      GDS              +2.3    0       0 viol  0         0    n/a
+closure 0   acae4f8      GDS              +6.0    0       +7.2    0         0    n/a
+closure 7   6d2c788      GDS              +24.5   0       +7.2    0         0    14,843
 ==========  ===========  ===============  ======  ======  ======  ========  ===  ==========
 
 Hold was not repaired or judged before the clock tree. Layout A's figures are the sign-off
 command's; layout B's are the flow's own (its WNS from the flow's extraction, its hold as a
-count of violations at both corners). The records:
+count of violations at both corners). The closure rows are at 8 lanes, and their figures are
+the sign-off command's: trial 0, the first 8-lane layout, from its slack check, and trial 7,
+the final layout, from whole sign-off run 2, whose DRC count is the router's and the deck's.
+The records:
 
 * ``area.rst``: cells and area by unit, LANES, the outline.
 * ``placement.rst``: placed timing, region densities, global-route overflow, the runs that set
@@ -27,7 +32,12 @@ count of violations at both corners). The records:
   the reach of the reset sweeps across the crossings.
 * ``mutants.rst``: coverage, mutants and the survivors.
 * ``route.rst``: the clock tree, routing and the two final layouts.
+* ``hold.rst``: the hold buffers by endpoint class, at 11 lanes and at 8.
+* ``closure.rst``: the closure runs at 8 lanes: paths, clock tree, hold buffers, channels and
+  output cells, with the slack of each.
+* ``power.rst``: the static drop, its cause in the grid, the fix and the block's share of the
+  limit, with the drop map ``ir_drop.png``.
 * ``handoff.rst``: the hand-off views, the check of the fast Liberty view and the statement of
-  work's report, as a trial on layout B.
-* ``signoff.rst``: the first whole sign-off run, its failures, the fixes and the checks
-  repeated on layout B.
+  work's report.
+* ``signoff.rst``: the whole sign-off runs: run 2, the closing run on the final layout, and
+  run 1 on layout A with its failures and fixes.

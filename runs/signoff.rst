@@ -1,5 +1,89 @@
-Whole sign-off run 1
-====================
+Whole sign-off runs
+===================
+
+Run 2, the closing run
+----------------------
+
+The sign-off command ran every check on the final 8-lane layout (flow at 6d2c788, RTL at
+28d13a3), from the repository at 51e9d8b, in both modes and at every corner, with
+``--record``, which wrote ``runs/signoff.csv``::
+
+    signoff run signoff/gonbad_adr.toml -D final=build/final --record -j 4 --out build/signoff/gonbad_adr
+
+``build/final`` held a copy of the flow's final DEF, GDS and netlist. The run took 66 minutes
+on 4 cores. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr: 30 passed; not applicable: frozen, antenna, levels, record
+
+The checks, in the order they ended (times left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      5 of 5 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    PASS  faults       3 of 3 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+Its main figures::
+
+    figures: bench_frame_cycles=44027 synth_cells=82450 die_area_um2=69296 core_area_um2=67625
+      cell_area_um2=14843 wire_length_um=1.0765e+06 power_mw=185.15 period_ns=0.7407
+      setup_slack_ns=0.024506 hold_slack_ns=0.007217 timed_endpoints=74782 exceptions=17
+
+==================  ==========  ==========  ==========
+Slack, ps           SS          TT          FF
+==================  ==========  ==========  ==========
+setup, func         +24.5       +114.5      +164.7
+hold, func          +20.6       +12.0       +7.2
+setup, shift        +2,251      +2,341      +2,387
+hold, shift         +20.6       +12.1       +7.2
+==================  ==========  ==========  ==========
+
+The worst setup path at SS runs from ``s_axis_tdata[80]`` into the first row sums of
+``u_ingest`` (``sum1_quad[2][5]``), whose budget of 333 ps counts from the registers' mean clock
+arrival. The worst hold path at FF is a scan hop inside lane 4 (``prod_tf[48]`` to
+``prod_tf[1]``/SI). Static drop with the feed model of 24 bumps for each supply: VDD 1.709%
+(12 mV at ``u_passthru.stage[166]``), VSS 1.936% (13.6 mV at ``u_tbank.u_ram``), at 185.2 mW on
+the workload at TT. Clock figures: mean register arrival of ``clk`` 310.5 ps at SS, 199.5 ps at
+FF; largest port skew 14.9 ps against the 37.0 ps allowed; clock-pin slew at most 24.6 ps at TT.
+The drc deck ran on 148 of the die's 736 windows, with 142,212 markers in 13 rules that stock
+blocks break too and none other. The four mutant survivors and the note that 1,813 of 54,731
+compare points of the rtl check rest on random cycles are as in runs/mutants.rst and run 1.
+
+Against run 1 every failure is mended: structure, placement and crossings by the fixes of
+layout B, the VSS drop by the mesh and the feed model (runs/power.rst), and the record by this
+run. ``signoff/pending`` is empty.
+
+Run 1
+-----
 
 The sign-off command ran every check on layout A (flow at 4d9eaa9, RTL at ecee146, bench at
 d3d5b6d, configuration at 8cfd022), in both modes and at every corner::
@@ -10,7 +94,7 @@ d3d5b6d, configuration at 8cfd022), in both modes and at every corner::
 not change them under the run. The run took about an hour on 4 cores.
 
 Results
--------
+~~~~~~~
 
 Excerpt of the run's lines (notes shortened)::
 
@@ -65,7 +149,7 @@ VDD dropped 2.44% and VSS 3.10% at the bump feed model of the plan, at 192 mW of
 the SRAM power estimates of the statement of work and are estimates.
 
 Diagnosis and fixes
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 * structure, latch and unread inputs: the three lockup latches of the chains that pass from
   ``hclk`` to ``clk`` flip-flops, and the AHB-Lite inputs that the design never stores
