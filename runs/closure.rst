@@ -96,7 +96,13 @@ centre south   11,912.5  0.476
 =============  ========  =======
 
 Global routing of the final layout had no overflow anywhere, and detailed routing left no
-violation.
+violation. The placed picture (``placed.png``), the routed picture (``routed.png``) and the
+congestion map (``grt_congestion.png``, empty) are of the final layout, drawn by ``make
+flow-image`` (``IMAGE_STAGE`` 3_place and 6_final) and ``make flow-figures``, and reduced to
+600 pixels wide.
+
+.. image:: placed.png
+
 
 Not done. The gated trees of ``u_colproj`` and ``u_network`` still set the depth of every
 tree. Placing their far registers nearer the rest, or copying their gates by hand, was not

@@ -86,10 +86,10 @@ east corridor               37        39         0         0
 
 The gcells columns count overflowing gcell edges, the tracks columns the tracks over capacity. The overflow lies
 on the mid-height line where the pass-through bus crosses the network, and at the mouths of
-the two corridors (``grt_congestion.png``). No edge is full on every layer, but detailed
-routing needs none at all, so this is the first item for the routing stage.
-
-.. image:: placed.png
+the two corridors. No edge is full on every layer, but detailed routing needs none at all, so
+this is the first item for the routing stage. The congestion map and the placed picture of this
+run were committed with it (commit ecfa60c). ``grt_congestion.png`` and ``placed.png`` now show
+the final 8-lane layout (runs, closure).
 
 Runs that decided the floorplan
 -------------------------------
