@@ -88,7 +88,7 @@ The gcells columns count overflowing gcell edges, the tracks columns the tracks 
 on the mid-height line where the pass-through bus crosses the network, and at the mouths of
 the two corridors. No edge is full on every layer, but detailed routing needs none at all, so
 this is the first item for the routing stage. The congestion map and the placed picture of this
-run were committed with it (commit ecfa60c). ``grt_congestion.png`` and ``placed.png`` now show
+run were committed with its record (commit 0c2f700). ``grt_congestion.png`` and ``placed.png`` now show
 the final 8-lane layout (runs, closure).
 
 Runs that decided the floorplan
