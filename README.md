@@ -3,7 +3,7 @@
 Gonbad-ADR is the automatic defect re-detection engine of a defect-review SEM image computer,
 built as one flat ASAP7 hard macro (`gonbad_adr`). It takes a 256 x 256 frame on a 128-bit
 AXI4-Stream input, finds the cell pitch from the frame's projections, scores the 32 x 32 repeat
-vectors around it by exact normalized cross-correlation on 11 lanes, and returns the winning
+vectors around it by exact normalized cross-correlation on 8 lanes, and returns the winning
 vector and the eight 8 x 8 blocks with the largest difference from the frame's two repeats on a
 64-bit AXI4-Stream output. Configuration is AHB-Lite on a 400 MHz fabric clock, and the core
 runs at 1.35 GHz. A 256-bit pass-through bus crosses the block with two register stages.
@@ -11,67 +11,92 @@ runs at 1.35 GHz. A 256-bit pass-through bus crosses the block with two register
 ![routed layout](runs/routed.png)
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`,
-`design_review.rst`), with the statement of work's report in `doc/report.rst` and the small
-hand-off views in `views/`. The run records are in `runs/`, and the tools with their versions and
-the step each one runs are listed in `tools/README.rst`.
+`design_review.rst`), with the statement of work's report in `doc/report.rst`, the release
+notes in `doc/release.rst` and the small hand-off views in `views/`. The run records are in
+`runs/`, and the tools with their versions and the step each one runs are listed in
+`tools/README.rst`.
+
+## Release
+
+Release 1.0 is made from commit 829d92b, whose layout is that of the flow at 6d2c788. Its
+release notes are in `doc/release.rst`. The release run, `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout with an empty `build/`, is recorded in runs/signoff.rst once it has
+finished; at this commit it has not.
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off run on the routed layout passed 24 checks,
-DRC, LVS, timing in both modes and gate-level simulation among them, and ended in FAIL on five
-(runs/signoff.rst). Structure, placement and crossings were mended in the next layout and pass
-there in a run of those checks alone; a whole run on that layout has not been made. The static
-drop on VSS, 3.10% against 3%, and the record of figures, which needs a whole run with
-`--record`, are open and listed in `signoff/pending`. Layout A is the flow at
-4d9eaa9, layout B the flow at c406684, both from the RTL at ecee146.
+The figures are those of the whole sign-off run made with `--record` on the final layout (the
+flow at 6d2c788, RTL at 28d13a3), recorded in runs/signoff.rst and runs/signoff.csv, unless the
+row names another run.
 
 | Target (statement of work) | Measured | Run |
 |---|---|---|
-| Core clock 1.35 GHz (740.7 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup slack +6.75 ps at SS, +106 ps at TT, +162 ps at FF | sign-off slack, layout A |
-| Hold at every corner, 8 ps uncertainty | hold slack +1.0 ps at FF, +21.4 ps at SS, +12.4 ps at TT | sign-off slack, layout A |
-| Scan shift at 200 MHz on both clocks | setup +2.26 ns at SS, hold as in func | sign-off slack, layout A |
-| Fabric clock 400 MHz, 75 ps uncertainty | met (in the slack figures above) | sign-off slack, layout A |
-| Frame at most 38,000 cycles at 11 lanes | 35,869 cycles | bench workload run, cb0a06b |
-| About 82,000 cells, LANES 5 to 11 | 93,033 at synthesis with LANES = 11; 113,431 after repair and clock tree | runs/area.rst, runs/route.rst |
-| Outline 1.4 : 1 at 56% starting utilization | core 314.874 x 224.910 um (55.9%), die 318.654 x 227.610 um; 58% routed | runs/area.rst, runs/route.rst |
-| SLVT at most 25% of cells | 12.2% | layout figures script, layout A |
-| Static IR drop within 3% per rail | VDD 2.44%, **VSS 3.10% (over)** | sign-off ir, layout A (runs/signoff.rst) |
-| Signals on M1 to M7, grid on M8 and M9 | routed so; 0 router violations | runs/route.rst |
-| Global-route overflow in the central third | 0 on every layer | doc/report.rst, layout B |
-| 24 balanced scan chains | 24 chains of 788 to 789 flip-flops; chain flush passes | runs/route.rst |
-| Clock skew, latency, clock-pin slew (60 ps at TT) | skew 49 ps, latency 386 ps, slew 25.9 ps, port skew 22.5 ps | sign-off clocks, layout A |
+| Core clock 1.35 GHz (740.7 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup slack +24.5 ps at SS, +114.5 ps at TT, +164.7 ps at FF | whole sign-off run 2 |
+| Hold at every corner, 8 ps uncertainty | hold slack +7.2 ps at FF, +20.6 ps at SS, +12.0 ps at TT | whole sign-off run 2 |
+| Fabric clock 400 MHz, 75 ps setup uncertainty | met (in the slack figures above) | whole sign-off run 2 |
+| Scan shift at 200 MHz on 24 balanced chains, full scan | setup +2.25 ns at SS, hold as in func; 24 chains of 721 to 722 flip-flops, 17,326 scan flip-flops; chain flush passes | whole sign-off run 2; `make chain-flush` on the final layout |
+| Clock gating | 15 clock gates (8 lanes and 7 units) | runs/area.rst |
+| Port delays (frame 333 ps, pass-through 407 ps, AHB-Lite 1.25 and 1.1 ns, result 296 ps) | as specified (sdc check); worst port setup slack +22.3 ps at SS, on the frame inputs | whole sign-off run 2; `make port-slack` |
+| Frame at most 46,192 cycles at 8 lanes (38,000 at 11 lanes plus one pass) | 44,027 cycles | whole sign-off run 2, goals |
+| About 82,000 cells, LANES 5 to 11 | 82,450 at synthesis with LANES = 8; 95,353 standard cells after repair, clock tree and hold repair | whole sign-off run 2 |
+| Outline 1.4 : 1 at 56% starting utilization, die area at most 69,300 um² | core 307.692 x 219.780 um (56.0%), die 311.472 x 222.480 um = 69,296 um²; 57.3% routed | whole sign-off run 2, goals; `make layout-figures` |
+| Edges: frame north, result and AHB-Lite south, pass-through west to east | as specified | floorplan check; doc/pins.rst |
+| SLVT at most 25% of cells | 10.7% | `make layout-figures` on the final layout |
+| Static IR drop within 3% per rail | VDD 1.71%, VSS 1.94% at 185.2 mW | whole sign-off run 2, ir (runs/power.rst) |
+| Signals on M1 to M7, grid on M8 and M9 | routed so; 0 router violations; DRC clean on the sampled windows | whole sign-off run 2 |
+| Bank-to-lane and pass-through setup slack and wire length; overflow in the central third | +24.5 ps and +65.1 ps; 0 overflow on every layer | doc/report.rst |
+| Clock latency, skew and clock-pin slew (60 ps at TT) | mean register arrival 310.5 ps at SS, skew 32.1 ps, port skew 14.9 ps, slew 24.6 ps | whole sign-off run 2 |
 
 ## Building and testing
 
 The test command, which `.ci/run` calls, is `make ci`. It runs the model's tests, checks that
-the generated cases are current, lints the RTL, runs the testbench, coverage and mutants through
-the sign-off command, synthesizes, runs the layout flow through detailed routing, checks the
-floorplan and scan rules, runs the early sign-off on the placed layout and proves the routed
-netlist equal to the RTL. It took 17 minutes on this machine.
+the generated cases are current, lints the RTL, runs the testbench, short runs of the bench at
+5 and 11 lanes, coverage and mutants through the sign-off command, synthesizes, runs the layout
+flow through detailed routing, checks the floorplan and scan rules, runs the early sign-off on
+the placed layout and proves the routed netlist equal to the RTL. It took 16 minutes in a fresh
+clone with an empty home folder at commit 1c83a3b.
 
-Other targets: `make synth`, `make flow-final` (to GDS), `make views` (GDS, LEF, Liberty at SS
-and FF, netlist, SPEF and SDC in `build/views/`; `make views-only FINAL_DIR=DIR` builds them from
-a given layout without the flow, and `make views-copy` copies the small ones to `views/`),
-`make checks` (four-state check, equivalence, chain flush, layout figures, the statement of
-work's report, the check of the fast Liberty view) and `make signoff` (the views, the whole
-sign-off and the checks).
+`make signoff` rebuilds everything from the committed files (synthesis, the layout to GDS, the
+views), runs the whole sign-off and then the project's own checks (`make checks`: four-state
+simulation, equivalence, chain flush, layout figures, the statement of work's report, the check
+of the fast Liberty view, hold buffers by class). `make signoff SIGNOFF_FLAGS=--release` applies
+the release bars. Other targets: `make synth`, `make flow-final` (to GDS), `make views` (GDS,
+LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`; `make views-only
+FINAL_DIR=DIR` builds them from a given layout without the flow, and `make views-copy` copies
+the small ones to `views/`), `make random-start` (every bench run on the RTL from random
+starts) and `make bench-lanes`.
 
-Tools needed: the sign-off command `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with the
-ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout, Python 3 with numpy and pytest, and the
-synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`.
+Tools needed: the sign-off command `signoff`, which is the project's sign-off,
+OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator,
+KLayout, Python 3 with numpy and pytest, and the synthesis, layout, simulation and equivalence
+tools listed in `tools/README.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at the content of commit ecee146 (`rtl/`), declared with the routed layout and
-the first whole sign-off run. After freeze an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit.
+The RTL is frozen at the content of commit 28d13a3 (`rtl/`). It was declared first at ecee146
+with 11 lanes. The lane count was then set to 8 (acae4f8), because 11 lanes were 13% over the
+statement of work's size (review finding LR-1), and the assertions were given the reset
+condition that they need for runs from random starts (28d13a3, LR-7), which leaves the
+synthesized netlist unchanged. The outline was fixed with the lane count: die 311.472 x
+222.480 um. After freeze an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 ## Status
 
-Closed: specification, reference model and 31 cases, full-size RTL, testbench (ten runs,
-coverage 99.8% of lines and 99.6% of branches, mutants 29 of 30 and 18 of 20), constraints by
-mode, synthesis, floorplan, power grid, scan, placement, clock tree, global route without
-overflow, detailed routing, GDS, hand-off views, equivalence.
+The block is signed off: whole sign-off run 2 on the final layout ended in SIGNOFF PASS with
+30 checks passed and four not applicable (frozen, antenna, levels, and record, which that run
+wrote), and `signoff/pending` is empty. The project's own checks (chain flush, four-state
+simulation, equivalence, layout figures, port slack, hold buffers, the check of the fast Liberty
+view, the statement of work's report) pass on the same layout.
 
-Open: the VSS drop; a whole sign-off run on layout B; the items in `signoff/pending`; the three surviving
-mutants that no port can show and the other weaknesses listed in `doc/design_review.rst`.
+Closed: specification, reference model and 34 cases, full-size RTL at 8 lanes with short bench
+runs at 5 and 11, testbench (ten runs, coverage 99.8% of lines and 99.4% of branches, mutants 28
+of 30 and 18 of 20, three planted faults caught), constraints by mode, synthesis, floorplan,
+power grid, scan, placement, clock tree, routing, the ECO stage after routing, GDS, hand-off
+views with their checks, integration notes, the statement of work's report, and the review
+findings DR-1 to DR-9, SR-1 to SR-5 and LR-1 to LR-9.
+
+Open and listed: four mutant survivors that no port value shows (LW-3, runs/mutants.rst); the
+weaknesses of `doc/release.rst`, among them the pass-through hold buffers, the tree depth that
+the gated trees of two units set, the typical-only SRAM timing views, and the three memory
+wrappers and models that repeat each other's code.
