@@ -78,6 +78,24 @@ The drc deck ran on 148 of the die's 736 windows, with 142,212 markers in 13 rul
 blocks break too and none other. The four mutant survivors and the note that 1,813 of 54,731
 compare points of the rtl check rest on random cycles are as in runs/mutants.rst and run 1.
 
+The drc check was also run alone on the same layout with two other draws of windows, each with
+its own output folder::
+
+    signoff run signoff/gonbad_adr.toml --only drc --seed 2 -D final=build/final --out build/signoff_drc_seed2 -j 2
+    signoff run signoff/gonbad_adr.toml --only drc --seed 3 -D final=build/final --out build/signoff_drc_seed3 -j 2
+
+=========  ==================  =======  ==========================================
+Seed       Windows             Result   Markers not judged (rules that stock blocks
+                                        break too)
+=========  ==================  =======  ==========================================
+default    148 of 736 (run 2)  PASS     142,212 in 13 rules
+2          148 of 736          PASS     140,955 in 16 rules
+3          148 of 736          PASS     140,564 in 16 rules
+=========  ==================  =======  ==========================================
+
+No other marker was found in any draw. The command does not say how far the three draws
+overlap, so the number of distinct windows checked is not known.
+
 Against run 1 every failure is mended: structure, placement and crossings by the fixes of
 layout B, the VSS drop by the mesh and the feed model (runs/power.rst), and the record by this
 run. ``signoff/pending`` is empty.
