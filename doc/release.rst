@@ -3,8 +3,8 @@ Gonbad-ADR 1.0 release notes
 ============================
 
 Release 1.0 is the flat ASAP7 hard macro ``gonbad_adr`` with ``LANES`` = 8, its core clock
-``clk`` at 1.35 GHz and its fabric clock ``hclk`` at 400 MHz. The layout is that of the flow at
-commit 6d2c788, and the small views committed in ``views/`` are those of commit 51e9d8b. The
+``clk`` at 1.35 GHz and its fabric clock ``hclk`` at 400 MHz, released from commit 829d92b. The
+layout is that of the flow at commit 6d2c788, and the small views committed in ``views/`` are those of commit 51e9d8b. The
 Gonbad-ADR integration notes give what the chip needs to place, connect, clock, time, test and
 power the block, and the Gonbad-ADR interface specification gives its behaviour at the ports and
 registers.
@@ -85,7 +85,11 @@ the same checksum.
 Sign-off
 --------
 
-**To be completed.** The verdict of the release run is recorded in runs/signoff.rst.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+829d92b with an empty ``build/``, ended in ``SIGNOFF PASS gonbad_adr: 31 passed; not applicable:
+frozen, antenna, levels``, and the project's own checks passed. It took 1 hour 28 minutes, and
+the machine's memory in use peaked at 27.8 GB (run record Whole sign-off runs, section Release
+run).
 
 The fast Liberty view agrees with flat timing of the routed layout at FF within 0.95 ps on all
 16 arcs that ``make liberty-check`` compares, against a tolerance of 2 ps (run record Hand-off
@@ -133,6 +137,15 @@ Known weaknesses
 * SRAM timing. The SRAM macros have a typical timing view only, derated by 10% at every corner,
   so every timing figure that includes an SRAM path is an estimate (integration notes, section
   SRAM macros).
+* Equivalence with the RTL. The sign-off's rtl check proves the final netlist against the RTL
+  except for 1,813 of 54,731 compare points (``u_colproj.tile_sum`` among them), which rest on
+  20,000 random cycles (whole sign-off run 2). The equivalence check against the synthesized
+  netlist is a full proof.
+* Repeated code. The three memory wrappers (``adr_bank``, ``adr_tbank``, ``adr_pbuf``) and the
+  three behavioural SRAM models repeat each other except for their sizes. They were not merged
+  into one parameterized module because the RTL is frozen.
+* Power and drop. The power and the static drop rest on the statement of work's SRAM power
+  estimates (141.7 mW of the 185.2 mW), so both are estimates.
 * SDC views. The SDC views were not timed against the block's own constraints to show equal
   slack. Their port delays count from the registers' mean clock arrival, where the constraints
   count from the register nearest it (run record Hand-off views and the statement of work's

@@ -1,6 +1,30 @@
 Whole sign-off runs
 ===================
 
+Release run
+-----------
+
+Release 1.0 was made from commit 829d92b by the Makefile's own sign-off target, in a clean clone
+of the repository next to this one whose ``build/`` was a link to an empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It synthesized the RTL, ran the layout flow to GDS, built the views, ran the sign-off command
+with the release bars (``signoff run signoff/gonbad_adr.toml --release --out
+build/signoff/gonbad_adr -j 4``) and then the project's own checks. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr: 31 passed; not applicable: frozen, antenna, levels
+
+The rebuilt views equalled the committed ones (check rebuilt), and the record check found the
+main figures equal to runs/signoff.csv, from run 2 below. The rebuilt DEF (apart from its header
+lines) and netlist are the same as those of run 2, byte for byte. The own checks passed: four-state simulation, equivalence (EQUIVALENT),
+chain flush (24 chains), layout figures, the statement of work's report (the same figures as
+doc/report.rst), the check of the fast Liberty view (within 0.95 ps) and the hold buffers by
+class. The whole target took 1 hour 28 minutes on this machine (15 cores; the flow at 6
+threads, the sign-off command with 4). Its largest process held 17.2 GB, and the machine's
+memory in use, sampled every 10 s, peaked at 27.8 GB, which includes two drc runs with seeds
+that ran beside it.
+
 Run 2, the closing run
 ----------------------
 

@@ -18,10 +18,14 @@ notes in `doc/release.rst` and the small hand-off views in `views/`. The run rec
 
 ## Release
 
-Release 1.0 is made from commit 829d92b, whose layout is that of the flow at 6d2c788. Its
-release notes are in `doc/release.rst`. The release run, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout with an empty `build/`, is recorded in runs/signoff.rst once it has
-finished; at this commit it has not.
+Release 1.0 is commit 829d92b, whose layout is that of the flow at 6d2c788. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with an empty `build/`, rebuilt
+synthesis, layout and views from the committed files and ended in `SIGNOFF PASS gonbad_adr: 31
+passed; not applicable: frozen, antenna, levels`, with its figures equal to the record and the
+project's own checks passing. It took 1 hour 28 minutes on this machine (15 cores), and the
+machine's memory in use peaked at 27.8 GB, its largest process at 17.2 GB (runs/signoff.rst,
+section Release run). The release notes, with the views' checksums, the listed misses and the
+known weaknesses, are in `doc/release.rst`.
 
 ## Targets and results
 
