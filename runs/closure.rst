@@ -35,21 +35,23 @@ Hold buffers are counted by ``scripts/hold_buffers.py``, the mean clock arrival 
 flow's final report at SS (late arrival, with the 5% derate), and the slacks are the sign-off
 command's.
 
-=====  ===========================================  =====  ======  =======  ======  ======  ======
-Trial  Change                                       Hold   Cells   Mean ps  Spread  Setup   Hold
-                                                    buf.                    ps      SS ps   FF ps
-=====  ===========================================  =====  ======  =======  ======  ======  ======
-0      first 8-lane layout                          7,428  100,028 352.9    38.3    +6.0    +7.2
-1      scan chains ordered by clock gate            4,096  96,413  n/a      n/a     n/a     n/a
-2      trim before the global-route repair, repair  3,092  95,998  359.4    43.8    +21.0   +7.6
+=====  ===========================================  =====  =======  =======  ======  ======  ======
+Trial  Change                                       Hold   Cells    Mean ps  Spread  Setup   Hold
+                                                    buf.                     ps      SS ps   FF ps
+=====  ===========================================  =====  =======  =======  ======  ======  ======
+0      first 8-lane layout                          7,428  100,028  352.9    38.3    +6.0    +7.2
+1      scan chains ordered by clock gate            4,096  96,413   n/a      n/a     n/a     n/a
+2      trim before the global-route repair, repair  3,092  95,998   359.4    43.8    +21.0   +7.6
        margin 15 ps, M8 and M9 mesh of runs/power
-3      as 2, tree clusters of up to 40 sinks        3,319  96,636  367.1    37.6    n/a     n/a
-4      as 2, SLVT trunk and tree buffers            2,444  95,273  302.8    32.0    +15.9   +7.5
-5      as 4, bank channels 4 um                     2,824  95,141  307.9    28.1    +17.7   +7.6
-6      as 5, last cells of the outputs at the pins  2,534  95,099  298.1    40.5    +21.7   +7.4
-7      as 6, those cells fixed after detailed       2,893  95,353  309.9    29.9    see     see
-       placement; s_axis_tready apart                                               below   below
-=====  ===========================================  =====  ======  =======  ======  ======  ======
+3      as 2, tree clusters of up to 40 sinks        3,319  96,636   367.1    37.6    n/a     n/a
+4      as 2, SLVT trunk and tree buffers            2,444  95,273   302.8    32.0    +15.9   +7.5
+5      as 4, bank channels 4 um                     2,824  95,141   307.9    28.1    +17.7   +7.6
+6      as 5, last cells of the outputs at the pins  2,534  95,099   298.1    40.5    +21.7   +7.4
+7      as 6, those cells fixed after detailed       2,893  95,353   309.9    29.9    +24.5   +7.2
+       placement; s_axis_tready apart
+=====  ===========================================  =====  =======  =======  ======  ======  ======
+
+The slacks of trial 7 are those of whole sign-off run 2 (runs/signoff.rst).
 
 Trial 1 took the hops across gate trees from 2,202 to 341 and three quarters of the scan
 class's hold buffers with them. In trial 2 the pass-through clocks were trimmed on the global routes
