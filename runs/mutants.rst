@@ -21,14 +21,14 @@ hand-made copy of the mutant then fails on ``winner_lane5`` (header ``...1b0d1b0
 ``...1b0d1b1a21``). The second run, at commit 5f703dd (34 cases), passed in 894 s, and the
 bench's stall run caught the mutant.
 
-==============================  ===================  ===================  =========
-Figure                          bdaad54, 31 cases    5f703dd, 34 cases    Bar
-==============================  ===================  ===================  =========
-Lines                           99.84% (1,266/1,268) 99.84% (1,270/1,272) 90%
-Branches                        99.43% (524/527)     99.43% (526/529)     90%
-Mutants over all modules        29 of 30             28 of 30             26
-Mutants in control logic        17 of 20             18 of 20             14
-==============================  ===================  ===================  =========
+==============================  ====================  ====================  =========
+Figure                          bdaad54, 31 cases     5f703dd, 34 cases     Bar
+==============================  ====================  ====================  =========
+Lines                           99.84% (1,266/1,268)  99.84% (1,270/1,272)  90%
+Branches                        99.43% (524/527)      99.43% (526/529)      90%
+Mutants over all modules        29 of 30              28 of 30              26
+Mutants in control logic        17 of 20              18 of 20              14
+==============================  ====================  ====================  =========
 
 Both runs had uncommitted changes to the RTL's assertions and to the bench's reset tests in the
 working tree. Between the two runs these changes added a module, which moved the draw of
