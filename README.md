@@ -89,7 +89,7 @@ failing test, named in its commit.
 
 The block is signed off: whole sign-off run 2 on the final layout ended in SIGNOFF PASS with
 30 checks passed and four not applicable (frozen, antenna, levels, and record, which that run
-wrote), and `signoff/pending` is empty. The project's own checks (chain flush, four-state
+wrote), the release run above passed 31 with the release bars, and `signoff/pending` is empty. The project's own checks (chain flush, four-state
 simulation, equivalence, layout figures, port slack, hold buffers, the check of the fast Liberty
 view, the statement of work's report) pass on the same layout.
 
@@ -97,8 +97,9 @@ Closed: specification, reference model and 34 cases, full-size RTL at 8 lanes wi
 runs at 5 and 11, testbench (ten runs, coverage 99.8% of lines and 99.4% of branches, mutants 28
 of 30 and 18 of 20, three planted faults caught), constraints by mode, synthesis, floorplan,
 power grid, scan, placement, clock tree, routing, the ECO stage after routing, GDS, hand-off
-views with their checks, integration notes, the statement of work's report, and the review
-findings DR-1 to DR-9, SR-1 to SR-5 and LR-1 to LR-9.
+views with their checks, integration notes and the statement of work's report. Each review
+finding (DR-1 to DR-9, SR-1 to SR-5, LW-1 to LW-3, LR-1 to LR-9) stands in
+`doc/design_review.rst` with its fix and the test or run that covers it.
 
 Open and listed: four mutant survivors that no port value shows (LW-3, runs/mutants.rst); the
 weaknesses of `doc/release.rst`, among them the pass-through hold buffers, the tree depth that
