@@ -41,7 +41,11 @@ FINAL_DIR=DIR VIEWS_DIR=DIR`` builds them from a copy of a layout. The released 
 from a copy of the layout of the flow at 6d2c788. The large views are not kept in the repository,
 and ``checksums.txt`` beside them (``scripts/view_checksums.py``) gives their sizes and SHA-256
 checksums. The checksums of the small views are those of the files in ``views/``, from
-``sha256sum``, and equal those of the built copies.
+``sha256sum``, and equal those of the built copies. The GDS checksum is that of the release
+run's GDS. The GDS records the date it was written, so each build of it has another checksum
+(the copy built before the release run had ``279075b4...``); its layout is checked against the
+database by the drc check of every sign-off run. The netlist and SPEF checksums of the release
+run equal those below.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +56,7 @@ checksums. The checksums of the small views are those of the files in ``views/``
      - SHA-256
    * - ``gonbad_adr.gds``
      - 208,157,280
-     - ``279075b44509be560f119b2f3b80ab8a97a3b3424dc1269c5044e6b0ce710b55``
+     - ``79c4512ad08daea49dba9ea344f704cf3544930b65767766b373f06c46a41d5a``
    * - ``gonbad_adr.v``
      - 17,834,812
      - ``f68b6f355e10f77ee491fbe032b6a4ba2acf38f2c8fb78a3dddf6973d01bf696``
