@@ -248,13 +248,14 @@ to confirm.
      - +22.3 ps
      - +7.3 ps
 
-The sign-off command's slack check on the same layout gives the block's worst slack over all
-paths in functional mode at each corner, from its extraction of the layout. Its worst setup path
-at SS is a frame stream input, ``s_axis_tdata[80]`` into the first row sums of ``u_ingest``,
-and its worst hold path at FF lies inside ``u_network``. The worst hold path from an AHB-Lite
-input, ``ahb_hwdata[0]``, has +10.3 ps at FF. The figures are read from the check's timing
-reports of a run with ``--only slack``, which did not write its summary or time shift mode at
-TT and FF. The closing whole sign-off run is recorded in runs/signoff.rst.
+The closing whole sign-off run on the same layout (run 2, runs/signoff.rst) gives the block's
+worst slack over all paths in functional mode at each corner, from its own extraction of the
+layout. Its worst setup path at SS is a frame stream input, ``s_axis_tdata[80]`` into the first
+row sums of ``u_ingest``, and its worst hold path at FF is a scan hop inside ``u_network``
+(``lane_pix[193]`` to ``lane_pix[196]``). The worst hold path from an AHB-Lite input,
+``ahb_hwdata[0]``, has +10.3 ps at FF in the same command's slack check of that layout. Flat
+timing of the chip may read hold inside the block a few picoseconds worse than the block alone,
+which the +7.2 ps at FF leaves room for.
 
 .. list-table:: Sign-off slack over all paths, functional mode
    :header-rows: 1
