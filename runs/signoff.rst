@@ -120,6 +120,32 @@ default    148 of 736 (run 2)  PASS     142,212 in 13 rules
 No other marker was found in any draw. The command does not say how far the three draws
 overlap, so the number of distinct windows checked is not known.
 
+The worst setup path at SS, from the run's ``timing/func/SS/setup.rpt`` (ns; the clock paths
+shortened to their ends)::
+
+    Startpoint: s_axis_tdata[80] (input port clocked by clk)
+    Endpoint: u_ingest.sum1_quad[2][5]$_DFFE_PP_
+      0.3334 ^ u_ingest.tmpl_buf[41]$_DFFE_PP_/CLK      reference pin at the mean arrival
+      0.6664 v input external delay                     333 ps budget
+      0.7001 v input471/Y (BUFx6f_ASAP7_75t_SL)
+      0.8039 v u_ingest._5597_/SN (FAx1_ASAP7_75t_SL)
+      0.9592 ^ u_ingest.sum1_quad[2][5]$_DFFE_PP_/D     data arrival time
+      1.0295 ^ u_ingest.sum1_quad[2][5]$_DFFE_PP_/CLK
+     -0.0250   clock uncertainty
+     -0.0208   library setup time
+      0.0245   slack (MET)
+
+The worst hold path at FF, from ``timing/func/FF/hold.rpt``, a scan hop on one leaf of the
+network's gated tree::
+
+    u_network.lane_pix[193]$_DFF_P_/CLK   0.1910   (launch, early)
+    u_network.lane_pix[196]$_DFF_P_/SI    0.2143   data arrival time
+    u_network.lane_pix[196]$_DFF_P_/CLK   0.2190   (capture, late)
+      0.0080   clock uncertainty
+     -0.0277   clock reconvergence pessimism
+      0.0078   library hold time
+      0.0072   slack (MET)
+
 Against run 1 every failure is mended: structure, placement and crossings by the fixes of
 layout B, the VSS drop by the mesh and the feed model (runs/power.rst), and the record by this
 run. ``signoff/pending`` is empty.
