@@ -106,3 +106,12 @@ max = 46192
 [[goal]]
 figure = "die_area_um2"
 max = 69300
+
+# Power recovery (release 1.1): the standard cells' part of the sign-off's power on the workload
+# at TT, that is the whole figure less the SRAM macros (their views' own power plus the estimates
+# above), so that only a saving in the standard cells counts. Release 1.0 measured 185.15 - 141.71
+# = 43.44 mW; this bar asks a tenth of it back.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 39.0
