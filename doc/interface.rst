@@ -725,8 +725,12 @@ instance, would take the old configuration word as the first one after its reset
    * - ``core_rst`` rises, through the first pipeline flip-flop, one cycle for it to settle,
        and the second pipeline flip-flop
      - at most t0 + 3 ``clk``
-   * - All core registers are reset. The gated registers see the forced enable through the
-       latch of their clock gate at the next edge.
+   * - All core registers that have a reset are reset. The registers behind the unit gates
+       see the forced enable through the latch of their clock gate at the next edge. The data
+       registers behind the bank read, network window and result data gates have no reset;
+       their gates open only on a load. A load already under way when ``core_rst`` rises may
+       still take place at the first edge of the reset; the flags that would make any unit
+       read such a register are reset, so nothing reads it before it is loaded again.
      - 1 ``clk`` after ``core_rst`` rises
    * - The fabric sees the core reset through its two-flip-flop synchronizer and clears its
        side of both crossings at the next edge

@@ -65,6 +65,36 @@ set east_net [clock_buffer $trunk_master clk_branch_east $sides_net \
 set column_net [clock_buffer $trunk_master clk_branch_column $centre_net $middle_x $centre_y]
 set registers_net [clock_buffer $trunk_master clk_column_registers $column_net $middle_x $centre_y]
 
+# clock gates to their registers
+# The placer puts a gate beside the logic of its enable. For a bank's read register that is the
+# bank's edge, up to 117 um from the registers, and the gate's tree then ran out and back: with
+# the 16 bank read gates left where the placer put them, the latest tree's mean arrival at the
+# tree step was 396.5 ps at SS. Each gate moves to the centre of the registers that it clocks,
+# so that the long wire is its enable, a data net with a whole cycle, and not its clock: 356.8
+# ps. Moving only the gates outside the box of their registers gave 378.2 ps. The legalisation
+# after the tree step puts each gate on a free site nearby.
+proc move_to_sinks {gate} {
+  set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0} {
+    utl::error FLW 953 "clock gate [$gate getName] clocks nothing"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set box [$gate getBBox]
+  set x [expr {$sum_x / [llength $sinks] - ([$box xMax] - [$box xMin]) / 2}]
+  set y [expr {$sum_y / [llength $sinks] - ([$box yMax] - [$box yMin]) / 2}]
+  utl::info FLW 952 [format "clock gate %s: %d registers, moved %.1f um to their centre" \
+    [$gate getName] [llength $sinks] \
+    [expr {hypot($x - [$box xMin], $y - [$box yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
 # sinks to their branches
 set moved [dict create west 0 east 0 column 0 gates 0]
 set gated_nets {}
@@ -79,6 +109,7 @@ foreach iterm [$clock_net getITerms] {
     set branch gates
     set net $column_net
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    move_to_sinks $inst
   } elseif {$x < $west_edge} {
     set branch west
     set net $west_net

@@ -1,5 +1,6 @@
 module adr_bank (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         wr_en,
   input  logic [7:0]   wr_addr,
   input  logic [127:0] wr_data,
@@ -12,6 +13,7 @@ module adr_bank (
   logic [7:0]   ram_addr;
   logic [127:0] ram_rd_out;
   logic         rd_pending;
+  logic         rd_clk;
 
   assign ram_ce = wr_en | rd_en;
   assign ram_addr = wr_en ? wr_addr : rd_addr;
@@ -30,10 +32,18 @@ module adr_bank (
     rd_pending <= rd_en;
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_pending) begin
-      rd_data <= ram_rd_out;
-    end
+  // The read register is clocked only in the cycles where it loads: its gate opens on the
+  // same flag that decides the load, and scan shift holds the gate open. The register has no
+  // reset, so the gate needs no term for one.
+  adr_clkgate u_rd_gate (
+    .clk  (clk),
+    .en   (rd_pending),
+    .se   (scan_en),
+    .gclk (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_data <= ram_rd_out;
   end
 
 endmodule

@@ -2,6 +2,8 @@ module adr_network #(
   parameter int LANES = 8
 ) (
   input  logic                   clk,
+  input  logic                   free_clk,
+  input  logic                   scan_en,
   input  logic                   rst,
 
   input  logic                   seq_active,
@@ -60,6 +62,8 @@ module adr_network #(
 
   logic [LANES-1:0][127:0] lane_word;
   logic [LANES-1:0][127:0] current;
+  logic [127:0]            current_first;
+  logic [LANES-1:1][127:0] current_rest;
   logic [LANES-1:0][31:0]  previous;
   logic [31:0]             template_word;
 
@@ -158,14 +162,67 @@ module adr_network #(
   end
 
   // lane windows: the current word and the last chunk of the word before it (data, no reset)
-  always_ff @(posedge clk) begin
+  // The window registers are clocked only in the cycles where they load. Their gates stand on
+  // the free-running clock, so each enable also holds the network gate's own term
+  // (net_clk_en, or the reset that forces that gate on): a gate opens only at an edge that
+  // the network's clock would pass, and the registers load at the same edges as before. Scan
+  // shift holds the gates open.
+  logic net_clk_on;
+  logic current0_en;
+  logic current_en;
+  logic previous_en;
+  logic current0_clk;
+  logic current_clk;
+  logic previous_clk;
+
+  assign net_clk_on = net_clk_en | rst;
+  assign current0_en = net_clk_on & (load_word | word_d2);
+  assign current_en = net_clk_on & load_word;
+  assign previous_en = net_clk_on & (keep_chunk | take_chunk);
+
+  adr_clkgate u_current0_gate (
+    .clk  (free_clk),
+    .en   (current0_en),
+    .se   (scan_en),
+    .gclk (current0_clk)
+  );
+
+  adr_clkgate u_current_gate (
+    .clk  (free_clk),
+    .en   (current_en),
+    .se   (scan_en),
+    .gclk (current_clk)
+  );
+
+  adr_clkgate u_previous_gate (
+    .clk  (free_clk),
+    .en   (previous_en),
+    .se   (scan_en),
+    .gclk (previous_clk)
+  );
+
+  always_ff @(posedge current0_clk) begin
+    current_first <= lane_word[0];
+  end
+
+  always_ff @(posedge current_clk) begin
+    for (int l = 1; l < LANES; l++) begin
+      current_rest[l] <= lane_word[l];
+    end
+  end
+
+  always_comb begin
+    current[0] = current_first;
+    for (int l = 1; l < LANES; l++) begin
+      current[l] = current_rest[l];
+    end
+  end
+
+  always_ff @(posedge previous_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (load_word || (l == 0 && word_d2)) begin
-        current[l] <= lane_word[l];
-      end
       if (keep_chunk) begin
         previous[l] <= current[l][127:96];
-      end else if (take_chunk) begin
+      end else begin
         previous[l] <= lane_word[l][127:96];
       end
     end

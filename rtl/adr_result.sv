@@ -1,5 +1,6 @@
 module adr_result (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst,
   input  logic             result_load,
   input  logic [7:0]       vec_dx,
@@ -59,13 +60,27 @@ module adr_result (
   end
 
   // beat data, shifted out rank by rank
-  always_ff @(posedge clk) begin
+  // The data registers are clocked only in the cycles where they load or shift, and scan
+  // shift holds their gate open. They have no reset, so the gate needs no term for one.
+  logic data_en;
+  logic data_clk;
+
+  assign data_en = result_load | advance;
+
+  adr_clkgate u_data_gate (
+    .clk  (clk),
+    .en   (data_en),
+    .se   (scan_en),
+    .gclk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (result_load) begin
       m_axis_tdata <= header;
       for (int k = 0; k < 8; k++) begin
         rank_word[k] <= {top_sum[k], top_index[k]};
       end
-    end else if (advance) begin
+    end else begin
       m_axis_tdata <= {42'd0, rank_word[0]};
       for (int k = 0; k < 7; k++) begin
         rank_word[k] <= rank_word[k + 1];

@@ -331,6 +331,7 @@ module gonbad_adr #(
   // memories
   adr_bank u_bank [15:0] (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (bank_wr_en),
     .wr_addr (bank_wr_addr),
     .wr_data (bank_wr_data),
@@ -480,6 +481,8 @@ module gonbad_adr #(
     .LANES (LANES)
   ) u_network (
     .clk           (net_clk),
+    .free_clk      (clk),
+    .scan_en       (scan_en),
     .rst           (core_rst),
     .seq_active    (seq_active),
     .rd_req        (rd_req),
@@ -565,6 +568,7 @@ module gonbad_adr #(
 
   adr_result u_result (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (core_rst),
     .result_load   (result_load),
     .vec_dx        (vec_dx),

@@ -18,7 +18,7 @@ foreach inst [all_registers -cells] {
   set name [get_full_name $inst]
   if {[regexp {^u_bank\\?\[\d+\\?\]\.rd_data\\?\[} $name]} {
     dict lappend groups bank_reads $inst
-  } elseif {[regexp {^u_network\.(current|previous)\\?\[} $name]} {
+  } elseif {[regexp {^u_network\.(current_first|current_rest|previous)\\?\[} $name]} {
     dict lappend groups windows $inst
   } elseif {[regexp {^u_network\.lane_pix\\?\[} $name]} {
     dict lappend groups lane_pixels $inst
