@@ -604,8 +604,8 @@ early as the free-running ones. The two side branches share one buffer, so any d
 balances them against the column is common to both and stays out of the variation of the
 pass-through hop.
 
-The tree builder makes 35 trees at 8 lanes: one on each of the west, east and column-register
-branches, one on the output of each of the 31 clock gates, and the ``hclk`` tree. Before the
+The tree builder makes 39 trees at 8 lanes: one on each of the west, east and column-register
+branches, one on the output of each of the 35 clock gates, and the ``hclk`` tree. Before the
 trees are built, each clock gate moves to the centre of the registers that it clocks (the
 placer puts it beside the logic of its enable, which for a bank's read gate is the bank's edge,
 up to 117 um from its registers); the legalisation after the tree step puts it on a free site
@@ -695,20 +695,27 @@ Clock gates
 ~~~~~~~~~~~
 
 Each gate is an ``adr_clkgate`` wrapper around an ASAP7 integrated clock gate with its latch
-before the AND. There are 31 gates, one for each lane, one for each frame bank's read register
-and one each for the network, the column projection, the period estimator, the correlation
-sequencer, the score unit, the difference unit and the ingest unit. ``scan_en`` drives the ``SE``
-input of all gates. The sequencer, result buffer, crossings, registers and pass-through
-registers are not gated.
+before the AND. There are 35 gates: one for each lane; one each for the network, the column
+projection, the period estimator, the correlation sequencer, the score unit, the difference unit
+and the ingest unit; and, since release 1.1, one for each frame bank's read register, three for
+the network's window registers and one for the result buffer's data registers. ``scan_en``
+drives the ``SE`` input of all gates. The sequencer, the result buffer's beat sequence, the
+crossings, the configuration registers and the pass-through registers are not gated.
 
 Each unit's gate is enabled by its unit's busy flag and forced on while the domain's reset is
 asserted, so that synchronous resets reach every gated register. A bank's read gate
 (``u_bank[i].u_rd_gate``, release 1.1) is enabled by the bank's ``rd_pending``, the flag that
 already decided the read register's load, so the 128-bit register is clocked only in the cycle
-after a read of its bank. The register has no reset, so its gate has no reset term. Release 1.0
-clocked these 2,048 flip-flops in every cycle and held them by a multiplexer; the sign-off's
-power table put them and their part of the column tree among the largest parts of the standard
-cells' power (runs/power.rst).
+after a read of its bank. The register has no reset, so its gate has no reset term. The network's window registers
+(``current`` of lane 0, ``current`` of the other lanes, ``previous``) and the result buffer's
+data registers (``m_axis_tdata`` and the rank words) get gates in the same way, enabled by the
+flags that decide their loads (``load_word``, ``word_d2``, ``keep_chunk`` or ``take_chunk``;
+``result_load`` or ``advance``). The window gates stand on the free-running clock, in front of
+the network's own gate, so their enables also hold that gate's term (``net_clk_en`` or the
+reset): they open only at an edge that the network's clock passes. Release 1.0
+clocked these registers in every cycle of their domain and held them by a multiplexer; the
+sign-off's power table put them and their part of the clock tree among the largest parts of the
+standard cells' power (runs/power.rst).
 
 Fabric clock
 ~~~~~~~~~~~~
