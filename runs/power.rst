@@ -163,3 +163,200 @@ Not run or not checked
   power in the run after the fix) and are estimates. Current density is not judged, since
   ASAP7 gives no limit.
 * A chip bump map with another pitch, pad or position over the block needs a new analysis.
+
+Power by class and unit, release 1.0
+------------------------------------
+
+The sign-off's power check gives the block's power on the workload at TT and a few sums
+(clock network, sequential, combinational, macros). To see where the standard cells' power
+goes, ``scripts/power_table.py`` sorts the check's instance table into classes and units and
+compares the sums with the run's figures. The run is whole sign-off run 2 on the layout of the
+flow at 6d2c788. The figures were read from ``build/signoff/gonbad_adr``, which is that run's
+output folder: its ``report.json`` gives power_mw = 185.15, and it lists the SHA-256 of the DEF
+in ``build/final``, which the script checks against the DEF there. The command was::
+
+    make power-table FINAL_DIR=build/final
+
+The script stops with an error on a missing file, column or figure, on a row or an activity
+line it cannot read, on an instance it cannot class, and where a sum differs from the run's
+figure by more than 0.5%. It was seen to fail on bad copies of the run's folder (the other
+files linked to the run's own):
+
+* the instance table cut after 30,000,000 bytes: ``instances.tsv line 590358: 3 fields where
+  the header has 6``, exit 1;
+* the table with its last column removed: ``instances.tsv has no column total_w``, exit 1;
+* the table without the synthesized cells of ``u_lane[0]``: the standard cells came to
+  42.894 mW against 43.436 mW (-1.247%), the combinational group and the switching power also
+  failed, exit 1;
+* the table with ``rebuffer10000`` renamed ``spare7``: ``cannot class the top-level instance
+  spare7 (INVx1_ASAP7_75t_SL)``, exit 1;
+* the table without the cells of ``u_bank[3]``: 130 instances of the check's clock listing were
+  missing from the table, exit 1.
+
+The tables below are the script's ``--rst`` output of that command, as it wrote them.
+
+Figures from the sign-off folder ``build/signoff/gonbad_adr`` on the layout ``build/final`` (DEF
+SHA-256 ``6efaced21fdf6322ebff5cae078b808d993b28945ab40560a39a9d83c142e28c``).
+
+Power by class, in mW, on the workload at TT:
+
+====================  =======  ========  =========  =======  ======  =================
+Class                 Cells    Internal  Switching  Leakage  Total   Share of power_mw
+====================  =======  ========  =========  =======  ======  =================
+clock tree            972      4.555     5.013      0.038    9.606   5.2 %
+flip-flop clock pins           12.847    0.000      0.000    12.847  6.9 %
+flip-flops, other     17,334   3.117     2.122      0.077    5.317   2.9 %
+combinational logic   64,734   3.493     5.023      0.091    8.607   4.6 %
+hold buffers          2,893    0.636     0.153      0.003    0.792   0.4 %
+port buffers          773      0.223     0.458      0.003    0.684   0.4 %
+repair buffers        8,599    0.635     4.915      0.031    5.580   3.0 %
+scan chain buffers    48       0.001     0.002      0.000    0.002   0.0 %
+fill and tap cells    901,948  0.000     0.000      0.000    0.000   0.0 %
+SRAM macros           19       69.049    1.716      2.449    73.215  39.5 %
+====================  =======  ========  =========  =======  ======  =================
+
+Classes: the SRAM macros are the cells with an estimate in the limits' ``[power] macro_mw``. The
+clock tree is the power check's clock group, the instances with an output that carries a clock
+(clock buffers, inverters and gates). The flip-flops and latches are its sequential group, less the
+macros. Hold buffers are the top-level instances named ``hold<N>``, port buffers ``input<N>`` and
+``output<N>``, repair buffers ``rebuffer<N>``, ``load_slew<N>``, ``split<N>``, ``wire<N>``,
+``max_cap<N>`` and ``max_length<N>``, scan chain buffers ``scan_in_buffer_<N>`` and
+``scan_out_buffer_<N>``, the names that hold repair, port buffering, design and timing repair and
+scan stitching give; these classes take buffers and inverters only. Combinational logic is every
+other cell inside a unit and the top-level cells named ``_<N>_`` (synthesis) and ``remap<N>``. Fill
+and tap cells are known by their cell names. Any other instance stops the script.
+
+The flip-flop clock-pin part is the Liberty internal power of each register's clock pin at the pin's
+toggle rate: rise and fall energy averaged, each state group weighted by the probability of its
+'when' from the pins' duty, at a clock slew of 20 ps. On the 394 registers whose other pins do not
+toggle, the table's internal power is 0.9766 to 1.0024 times the estimate (median 1.0008). At 10 ps
+the part would be 12.841 mW, at 40 ps 13.263 mW, against 12.847 mW at 20 ps. Where the estimate
+exceeds a register's whole internal power the excess is 0.0005 mW over 28 registers; the rest of
+each register's power is 'flip-flops, other'.
+
+The classes summed against the run's figures:
+
+==============================================================  ==========  ===========  ==========  ============
+Sum                                                             Table (mW)  Figure (mW)  Difference  Within 0.5 %
+==============================================================  ==========  ===========  ==========  ============
+classes, summed, against the table's total                      116.651     116.651      +0.000 %    pass
+table and SRAM estimates against power_mw                       185.151     185.151      +0.000 %    pass
+SRAM macros and estimates against macro_power_mw                141.715     141.715      +0.000 %    pass
+standard cells against power_mw - macro_power_mw                43.436      43.436       -0.000 %    pass
+clock tree against clock_power_mw                               9.606       9.606        -0.000 %    pass
+flip-flops and latches against sequential_power_mw              18.164      18.164       +0.000 %    pass
+combinational, buffers and fill against combinational_power_mw  15.666      15.666       -0.000 %    pass
+internal power against internal_power_mw                        94.556      94.556       -0.000 %    pass
+switching power against switching_power_mw                      19.402      19.402       -0.000 %    pass
+leakage power against leakage_power_mw                          2.693       2.693        +0.000 %    pass
+==============================================================  ==========  ===========  ==========  ============
+
+The sign-off adds the statement of work's SRAM estimates, 68.500 mW, to the SRAM views' own power.
+With the estimates standing for the SRAMs, the block takes 43.436 mW of standard cells + 68.500 mW =
+111.936 mW.
+
+Power by unit, in mW (units with an index are summed, their count in brackets):
+
+=====================  ======  ==========  ===============  ============  =============  ============  ==========================  ======  ======
+Unit                   Cells   Clock tree  Flop clock pins  Flops, other  Combinational  Hold buffers  Port, repair, scan buffers  SRAM    Total
+=====================  ======  ==========  ===============  ============  =============  ============  ==========================  ======  ======
+u_bank[0..15] (16)     4,912   0.000       3.234            0.424         0.425          0.000         0.000                       61.909  65.992
+(top level)            16,986  9.573       0.002            0.000         0.607          0.792         6.267                       0.000   17.241
+u_lane[0..7] (8)       14,272  0.000       3.140            1.936         4.177          0.000         0.000                       0.000   9.252
+u_network              13,114  0.000       2.397            0.956         1.444          0.000         0.000                       0.000   4.797
+u_tbank                141     0.000       0.101            0.033         0.025          0.000         0.000                       3.787   3.946
+u_pbuf_row             52      0.000       0.027            0.001         0.001          0.000         0.000                       3.760   3.789
+u_pbuf_col             53      0.000       0.027            0.001         0.001          0.000         0.000                       3.759   3.788
+u_passthru             767     0.000       0.792            1.292         0.745          0.000         0.000                       0.000   2.829
+u_score                8,686   0.000       1.385            0.245         0.366          0.000         0.000                       0.000   1.996
+u_period               15,266  0.000       0.300            0.232         0.298          0.000         0.000                       0.000   0.830
+u_diff                 7,627   0.000       0.321            0.103         0.103          0.000         0.000                       0.000   0.527
+u_result               766     0.000       0.428            0.001         0.000          0.000         0.000                       0.000   0.429
+u_colproj              7,667   0.000       0.015            0.017         0.307          0.000         0.000                       0.000   0.339
+u_corrseq              637     0.000       0.232            0.040         0.041          0.000         0.000                       0.000   0.313
+u_ingest               3,721   0.000       0.141            0.034         0.066          0.000         0.000                       0.000   0.241
+u_cdc                  409     0.000       0.177            0.001         0.000          0.000         0.000                       0.000   0.178
+u_ctrl                 164     0.000       0.105            0.000         0.000          0.000         0.000                       0.000   0.106
+u_lane_gate[0..7] (8)  16      0.022       0.000            0.000         0.000          0.000         0.000                       0.000   0.022
+u_ahb                  69      0.000       0.014            0.000         0.000          0.000         0.000                       0.000   0.014
+u_core_rst_sync        8       0.000       0.008            0.000         0.000          0.000         0.000                       0.000   0.008
+u_score_gate           3       0.003       0.000            0.000         0.000          0.000         0.000                       0.000   0.003
+u_corr_gate            2       0.002       0.000            0.000         0.000          0.000         0.000                       0.000   0.002
+u_net_gate             4       0.002       0.000            0.000         0.000          0.000         0.000                       0.000   0.002
+u_fab_rst_sync         8       0.000       0.002            0.000         0.000          0.000         0.000                       0.000   0.002
+u_diff_gate            1       0.001       0.000            0.000         0.000          0.000         0.000                       0.000   0.001
+u_ingest_gate          7       0.001       0.000            0.000         0.000          0.000         0.000                       0.000   0.001
+u_period_gate          9       0.001       0.000            0.000         0.000          0.000         0.000                       0.000   0.001
+u_colproj_gate         5       0.001       0.000            0.000         0.000          0.000         0.000                       0.000   0.001
+=====================  ======  ==========  ===============  ============  =============  ============  ==========================  ======  ======
+
+Registers by unit and kind ('enable': a synthesized flip-flop whose name holds an enable type such
+as ``$_DFFE_``), with their mean clock cycles and output changes a second, the share of cycles in
+which the output changes, and the clock-pin power, in whole and in the cycles where the output holds
+its value (the clock-pin power times the share of cycles without a change):
+
+==================  =========  =========  ==================  ====================  ==================  ===============  ===============================  ==============
+Unit                Kind       Registers  Clock cycles (M/s)  Output changes (M/s)  Cycles that change  Clock pins (mW)  Clock pins, holding cycles (mW)  Registers (mW)
+==================  =========  =========  ==================  ====================  ==================  ===============  ===============================  ==============
+u_bank[0..15] (16)  enable     2,048      1349.5              87.30                 6.5 %               3.209            3.001                            3.619
+u_lane[0..7] (8)    no enable  2,080      1004.4              381.93                38.0 %              2.470            1.541                            4.402
+u_network           enable     1,312      1130.4              145.11                12.8 %              1.716            1.497                            2.215
+u_score             enable     1,832      630.6               49.03                 7.8 %               1.380            1.272                            1.623
+u_lane[0..7] (8)    enable     576        1004.4              1.40                  0.1 %               0.669            0.669                            0.674
+u_network           no enable  467        1130.4              328.01                29.0 %              0.681            0.477                            1.138
+u_result            enable     262        1349.5              0.04                  0.0 %               0.428            0.428                            0.429
+u_passthru          no enable  512        1349.5              674.74                50.0 %              0.792            0.396                            2.084
+u_diff              enable     1,686      126.4               11.87                 9.4 %               0.252            0.228                            0.304
+u_cdc               enable     153        877.9               0.01                  0.0 %               0.164            0.164                            0.165
+u_period            enable     2,376      79.2                25.00                 31.6 %              0.227            0.155                            0.389
+u_ingest            enable     886        126.3               14.15                 11.2 %              0.136            0.121                            0.170
+u_corrseq           no enable  105        1009.8              118.16                11.7 %              0.125            0.111                            0.158
+u_corrseq           enable     91         1009.8              30.74                 3.0 %               0.107            0.104                            0.114
+u_ctrl              enable     58         1349.5              0.01                  0.0 %               0.095            0.095                            0.096
+u_tbank             enable     64         1349.5              209.70                15.5 %              0.099            0.084                            0.129
+u_period            no enable  771        79.2                28.94                 36.5 %              0.074            0.047                            0.144
+u_diff              no enable  460        126.4               44.79                 35.4 %              0.069            0.045                            0.120
+u_pbuf_row          enable     16         1349.5              28.97                 2.1 %               0.025            0.025                            0.027
+u_pbuf_col          enable     16         1349.5              30.90                 2.3 %               0.025            0.025                            0.026
+u_bank[0..15] (16)  no enable  16         1349.5              292.15                21.6 %              0.026            0.020                            0.039
+u_ahb               enable     26         400.0               0.04                  0.0 %               0.013            0.013                            0.013
+u_cdc               no enable  12         874.8               0.02                  0.0 %               0.013            0.013                            0.013
+u_ctrl              no enable  6          1349.5              0.06                  0.0 %               0.010            0.010                            0.010
+u_colproj           enable     1,426      8.9                 3.00                  33.7 %              0.015            0.010                            0.032
+u_core_rst_sync     no enable  4          1349.5              0.01                  0.0 %               0.008            0.008                            0.008
+u_score             no enable  7          630.6               62.28                 9.9 %               0.005            0.005                            0.007
+u_ingest            no enable  31         126.3               1.41                  1.1 %               0.005            0.005                            0.005
+u_fab_rst_sync      no enable  4          400.0               0.01                  0.0 %               0.002            0.002                            0.002
+u_pbuf_col          no enable  1          1349.5              0.06                  0.0 %               0.002            0.002                            0.002
+u_pbuf_row          no enable  1          1349.5              0.06                  0.0 %               0.002            0.002                            0.002
+(top level)         latch      4          400.0               0.02                  0.0 %               0.002            0.002                            0.002
+u_ahb               no enable  1          400.0               0.00                  0.0 %               0.001            0.001                            0.001
+u_tbank             no enable  1          1349.5              1004.02               74.4 %              0.002            0.000                            0.005
+u_colproj           no enable  23         8.9                 1.37                  15.4 %              0.000            0.000                            0.000
+==================  =========  =========  ==================  ====================  ==================  ===============  ===============================  ==============
+
+What the tables show:
+
+* Of the 43.44 mW of standard cells, the clock pins of the flip-flops take 12.85 mW and the
+  clock tree 9.61 mW, together 52%. The repair buffers take 5.58 mW, nearly all of it
+  switching power: 6,435 of the 8,599 are inverters named ``rebuffer<N>``.
+* Most registers are clocked in cycles where they hold their value. The 2,048 enable flip-flops
+  of the frame banks see every core cycle and change in 6.5% of them, which leaves 3.0 mW of
+  clock-pin power in cycles without a change. Then come the enable flip-flops of the lane
+  network (1.5 mW), the lanes' registers without an enable (1.5 mW), the score unit (1.3 mW)
+  and the lanes' enable flip-flops (0.67 mW). The 262 enable flip-flops of ``u_result`` and the
+  153 of ``u_cdc`` are clocked every cycle and almost never change (0.43 and 0.16 mW).
+* With the statement of work's SRAM estimates standing for the SRAMs, in place of the SRAM
+  views' own power and the estimates that the sign-off adds to it, the block takes 111.94 mW.
+
+Limits of these figures:
+
+* The clock-pin part assumes one clock slew, 20 ps, at every register, since the power check's
+  output holds no slews. The check on the registers whose other pins do not toggle, where the
+  table's internal power is the clock pin's alone, is within 2.4%. At 40 ps the part would be
+  3% higher.
+* The clock-pin power in cycles where a register holds its value takes the same energy for each
+  clock cycle, changed or not, and the output's toggle rate for the changes. The Liberty tables
+  give the clock pin's energy by state, so this is an estimate.
+* The activity comes from the sign-off's simulation without cell delays, so glitch power is
+  left out, as the power check notes. The SRAM figures are estimates, as stated above.
