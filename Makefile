@@ -4,7 +4,9 @@ SIGNOFF_CONFIG = signoff/gonbad_adr.toml
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean \
-  chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers
+  chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers \
+  view-timing view-timing-fault \
+  power-table
 
 all: views
 
@@ -84,9 +86,12 @@ layout-figures:
 	  --out $(CHECKS_DIR)/layout_figures > $(CHECKS_DIR)/layout_figures.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/layout_figures.txt; exit $$status
 
-# The statement of work's report, written to doc/report.rst. SOW_RUN names the layout's run in
-# it. The router's reports of the layout's flow run give the overflow.
-SOW_RUN ?= in $(FINAL_DIR)
+# The statement of work's report, written to doc/report.rst. It names the layout by its folder,
+# the SHA-256 of its DEF and the last commit that changed SOW_FLOW_INPUTS, the paths the layout
+# is built from. The top Makefile is not among them: its targets change without changing the
+# layout, and its LANES default repeats that of tools/synth.mk. The router's reports of the
+# layout's flow run give the overflow.
+SOW_FLOW_INPUTS ?= rtl constraints flow tools design.json
 SOW_CONGESTION ?= $(FLOW_REPORTS)/congestion.rpt
 SOW_ROUTE_LOG ?= $(FLOW_WORK)/logs/asap7/gonbad_adr/base/5_1_grt.log
 SOW_RST ?= doc/report.rst
@@ -95,21 +100,33 @@ sow-report:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/sow_report.py --def $(FINAL_DIR)/gonbad_adr.def --spef $(FINAL_DIR)/gonbad_adr.spef \
 	  --sdc constraints/func.sdc --congestion $(SOW_CONGESTION) --route-log $(SOW_ROUTE_LOG) \
-	  --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/sow_report --rst $(SOW_RST) --run '$(SOW_RUN)' \
+	  --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/sow_report --rst $(SOW_RST) --inputs $(SOW_FLOW_INPUTS) \
 	  > $(CHECKS_DIR)/sow_report.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/sow_report.txt; exit $$status
 
-# clock-to-output of the fast timing view against flat timing of the routed layout at FF
-LIBERTY_CHECK_VIEW ?= $(VIEWS_DIR)/gonbad_adr_fast.lib
+# clock-to-output of each timing view against flat timing of the routed layout at its corner. The
+# view takes the port's own net in the block as part of the load, so the chip leaves it out. The
+# tolerance is the output buffer's (BUFx2) delay into 1 fF of that net, 1.5 ps at FF and 3 ps at
+# SS, and 0.5 ps for the interpolation in the view's tables.
+LIBERTY_CHECK_VIEW_FF ?= $(VIEWS_DIR)/gonbad_adr_fast.lib
+LIBERTY_CHECK_VIEW_SS ?= $(VIEWS_DIR)/gonbad_adr_slow.lib
+LIBERTY_CHECK_TOLERANCE_FF = 2
+LIBERTY_CHECK_TOLERANCE_SS = 3.5
 LIBERTY_CHECK_PORTS = pt_out[0] pt_out[255] m_axis_tdata[0] m_axis_tdata[63] m_axis_tvalid s_axis_tready \
   ahb_hrdata[0] ahb_hreadyout
+LIBERTY_CHECK_TARGETS = liberty-check-FF liberty-check-SS
 
-liberty-check:
+.PHONY: $(LIBERTY_CHECK_TARGETS)
+
+liberty-check: $(LIBERTY_CHECK_TARGETS)
+
+$(LIBERTY_CHECK_TARGETS): liberty-check-%:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/liberty_check.py --liberty $(LIBERTY_CHECK_VIEW) --corner FF --def $(FINAL_DIR)/gonbad_adr.def \
+	python3 scripts/liberty_check.py --liberty $(LIBERTY_CHECK_VIEW_$*) --corner $* --def $(FINAL_DIR)/gonbad_adr.def \
 	  --spef $(FINAL_DIR)/gonbad_adr.spef --sdc constraints/func.sdc $(foreach port,$(LIBERTY_CHECK_PORTS),--port '$(port)') \
-	  --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/liberty_check > $(CHECKS_DIR)/liberty_check.txt; \
-	  status=$$?; cat $(CHECKS_DIR)/liberty_check.txt; exit $$status
+	  --tolerance $(LIBERTY_CHECK_TOLERANCE_$*) --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/liberty_check_$* \
+	  > $(CHECKS_DIR)/liberty_check_$*.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/liberty_check_$*.txt; exit $$status
 
 # worst slack at the port groups in functional mode, at the slow and fast corners
 port-slack:
@@ -122,6 +139,31 @@ port-slack:
 	    || { tail -5 $(CHECKS_DIR)/port_slack_$$corner.log; exit 1; }; \
 	  cat $(CHECKS_DIR)/port_slack_$$corner.txt; \
 	done
+
+# worst setup and hold slack of each port group with the SDC views against that with the
+# constraints, in both modes at SS and FF
+VIEW_TIMING_ARGUMENTS = --def $(FINAL_DIR)/gonbad_adr.def --spef $(FINAL_DIR)/gonbad_adr.spef --flow-home $(FLOW_HOME) \
+  --constraints func=constraints/func.sdc --constraints shift=constraints/shift.sdc --timer $(LAYOUT_EXE) --jobs 2 --threads 2
+
+view-timing:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/view_timing.py $(VIEW_TIMING_ARGUMENTS) --view func=$(VIEWS_DIR)/gonbad_adr_func.sdc \
+	  --view shift=$(VIEWS_DIR)/gonbad_adr_shift.sdc --out $(CHECKS_DIR)/view_timing > $(CHECKS_DIR)/view_timing.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/view_timing.txt; exit $$status
+
+# The same comparison on a copy of the functional view in which the maximum input delay of one
+# port is 50 ps higher. It must fail.
+VIEW_TIMING_FAULT_PORT ?= pt_in[210]
+VIEW_TIMING_FAULT_DIR = $(CHECKS_DIR)/view_timing_fault
+
+view-timing-fault:
+	mkdir -p $(VIEW_TIMING_FAULT_DIR)
+	awk -v ports='[get_ports {$(VIEW_TIMING_FAULT_PORT)}]' \
+	  '$$1 == "set_input_delay" && index($$0, "-max -add_delay " ports) { $$2 = sprintf("%.4f", $$2 + 50); count++ } \
+	  { print } END { exit count != 1 }' $(VIEWS_DIR)/gonbad_adr_func.sdc > $(VIEW_TIMING_FAULT_DIR)/gonbad_adr_func.sdc
+	python3 scripts/view_timing.py $(VIEW_TIMING_ARGUMENTS) --view func=$(VIEW_TIMING_FAULT_DIR)/gonbad_adr_func.sdc \
+	  --mode func --corner SS --out $(VIEW_TIMING_FAULT_DIR) > $(VIEW_TIMING_FAULT_DIR).txt; \
+	  status=$$?; cat $(VIEW_TIMING_FAULT_DIR).txt; exit $$status
 
 # pin table of the integration notes, from the committed abstract
 pin-table:
@@ -143,7 +185,18 @@ hold-buffers:
 	  --flow-home $(FLOW_HOME) --expect-some > $(CHECKS_DIR)/hold_buffers.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/hold_buffers.txt; exit $$status
 
-checks: four-state equiv chain-flush layout-figures sow-report liberty-check hold-buffers
+# power by class and unit, from the power check of a sign-off run on the layout in FINAL_DIR
+POWER_SIGNOFF ?= build/signoff/gonbad_adr
+POWER_LIMITS ?= signoff/gonbad_adr.limits.toml
+POWER_RST ?= $(CHECKS_DIR)/power_table.rst
+
+power-table:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_table.py --signoff $(POWER_SIGNOFF) --final-dir $(FINAL_DIR) --limits $(POWER_LIMITS) \
+	  --rst $(POWER_RST) > $(CHECKS_DIR)/power_table.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/power_table.txt; exit $$status
+
+checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars

@@ -66,12 +66,21 @@ budgets follow the clock tree. In the SDC views these delays are numbers counted
 port: each maximum delay includes the mean arrival at the slow corner, and each minimum delay
 the mean arrival at the fast corner. The SDC views give both figures in their first lines.
 
-``make liberty-check`` compares the clock-to-output arcs of the fast view, derated as above,
-with flat timing of the routed layout at FF for eight outputs. The last cell of each output
-stands at its pin, so the wire that the view leaves out is short. On the final views the
-comparison passes: every arc, late and early, is within 0.95 ps of flat timing, against a
-tolerance of 2 ps. The largest differences are on ``pt_out[0]``, where the view is 0.70 ps
-faster late and 0.95 ps faster early.
+``make liberty-check`` compares the clock-to-output arcs of each Liberty view, derated as
+above, with flat timing of the routed layout at the view's corner, the fast view at FF and the
+slow view at SS, for eight outputs. The last cell of each output stands at its pin, so the
+port's own net inside the block is short, 0.13 to 0.76 fF on these outputs. The views count that
+net as part of the load, while the chip's timer counts only the chip's side of the net, so the
+views are slightly fast. The tolerance is the delay of the output buffer (BUFx2) into 1 fF of
+that net, 1.5 ps at FF and 3 ps at SS, and 0.5 ps for the interpolation in the view's tables:
+2 ps at FF and 3.5 ps at SS.
+
+On the final views both comparisons pass. At FF every arc, late and early, is within 0.95 ps of
+flat timing, and at SS within 2.03 ps. The largest differences are on ``pt_out[0]``, which has
+the longest net (0.76 fF), where the view is 0.70 ps faster late and 0.95 ps faster early at
+FF, and 2.02 ps and 2.03 ps faster at SS. Looked up at 5 fF plus the port's own net, every arc
+at both corners is within 0.65 ps of flat timing. A chip that wants that accuracy adds the
+first load point of each table, which is that net, to the load.
 
 The outline is a rectangle 1.4 times as wide as it is tall, fixed at RTL freeze. The die is
 311.472 x 222.480 um, with a core of 307.692 x 219.780 um.
@@ -273,6 +282,212 @@ which the +7.2 ps at FF leaves room for.
      - +20.6 ps
      - +12.0 ps
      - +7.2 ps
+
+
+Timing with the SDC views
+-------------------------
+
+The SDC views and the block's own constraints set the same port budgets, but count them from
+different clock times. The constraints count each budget from the clock arrival at one register,
+the one whose arrival lies nearest the mean, and the timer applies on-chip variation to that
+arrival. An input is launched at the late arrival for a maximum delay and at the early arrival for
+a minimum delay. An output is captured at the early arrival for a maximum delay and at the late
+arrival for a minimum delay, with credit for the clock path that the reference register shares
+with the launching register. The views count each budget from the clock pin, with the mean
+arrival added, that of the slow corner in every maximum delay and that of the fast corner in
+every minimum delay, and without variation.
+
+At the corner that a delay was taken from, setup at SS and hold at FF, the two differ only by
+that variation. At the other corner a view's delays hold the other corner's arrival, and its
+slack is off by the difference of the two mean arrivals, 112.7 ps on ``clk`` and 139.5 ps on
+``hclk``. The chip must therefore time the SDC views for setup at SS and for hold at FF only.
+Timed for hold at SS, every input group reads a violation with the views (-35.6 ps to -91.9 ps)
+where the block's own hold slack is +24.4 ps or more. For hold at SS and setup at FF the chip
+takes the block's own slack from the tables below.
+
+``make view-timing`` checks this. It times the routed layout in the router's timer with each
+SDC view and with the constraints of the same mode, at SS and at FF, and takes the worst setup
+and hold path of each port group, of the resets and of the register-to-register paths. It times
+the view's worst path with the constraints as well, and removes from the difference the part
+that the two clock references explain, from the reference register's arrivals and the credit
+that the timer reports and the mean arrivals written in the view. The remainder must be within
+1 ps, and the mean arrivals in each view must match those of the layout at their corner within
+1 ps. The check fails on a larger remainder, on a timed group without a path, on a path where
+the constraints time none, and on any line of the timer's output that it cannot read.
+
+On the final layout (the flow at 6d2c788) with the views of commit 51e9d8b, ``make view-timing
+FINAL_DIR=build/final VIEWS_DIR=$PWD/views`` passed in 21 s. All 88 group sides agree after the
+reference term, with remainders below 0.01 ps, and the mean arrivals in the views agree with
+those of the layout within 0.01 ps. The worst slacks follow, in ps, with the constraints first
+and the view second.
+
+.. list-table:: Worst slack, functional mode, constraints / view
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Paths
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Frame stream inputs
+     - +22.3 / +45.2
+     - +34.1 / -55.7
+     - +164.0 / +64.6
+     - +18.5 / +31.9
+   * - ``s_axis_tready``
+     - +108.1 / +116.4
+     - +173.7 / +276.5
+     - +229.0 / +338.6
+     - +76.6 / +81.1
+   * - Result stream outputs
+     - +162.4 / +170.7
+     - +66.4 / +187.4
+     - +284.9 / +394.5
+     - +36.6 / +33.5
+   * - ``m_axis_tready``
+     - +49.0 / +71.9
+     - +49.7 / -40.1
+     - +205.8 / +106.4
+     - +19.3 / +32.6
+   * - ``pt_in``
+     - +65.1 / +88.0
+     - +54.2 / -35.6
+     - +181.7 / +82.4
+     - +14.3 / +27.7
+   * - ``pt_out``
+     - +97.3 / +110.3
+     - +59.9 / +185.5
+     - +199.3 / +319.2
+     - +25.4 / +32.5
+   * - AHB-Lite inputs
+     - +830.8 / +853.9
+     - +24.4 / -91.9
+     - +989.8 / +862.4
+     - +10.3 / +22.4
+   * - AHB-Lite outputs
+     - +955.4 / +932.4
+     - +96.6 / +217.0
+     - +1,125.2 / +1,255.2
+     - +46.9 / +37.4
+   * - ``rst_n``, ``hresetn``
+     - +733.9 / +733.9
+     - no check
+     - +738.1 / +738.1
+     - no check
+   * - ``scan_in``
+     - +523.6 / +523.6
+     - no check
+     - +627.0 / +627.0
+     - no check
+   * - ``scan_out``
+     - +485.4 / +485.4
+     - no check
+     - +608.7 / +608.7
+     - no check
+   * - Register to register
+     - +20.6 / +20.6
+     - +20.9 / +20.9
+     - +311.5 / +311.5
+     - +7.3 / +7.3
+
+.. list-table:: Worst slack, scan shift, constraints / view
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Paths
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Frame stream inputs
+     - +2,614.6 / +2,637.5
+     - +34.1 / -55.7
+     - +2,756.3 / +2,656.9
+     - +18.5 / +31.9
+   * - ``s_axis_tready``
+     - +2,700.4 / +2,708.7
+     - +173.7 / +276.5
+     - +2,821.3 / +2,930.9
+     - +76.6 / +81.1
+   * - Result stream outputs
+     - +2,717.7 / +2,726.0
+     - +66.4 / +187.4
+     - +2,840.2 / +2,949.8
+     - +36.6 / +33.5
+   * - ``m_axis_tready``
+     - +2,604.3 / +2,627.2
+     - +49.7 / -40.1
+     - +2,761.1 / +2,661.7
+     - +19.3 / +32.6
+   * - ``pt_in``
+     - +2,731.4 / +2,754.3
+     - +54.2 / -35.6
+     - +2,848.0 / +2,748.7
+     - +14.3 / +27.7
+   * - ``pt_out``
+     - +2,763.7 / +2,776.6
+     - +59.9 / +185.5
+     - +2,865.6 / +2,985.5
+     - +25.4 / +32.5
+   * - AHB-Lite inputs
+     - +2,580.8 / +2,603.9
+     - +24.4 / -91.9
+     - +2,739.8 / +2,612.4
+     - +10.3 / +22.4
+   * - AHB-Lite outputs
+     - +2,555.4 / +2,532.4
+     - +96.6 / +217.0
+     - +2,725.2 / +2,855.2
+     - +46.9 / +37.4
+   * - ``rst_n``, ``hresetn``
+     - +4,993.2 / +4,993.2
+     - no check
+     - +4,997.4 / +4,997.4
+     - no check
+   * - ``scan_in``
+     - +2,709.3 / +2,732.2
+     - +35.9 / -53.9
+     - +2,790.3 / +2,691.0
+     - +18.5 / +31.9
+   * - ``scan_out``
+     - +2,685.1 / +2,693.4
+     - +48.8 / +169.8
+     - +2,825.3 / +2,942.5
+     - +24.8 / +29.2
+   * - Register to register
+     - +2,248.1 / +2,248.1
+     - +20.9 / +20.9
+     - +2,382.1 / +2,382.1
+     - +7.3 / +7.3
+
+Each difference has the cause given above. At SS the views give the inputs 22.9 ps (``clk``)
+and 23.2 ps (``hclk``) more setup slack than the constraints, which is the late arrival of the
+reference register less the mean. They give ``s_axis_tready`` and the result stream 8.3 ps
+more, ``pt_out`` 12.9 ps more and the AHB-Lite outputs 23.0 ps less, which is the mean less the
+early arrival and less the credit of each launching register (14.6 ps, 10.0 ps and 46.1 ps). At
+FF the views give the inputs 13.3 ps and 12.1 ps more hold slack, and the outputs between
+9.5 ps less (AHB-Lite) and 7.2 ps more (``pt_out``). For ``s_axis_tready`` at SS the worst hold
+path with the view starts at another register than with the constraints, and the same path has
++177.4 ps with the constraints. The resets and the scan ports in functional mode have a maximum
+delay that counts from no clock, and agree exactly, as do the register-to-register paths.
+``scan_en`` is held by case analysis and has no path with either.
+
+The slacks of the constraints in this section are those of the router's timer. For outputs
+they are lower than those of OpenSTA, which the sign-off command and ``make port-slack`` use,
+because OpenSTA captures an output at the late arrival of the reference register for setup and
+at the early arrival for hold, without credit. The ``pt_out`` setup slack at SS is +97.3 ps here
+and +133.2 ps in the table of the previous section.
+
+The check was seen to fail on a view with one wrong delay. ``make view-timing-fault`` copies
+the functional view with the maximum input delay of ``pt_in[210]`` raised by 50 ps (716.7911 ps
+to 766.7911 ps) and runs the check on it in functional mode at SS. On the final layout it
+failed as it must::
+
+    make view-timing-fault FINAL_DIR=build/final VIEWS_DIR=$PWD/views
+
+    func  SS     pt_in          max       65.12     38.00     65.12     +22.88    -50.00  FAIL
+    FAIL: func SS pt_in max: the view differs by -50.00 ps beyond the reference term
 
 
 Pass-through bus

@@ -81,6 +81,44 @@ must::
 
     FAIL: the view differs from flat timing by up to 316.35 ps, over 2.00 ps
 
+The slow view was not compared at first. ``make liberty-check`` now runs the same comparison of
+the slow view at SS (``liberty-check-SS``) after that of the fast view at FF
+(``liberty-check-FF``), with the same eight ports. On the final layout and the views of 51e9d8b
+(``make liberty-check FINAL_DIR=build/final VIEWS_DIR=$PWD/views``) the slow view was first up to
+2.03 ps fast, just over the 2 ps tolerance of the fast view. The difference follows the
+capacitance of the port's own net inside the block, which is the first load point of each of
+the view's tables (0.76 fF on ``pt_out[0]``, 0.25 fF on ``m_axis_tdata[0]``). The view takes that
+net as part of the load, so its arcs leave out the output buffer's delay into it, and that delay
+is about 3.0 ps per fF at SS against 1.5 ps at FF. Looked up at the load plus that net, every arc
+is within 0.65 ps of flat timing at both corners, which the check now prints beside each arc. The
+tolerance at SS is therefore 3.5 ps, the buffer's delay into 1 fF and 0.5 ps for the tables'
+interpolation, where the 2 ps at FF is the same rule::
+
+    pt_out[0]              clk    max       465.17     463.15      -2.02    0.761      +0.25
+    pt_out[0]              clk    min       402.22     400.19      -2.03    0.761      -0.49
+    ahb_hrdata[0]          hclk   max       701.38     701.02      -0.36    0.352      +0.65
+    LIBERTY CHECK PASS: within 3.50 ps (largest difference 2.03 ps)
+
+======================  ======  ==========  ==========
+Port                    Side    FF          SS
+======================  ======  ==========  ==========
+``pt_out[0]``           late    -0.70       -2.02
+``pt_out[0]``           early   -0.95       -2.03
+``pt_out[255]``         early   -0.88       -1.87
+``m_axis_tdata[63]``    early   -0.58       -1.33
+``m_axis_tvalid``       early   -0.47       -1.16
+``ahb_hrdata[0]``       early   -0.46       -0.99
+largest of 16 arcs              0.95        2.03
+tolerance                       2           3.5
+======================  ======  ==========  ==========
+
+With the fast view given in place of the slow one the SS check failed, as it must::
+
+    make liberty-check-SS FINAL_DIR=build/final VIEWS_DIR=$PWD/views CHECKS_DIR=build/h_viewtime/checks_bad \
+      LIBERTY_CHECK_VIEW_SS=$PWD/views/gonbad_adr_fast.lib
+
+    FAIL: the view differs from flat timing by up to 316.72 ps, over 3.50 ps
+
 Statement of work report
 ------------------------
 
@@ -151,11 +189,34 @@ the rule's 4, on the netlist and chain list of ``build/final``::
     CHAIN FLUSH PASS: 24 chains, 256 bits compared on each
 
 
+SDC views
+---------
+
+``make view-timing`` times the layout with each SDC view and with the constraints of its mode at
+SS and FF, and compares the worst setup and hold slack of each port group after removing the
+part that the two clock references explain (integration notes, section Timing with the SDC
+views, which holds the tables). On the final layout and the views of 51e9d8b all 88 group sides
+agree within 0.01 ps after that term. It runs in the router's timer, in 21 s for eight sessions.
+
+Its first version ran in OpenSTA, took 7 minutes, and showed two problems of such sessions.
+The kit's sequential libraries, which ``scripts/load_layout.tcl`` reads, make OpenSTA stop the
+clock at every clock gate when ``scan_en`` is held at 1: in scan shift 14,129 of the 17,349
+register clock pins had no arrival, and the frame stream inputs no path. The sign-off command
+reads copies of those libraries without the condition on the gate's clock arc, and times the
+gated registers in shift. OpenSTA and the router's timer also treat an output delay with a
+reference register differently, OpenSTA capturing at the late arrival for setup, so the output
+slacks of the constraints differ between them by up to 35.8 ps at SS (``pt_out`` setup +133.2 ps
+against +97.3 ps).
+
+The check was seen to fail once, with the maximum input delay of ``pt_in[210]`` raised by 50 ps
+in a copy of the functional view (``make view-timing-fault``): ``FAIL: func SS pt_in max: the
+view differs by -50.00 ps beyond the reference term``.
+
 Not done
 --------
 
-The SDC views were not timed against the block's own constraints to show equal slack; their
-port delays count from the mean arrival, where the constraints count from the register nearest
-it. ASAP7 has one set of extraction rules, so the slow and fast SPEF are the same extraction. A
+The SDC views hold one clock arrival for each side, that of SS in maximum delays and that of FF
+in minimum delays, so they give the block's slack for setup at SS and hold at FF only. Views for
+each corner were not written. ASAP7 has one set of extraction rules, so the slow and fast SPEF are the same extraction. A
 layer's overflow in the central third is exact only where the layer has none on the whole die.
 The report's failures on bad inputs were not given again on the final layout.

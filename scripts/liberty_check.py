@@ -77,6 +77,14 @@ class Liberty:
         grid = [values[row * len(loads):(row + 1) * len(loads)] for row in range(len(slews))]
         return bilinear(slews, loads, grid, slew, load)
 
+    def first_load(self, table_name):
+        """The smallest load of a table, which is the capacitance of the port's own net inside the block."""
+        variables, indices = self.templates[table_name]
+        for key, variable in variables.items():
+            if variable == "total_output_net_capacitance":
+                return indices["index_" + key[-1]][0]
+        raise CheckError("table %s has no load axis" % table_name)
+
     def arcs(self, pin_name, clock):
         """Late and early clock-to-output delay of a pin as {side: (table lists)}."""
         body = self.pin(pin_name)
@@ -174,18 +182,23 @@ def main():
             arcs = liberty.arcs(port, clock)
             for side, pick, derate in (("max", max, derates["late"]), ("min", min, derates["early"])):
                 view = derate * pick(liberty.lookup(name, table, 0.0, load) for name, table in arcs[side])
+                own_net = max(liberty.first_load(name) for name, _ in arcs[side])
+                with_net = derate * pick(liberty.lookup(name, table, 0.0, load + own_net) for name, table in arcs[side])
                 flat = arrivals[port, side][1]
-                rows.append((port, clock, side, flat, view, view - flat))
+                rows.append((port, clock, side, flat, view, view - flat, own_net, with_net - flat))
     except (CheckError, SessionError, OSError, KeyError) as error:
         print("liberty_check: %s" % error, file=sys.stderr)
         return 1
 
     print("view %s against the routed layout at %s, load %.2f fF, view derated by %.2f late and %.2f early"
           % (arguments.liberty, arguments.corner, load, derates["late"], derates["early"]))
-    print("%-22s %-6s %-5s %10s %10s %10s" % ("port", "clock", "side", "flat ps", "view ps", "difference"))
+    print("the last two columns: the port's own net in the block, and the difference with it added to the load")
+    print("%-22s %-6s %-5s %10s %10s %10s %8s %10s"
+          % ("port", "clock", "side", "flat ps", "view ps", "difference", "net fF", "with net"))
     worst = 0.0
-    for port, clock, side, flat, view, difference in rows:
-        print("%-22s %-6s %-5s %10.2f %10.2f %+10.2f" % (port, clock, side, flat, view, difference))
+    for port, clock, side, flat, view, difference, own_net, with_net in rows:
+        print("%-22s %-6s %-5s %10.2f %10.2f %+10.2f %8.3f %+10.2f"
+              % (port, clock, side, flat, view, difference, own_net, with_net))
         worst = max(worst, abs(difference))
     if worst > arguments.tolerance:
         print("FAIL: the view differs from flat timing by up to %.2f ps, over %.2f ps" % (worst, arguments.tolerance))
