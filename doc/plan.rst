@@ -710,8 +710,8 @@ after a read of its bank. The register has no reset, so its gate has no reset te
 (``current`` of lane 0, ``current`` of the other lanes, ``previous``) and the result buffer's
 data registers (``m_axis_tdata`` and the rank words) get gates in the same way, enabled by the
 flags that decide their loads (``load_word``, ``word_d2``, ``keep_chunk`` or ``take_chunk``;
-``result_load`` or ``advance``). The window gates stand on the free-running clock, in front of
-the network's own gate, so their enables also hold that gate's term (``net_clk_en`` or the
+``result_load`` or ``advance``). The window gates stand on the free-running clock beside the
+network's own gate, so their enables also hold that gate's term (``net_clk_en`` or the
 reset): they open only at an edge that the network's clock passes. Release 1.0
 clocked these registers in every cycle of their domain and held them by a multiplexer; the
 sign-off's power table put them and their part of the clock tree among the largest parts of the
