@@ -43,6 +43,8 @@ export TAP_DISTANCE = 25.0
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export SCAN_CHAINS = 24
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+# pins where release 1.0 put them (flow/pins.tcl)
+export PIN_POSITIONS = $(FLOW_SCRIPTS)/pin_positions.tsv
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
@@ -96,6 +98,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 export CLOCK_TRIM_TOLERANCE = 8
 export CLOCK_TRIM_STEP = 20
+# SLVT cells with at least this setup slack (ps) go back to LVT after the hold repair
+export VT_RECOVERY_SLACK = 70
+# and a round of it is taken back if the worst setup slack falls below the repairs' margin
+export VT_RECOVERY_MARGIN = $(SETUP_SLACK_MARGIN)
+# and cells that drive slews above this (ps) stay SLVT; the cells' Liberty limit is 320 ps
+export VT_RECOVERY_SLEW = 200
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # final report

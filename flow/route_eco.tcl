@@ -33,6 +33,7 @@ foreach region [$block getRegions] {
 }
 
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+source $::env(FLOW_SCRIPTS)/vt_recovery.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
