@@ -77,6 +77,38 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
+# released pin positions
+# The regions above placed the pins of release 1.0. The chip is built on those positions, so
+# every later layout puts each pin back where that release's abstract has it: PIN_POSITIONS is
+# the table that scripts/pin_positions.py wrote from it. The regions' own result moved with the
+# netlist (the frame inputs by up to 14 um when the read registers got clock gates).
+if {[info exists ::env(PIN_POSITIONS)]} {
+  set table [open $::env(PIN_POSITIONS)]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign [split $line "\t"] name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      utl::error FLW 905 "pin table names $name, which the design does not have"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $table
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    utl::error FLW 906 "pin table places $placed pins, the design has $signals signal ports"
+  }
+  utl::info FLW 907 "pins: $placed placed from $::env(PIN_POSITIONS)"
+}
+
 # the flow's own pin step keeps these
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
