@@ -109,3 +109,62 @@ flow-image`` (``IMAGE_STAGE`` 3_place and 6_final) and ``make flow-figures``, an
 Not done. The gated trees of ``u_colproj`` and ``u_network`` still set the depth of every
 tree. Placing their far registers nearer the rest, or copying their gates by hand, was not
 tried.
+
+Power recovery, release 1.1
+---------------------------
+
+Release 1.1 asks for the standard cells' part of the sign-off's power (``power_mw`` less
+``macro_power_mw``) at 39.0 mW or less, from 43.44 mW at release 1.0, with timing, outline, pins
+and function kept. The power table of release 1.0 (runs/power.rst) put 12.8 mW in the flip-flops'
+clock pins and 9.6 mW in the clock tree; the largest group of registers clocked while they held
+their value was the 2,048 bank read registers on the free-running column tree. Each trial below
+is a whole flow run (``make flow-clean flow-final`` or, where only the route stage changed,
+``make flow-final`` after its results were removed) judged first at the tree step and then by
+the sign-off command alone (``--only slack,clocks,electrical`` and ``--only power``, each with
+``-D final=`` the trial's copy of the layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Trial
+     - Change
+     - Result
+   * - P1
+     - Clock gate for each bank's read register (``u_bank[i].u_rd_gate``), enabled by
+       ``rd_pending``
+     - The placer put each gate beside ``rd_pending`` at the bank's edge, 55 to 117 um from its
+       128 registers. The latest tree's mean arrival at the tree step rose from 343.6 ps
+       (release 1.0) to 396.5 ps, set by the bank gates. Not carried on.
+   * - P2
+     - Every clock gate moved to the centre of its registers before the tree is built
+       (flow/clock_trunk.tcl)
+     - Latest tree 356.8 ps at the tree step. Sign-off: setup +20.7 ps at SS, hold +8.6 ps at
+       FF, mean register arrival 321.0 ps at SS, skew 34.6 ps; ``power_mw`` 181.07, standard
+       cells 39.35 mW (from 43.44).
+   * - P3
+     - Only the gates outside the box of their registers moved
+     - Latest tree 378.2 ps at the tree step (the network's gate). Not carried on.
+   * - P4
+     - ``repair_timing -recover_power 100 -setup_margin 30`` after the repair on the global
+       routes
+     - Its table in the global-route log shows no cell changed; why was not looked into. Not
+       carried on.
+   * - P5
+     - Gates also for the network's window registers (three, on the free-running clock, each
+       enable holding the network gate's term) and the result buffer's data registers
+     - Latest tree 375.0 ps at the tree step, now ``u_colproj_gate``'s. Sign-off: setup +24.7 ps,
+       hold +7.4 ps, mean arrival 340.4 ps, skew 39.7 ps; ``power_mw`` 177.96, standard cells
+       36.34 mW.
+   * - P6
+     - SLVT cells with 70 ps of setup slack or more back to LVT after the hold repair
+       (flow/vt_recovery.tcl)
+     - 12,212 to 6,835 SLVT cells; setup +19.9 ps, hold +7.7 ps; standard cells 36.10 mW. The
+       electrical check failed: two ``SE`` pins of ``u_network.lane_pix`` at the 320 ps slew
+       limit, behind scan-enable buffers that had gone to LVT.
+   * - P7
+     - Cells that drive a slew over 200 ps keep SLVT; every signal pin placed where release 1.0
+       put it (flow/pin_positions.tsv): the region placement had moved the frame inputs by up
+       to 14 um with the new netlist
+     - The final layout of release 1.1: 12,420 to 7,550 SLVT cells, worst setup 15.1 ps in the
+       flow's timer. Whole sign-off run 3 (runs/signoff.rst).
