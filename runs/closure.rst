@@ -99,7 +99,8 @@ centre south   11,912.5  0.476
 
 Global routing of the final layout had no overflow anywhere, and detailed routing left no
 violation. The placed picture (``placed.png``), the routed picture (``routed.png``) and the
-congestion map (``grt_congestion.png``, empty) are of the final layout, drawn by ``make
+congestion map (``grt_congestion.png``, empty) were of that layout until release 1.1 drew them
+anew from its own (section Power recovery, release 1.1), by ``make
 flow-image`` (``IMAGE_STAGE`` 3_place and 6_final) and ``make flow-figures``, and reduced to
 600 pixels wide.
 
@@ -168,3 +169,8 @@ the sign-off command alone (``--only slack,clocks,electrical`` and ``--only powe
        to 14 um with the new netlist
      - The final layout of release 1.1: 12,420 to 7,550 SLVT cells, worst setup 15.1 ps in the
        flow's timer. Whole sign-off run 3 (runs/signoff.rst).
+
+The pictures ``placed.png``, ``routed.png`` and ``grt_congestion.png`` are now of trial P7's
+layout, drawn by the same targets. Its global routing left one gcell with a vertical overflow
+of 1 in the central third (``make flow-figures``), where release 1.0 had none; detailed routing
+left no violation.
