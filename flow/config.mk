@@ -84,6 +84,12 @@ export HOLD_SLACK_MARGIN = 5
 # Sign-off's extraction has read setup a few ps worse than the flow's own, so the repairs aim
 # above zero.
 export SETUP_SLACK_MARGIN = 15
+# Design repair aims 10% under the cells' slew limit of 320 ps. With none, the long scan enable
+# net to a bank read gate, which stands among its registers at the centre, came out at 324 ps
+# in sign-off,
+export SLEW_MARGIN = 10
+# and after the hold repair on the extracted wires, 20% (flow/route_eco.tcl)
+export ROUTE_SLEW_MARGIN = 20
 
 # global route
 # The flow's own repair of this stage is replaced by route_repair.tcl, which trims the
@@ -104,6 +110,8 @@ export VT_RECOVERY_SLACK = 70
 export VT_RECOVERY_MARGIN = $(SETUP_SLACK_MARGIN)
 # and cells that drive slews above this (ps) stay SLVT; the cells' Liberty limit is 320 ps
 export VT_RECOVERY_SLEW = 200
+# and cells whose drivers have less setup slack than the margin and this (ps) stay SLVT
+export VT_RECOVERY_DRIVER_SLACK = 10
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # final report

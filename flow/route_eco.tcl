@@ -34,6 +34,15 @@ foreach region [$block getRegions] {
 
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 source $::env(FLOW_SCRIPTS)/vt_recovery.tcl
+# slews on the extracted wires, the scan enable tree's included
+# The functional constraints hold scan_en at 0, so the flow's timer gives its tree no slew and
+# no repair step saw it, while sign-off checks the slew limit on it from the port's driving
+# cell: an inverter of the tree drove three BUFx12f at 333 ps against the cells' limit of
+# 320 ps. Design repair on the extracted wires runs with scan_en free, and aims
+# ROUTE_SLEW_MARGIN (%) under the limit, before the final detailed route.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

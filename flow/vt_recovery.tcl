@@ -2,16 +2,19 @@
 # An SLVT cell whose worst setup slack, over both corners and modes, is at least a round's
 # threshold goes to the LVT cell of the same footprint, which needs no new placement or
 # routing. The rounds go from the most slack down to VT_RECOVERY_SLACK (ps). The margin is
-# VT_RECOVERY_MARGIN, or the worst setup slack before the recovery if that is less. While the
+# VT_RECOVERY_MARGIN, or 1 ps under the worst setup slack before the recovery if that is less
+# (at the worst slack itself, rounding took every round back). While the
 # worst setup slack lies below it, the cells of the round whose own slack does are taken back,
 # for up to four passes, and then the whole round if that was not enough. Clock tree cells,
 # clock gates and cells that the flow fixes stay as they are, and so does a cell whose outputs
 # or the pins that they drive see a slew over VT_RECOVERY_SLEW (ps): an LVT driver of the scan
-# enable tree put two scan-enable pins at the slew limit. A slower data cell only adds to hold
-# slack.
+# enable tree put two scan-enable pins at the slew limit. A cell whose drivers have less than
+# VT_RECOVERY_DRIVER_SLACK (ps) above the margin stays too: with the slew margin of the repairs
+# the first round took 3.2 ps off paths that did not pass the swapped cells, through their
+# drivers, and every round went back. A slower data cell only adds to hold slack.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set margin [expr {min($::env(VT_RECOVERY_MARGIN), [sta::worst_slack -max])}]
+set margin [expr {min($::env(VT_RECOVERY_MARGIN), [sta::worst_slack -max] - 1.0)}]
 
 proc on_clock_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -32,6 +35,28 @@ proc worst_output_slack {inst} {
     set slack [get_property [get_pins [pin_name $iterm]] slack_max]
     if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
       set worst $slack
+    }
+  }
+  return $worst
+}
+
+# the least setup slack at the outputs of the cells that drive this one
+# A cell of the other threshold voltage loads its drivers a little differently, which moves
+# every path through them, also those that do not pass the cell.
+proc worst_driver_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set slack [get_property [get_pins [pin_name $pin]] slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
     }
   }
   return $worst
@@ -85,6 +110,10 @@ foreach threshold [list 150 100 $::env(VT_RECOVERY_SLACK)] {
     }
     set slack [worst_output_slack $inst]
     if {$slack eq "" || $slack < $threshold || [worst_driven_slew $inst] > $::env(VT_RECOVERY_SLEW)} {
+      continue
+    }
+    set driver_slack [worst_driver_slack $inst]
+    if {$driver_slack ne "" && $driver_slack < $margin + $::env(VT_RECOVERY_DRIVER_SLACK)} {
       continue
     }
     lappend swapped [list $inst $master]
