@@ -167,10 +167,21 @@ the sign-off command alone (``--only slack,clocks,electrical`` and ``--only powe
      - Cells that drive a slew over 200 ps keep SLVT; every signal pin placed where release 1.0
        put it (flow/pin_positions.tsv): the region placement had moved the frame inputs by up
        to 14 um with the new netlist
-     - The final layout of release 1.1: 12,420 to 7,550 SLVT cells, worst setup 15.1 ps in the
-       flow's timer. Whole sign-off run 3 (runs/signoff.rst).
+     - 12,420 to 7,550 SLVT cells, worst setup 15.1 ps in the flow's timer. In the first whole
+       sign-off run on it (stopped at 21 minutes) the electrical check failed on one ``SE`` pin
+       of a bank read gate at 324 ps. One gcell of vertical overflow 1 in the central third at
+       global route.
+   * - P8
+     - The repairs aim 10% under the slew limit; after the hold repair, design repair on the
+       extracted wires with ``scan_en`` free and a 20% margin
+     - With the slew margin the recovery first took every round back, through the drivers of
+       the swapped cells; guarded at the drivers (10 ps above its margin) it took 13,099 to
+       7,130 SLVT cells, worst setup 12.4 to 11.4 ps in the flow's timer. A trial without
+       ``scan_en`` free failed the electrical check at 333 ps on the scan enable tree, which the
+       functional constraints hold constant and the flow's timer gave no slew; with it free the
+       repair mended 10 nets. No global-route overflow. The final layout of release 1.1:
+       whole sign-off run 3 (runs/signoff.rst).
 
-The pictures ``placed.png``, ``routed.png`` and ``grt_congestion.png`` are now of trial P7's
-layout, drawn by the same targets. Its global routing left one gcell with a vertical overflow
-of 1 in the central third (``make flow-figures``), where release 1.0 had none; detailed routing
-left no violation.
+The pictures ``placed.png``, ``routed.png`` and ``grt_congestion.png`` are now of trial P8's
+layout, the final one of release 1.1, drawn by the same targets. Its global routing left no
+overflow (``make flow-figures``) and detailed routing no violation.
