@@ -159,9 +159,12 @@ Not run or not checked
   flow at the time, so the two layouts differ in more than the grid.
 * The earlier bump placement was not run on the first 8-lane layout, so the effect of the
   placement alone on the grid before the fix was not measured.
-* Power and drop rest on the SRAM power estimates of the specification (141.7 mW of macro
-  power in the run after the fix) and are estimates. Current density is not judged, since
-  ASAP7 gives no limit.
+* Power and drop rest on estimates for the SRAMs. The sign-off's macro power (141.7 mW in the
+  run after the fix) is the fakeram views' own flat clock power (73.2 mW, 1.345 pJ on every
+  clock edge whatever ``ce_in`` holds) plus the statement of work's estimates (68.5 mW), so
+  the SRAMs are counted twice; only the 68.5 mW are the specification's estimates (this
+  sentence said 141.7 mW until release 1.1's review, finding PR-1). Current density is not
+  judged, since ASAP7 gives no limit.
 * A chip bump map with another pitch, pad or position over the block needs a new analysis.
 
 Power by class and unit, release 1.0
