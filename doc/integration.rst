@@ -9,9 +9,11 @@ classification engine on the east, and the 256-bit bus between the two passes th
 behaviour at the ports and registers is defined in the Gonbad-ADR interface specification. These
 notes give what the chip needs to place, connect, clock, time, test and power the block.
 
-The figures in these notes are those of the final layout at ``LANES`` = 8, the flow at commit
-6d2c788, and of the views built from it (commit 51e9d8b). The run record Hand-off views and the
-statement of work's report gives the commands that measured them.
+The figures in these notes are those of the final layout of release 1.1 at ``LANES`` = 8, the
+flow at commit ea22c3f, and of the views built from it (commit 269a9e5). Each section names the
+command or the whole sign-off run that measured its figures, on the flow's final layout folder
+(``build/flow/final``) and the committed views. The run record Hand-off views and the statement
+of work's report gives the commands that measured the figures of release 1.0.
 
 
 Views
@@ -69,17 +71,19 @@ the mean arrival at the fast corner. The SDC views give both figures in their fi
 ``make liberty-check`` compares the clock-to-output arcs of each Liberty view, derated as
 above, with flat timing of the routed layout at the view's corner, the fast view at FF and the
 slow view at SS, for eight outputs. The last cell of each output stands at its pin, so the
-port's own net inside the block is short, 0.13 to 0.76 fF on these outputs. The views count that
+port's own net inside the block is short, 0.13 to 1.27 fF on these outputs. The views count that
 net as part of the load, while the chip's timer counts only the chip's side of the net, so the
 views are slightly fast. The tolerance is the delay of the output buffer (BUFx2) into 1 fF of
 that net, 1.5 ps at FF and 3 ps at SS, and 0.5 ps for the interpolation in the view's tables:
 2 ps at FF and 3.5 ps at SS.
 
-On the final views both comparisons pass. At FF every arc, late and early, is within 0.95 ps of
-flat timing, and at SS within 2.03 ps. The largest differences are on ``pt_out[0]``, which has
-the longest net (0.76 fF), where the view is 0.70 ps faster late and 0.95 ps faster early at
-FF, and 2.02 ps and 2.03 ps faster at SS. Looked up at 5 fF plus the port's own net, every arc
-at both corners is within 0.65 ps of flat timing. A chip that wants that accuracy adds the
+On the views of 269a9e5 both comparisons pass (``make liberty-check CHECKS_DIR=build/h_integ
+VIEWS_DIR=$PWD/views`` on the flow's final layout). At FF every arc, late and early, is within
+1.49 ps of flat timing, and at SS within 3.49 ps, 0.01 ps inside the tolerance. The largest
+differences are on ``pt_out[0]``, which has the longest net (1.27 fF, more than the 1 fF that
+the tolerance allows for), where the view is 1.36 ps faster late and 1.49 ps faster early at
+FF, and 3.49 ps and 3.08 ps faster at SS. Looked up at 5 fF plus the port's own net, every arc
+at both corners is within 1.07 ps of flat timing. A chip that wants that accuracy adds the
 first load point of each table, which is that net, to the load.
 
 The outline is a rectangle 1.4 times as wide as it is tall, fixed at RTL freeze. The die is
@@ -110,8 +114,8 @@ is on ``hclk``. In scan shift both clock pins take the tester clock at 200 MHz, 
 The insertion delay from each clock pin to the registers is in the Liberty views. The chip's
 clock tree must deliver each clock to the block's pin earlier than to the chip's own registers
 that exchange data with the block, by the block's mean arrival at that corner, so that both
-sides see the clock edge together. The mean arrivals below were measured by ``make views`` and
-stand in the first lines of the SDC views.
+sides see the clock edge together. The mean arrivals below were measured by the views' build
+(flow/views.tcl, commit 269a9e5) and stand in the first lines of the SDC views.
 
 .. list-table::
    :header-rows: 1
@@ -121,14 +125,14 @@ stand in the first lines of the SDC views.
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 309.8 ps
-     - 197.1 ps
+     - 323.2 ps
+     - 208.5 ps
    * - ``hclk``
-     - 322.4 ps
-     - 182.9 ps
+     - 347.7 ps
+     - 196.7 ps
 
-The ``hclk`` tree is padded towards the latency of ``clk``. It arrives 12.6 ps after ``clk`` at
-the slow corner and 14.2 ps before it at the fast corner.
+The ``hclk`` tree is padded towards the latency of ``clk``. It arrives 24.5 ps after ``clk`` at
+the slow corner and 11.8 ps before it at the fast corner.
 
 
 Port timing
@@ -176,7 +180,8 @@ reset synchronizers in functional mode, and the scan ports have a budget in ``sh
 Counted from the clock pin, as in the SDC views, the functional budgets become the delays
 below, with the arrivals above. A maximum input delay adds the arrival at the slow corner
 to the budget and a maximum output delay subtracts it. The minimum delays are the arrival at
-the fast corner, added for inputs and subtracted for outputs.
+the fast corner, added for inputs and subtracted for outputs. The table gives the delays of
+the functional SDC view of 269a9e5, rounded to 0.1 ps.
 
 .. list-table:: Functional port delays from the clock pin
    :header-rows: 1
@@ -188,39 +193,43 @@ the fast corner, added for inputs and subtracted for outputs.
      - Output, max
      - Output, min
    * - ``s_axis_*``
-     - 642.8 ps
-     - 197.1 ps
-     - 23.2 ps
-     - -197.1 ps
+     - 656.2 ps
+     - 208.5 ps
+     - 9.8 ps
+     - -208.5 ps
    * - ``m_axis_*``
-     - 605.8 ps
-     - 197.1 ps
-     - -13.8 ps
-     - -197.1 ps
+     - 619.2 ps
+     - 208.5 ps
+     - -27.2 ps
+     - -208.5 ps
    * - ``pt_*``
-     - 716.8 ps
-     - 197.1 ps
-     - 97.2 ps
-     - -197.1 ps
+     - 730.2 ps
+     - 208.5 ps
+     - 83.8 ps
+     - -208.5 ps
    * - ``ahb_*``
-     - 1,572.4 ps
-     - 182.9 ps
-     - 777.6 ps
-     - -182.9 ps
+     - 1,597.7 ps
+     - 196.7 ps
+     - 752.3 ps
+     - -196.7 ps
 
 
 Margins for the chip's timing
 -----------------------------
 
 The block's own timing against the port budgets leaves the slack below, in functional mode,
-with setup at the slow corner and hold at the fast corner (``make port-slack`` on the layout of
-the flow at 6d2c788). A chip whose interface paths take less than the budgets gains the
-difference, and one whose paths take more loses it. The frame stream inputs leave the least
-setup slack, 22.3 ps, so the front end must keep to its 333 ps. Flat timing of the chip sees the
-block's boundary with the chip's own clock tree and wires, and can read the hold slack inside
-the block a few ps lower than the block's own timing does. The smallest hold slacks below, at
-the AHB-Lite inputs, at ``pt_in`` and inside the block, are the ones for the chip's flat timing
-to confirm.
+with setup at the slow corner and hold at the fast corner (``make port-slack
+CHECKS_DIR=build/h_integ`` on the layout of the flow at ea22c3f). A chip whose interface paths
+take less than the budgets gains the difference, and one whose paths take more loses it. Of the
+port groups, the frame stream inputs leave the least setup slack, 13.1 ps, so the front end must
+keep to its 333 ps. The block's worst setup path, +12.1 ps, lies inside the block. The worst
+setup paths of ``s_axis_tready`` and of the result stream outputs start at the core's registered
+reset (``u_core_rst_sync.rst``, in the timing of whole sign-off run 3), and the result stream
+outputs keep 49.1 ps, against 193.7 ps at release 1.0. Flat timing of the chip sees the block's
+boundary with the chip's own clock tree and wires, and can read the hold slack inside the block a
+few ps lower than the block's own timing does. The smallest hold slacks below, at the AHB-Lite
+inputs, at the frame stream inputs and ``pt_in``, and inside the block, are the ones for the
+chip's flat timing to confirm.
 
 .. list-table:: Worst slack at the port groups, functional mode
    :header-rows: 1
@@ -230,41 +239,44 @@ to confirm.
      - Setup at SS
      - Hold at FF
    * - Frame stream inputs (``s_axis_tdata``, ``tvalid``, ``tlast``)
-     - +22.3 ps
-     - +17.8 ps
+     - +13.1 ps
+     - +20.2 ps
    * - ``s_axis_tready``
-     - +139.4 ps
-     - +95.1 ps
+     - +83.1 ps
+     - +86.4 ps
    * - Result stream outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-     - +193.7 ps
-     - +47.5 ps
+     - +49.1 ps
+     - +47.3 ps
    * - ``m_axis_tready``
-     - +56.8 ps
-     - +20.8 ps
+     - +130.1 ps
+     - +28.8 ps
    * - ``pt_in``
-     - +65.1 ps
-     - +13.6 ps
+     - +72.9 ps
+     - +20.4 ps
    * - ``pt_out``
-     - +133.2 ps
-     - +46.5 ps
+     - +125.2 ps
+     - +48.5 ps
    * - AHB-Lite inputs
-     - +830.3 ps
-     - +10.5 ps
+     - +866.6 ps
+     - +10.7 ps
    * - AHB-Lite outputs
-     - +956.4 ps
-     - +49.4 ps
+     - +957.4 ps
+     - +48.6 ps
    * - Whole block, all paths
-     - +22.3 ps
-     - +7.3 ps
+     - +12.1 ps
+     - +8.1 ps
 
-The closing whole sign-off run on the same layout (run 2, runs/signoff.rst) gives the block's
-worst slack over all paths in functional mode at each corner, from its own extraction of the
-layout. Its worst setup path at SS is a frame stream input, ``s_axis_tdata[80]`` into the first
-row sums of ``u_ingest``, and its worst hold path at FF is a scan hop inside ``u_network``
-(``lane_pix[193]`` to ``lane_pix[196]``). The worst hold path from an AHB-Lite input,
-``ahb_hwdata[0]``, has +10.3 ps at FF in the same command's slack check of that layout. Flat
-timing of the chip may read hold inside the block a few picoseconds worse than the block alone,
-which the +7.2 ps at FF leaves room for.
+The closing whole sign-off run on the same layout (run 3, runs/signoff.rst: ``signoff run
+signoff/gonbad_adr.toml --record --out build/signoff/gonbad_adr -j 4``, verdict PASS) gives the
+block's worst slack over all paths in functional mode at each corner, from its own extraction of
+the layout. Its worst setup path at SS is a frame stream input, ``s_axis_tdata[88]`` into the
+first row sums of ``u_ingest``, and its worst hold path at FF is a scan hop inside ``u_period``
+(``u_col.op_b[12]`` to ``u_col.op_b[65]``). In the run's timing at FF the worst hold path from an
+AHB-Lite input, ``ahb_hsize[1]``, has +10.8 ps, and that from ``pt_in``, ``pt_in[138]``, has
++8.4 ps, 12.0 ps less than ``make port-slack`` reads on the flow's extraction. Flat timing of
+the chip may read hold inside the block a few picoseconds worse than the block alone, which the
++8.0 ps at FF leaves room for; the ``pt_in`` hold paths are the ones for the chip to confirm
+first.
 
 .. list-table:: Sign-off slack over all paths, functional mode
    :header-rows: 1
@@ -275,13 +287,13 @@ which the +7.2 ps at FF leaves room for.
      - TT
      - FF
    * - Setup
-     - +24.5 ps
-     - +114.5 ps
-     - +164.7 ps
+     - +15.4 ps
+     - +115.3 ps
+     - +165.7 ps
    * - Hold
-     - +20.6 ps
-     - +12.0 ps
-     - +7.2 ps
+     - +23.9 ps
+     - +13.9 ps
+     - +8.0 ps
 
 
 Timing with the SDC views
@@ -299,10 +311,10 @@ every minimum delay, and without variation.
 
 At the corner that a delay was taken from, setup at SS and hold at FF, the two differ only by
 that variation. At the other corner a view's delays hold the other corner's arrival, and its
-slack is off by the difference of the two mean arrivals, 112.7 ps on ``clk`` and 139.5 ps on
+slack is off by the difference of the two mean arrivals, 114.7 ps on ``clk`` and 151.1 ps on
 ``hclk``. The chip must therefore time the SDC views for setup at SS and for hold at FF only.
-Timed for hold at SS, every input group reads a violation with the views (-35.6 ps to -91.9 ps)
-where the block's own hold slack is +24.4 ps or more. For hold at SS and setup at FF the chip
+Timed for hold at SS, every input group reads a violation with the views (-28.0 ps to -102.9 ps)
+where the block's own hold slack is +24.0 ps or more. For hold at SS and setup at FF the chip
 takes the block's own slack from the tables below.
 
 ``make view-timing`` checks this. It times the routed layout in the router's timer with each
@@ -315,9 +327,9 @@ that the timer reports and the mean arrivals written in the view. The remainder 
 1 ps. The check fails on a larger remainder, on a timed group without a path, on a path where
 the constraints time none, and on any line of the timer's output that it cannot read.
 
-On the final layout (the flow at 6d2c788) with the views of commit 51e9d8b, ``make view-timing
-FINAL_DIR=build/final VIEWS_DIR=$PWD/views`` passed in 21 s. All 88 group sides agree after the
-reference term, with remainders below 0.01 ps, and the mean arrivals in the views agree with
+On the final layout (the flow at ea22c3f) with the views of commit 269a9e5, ``make view-timing
+CHECKS_DIR=build/h_integ VIEWS_DIR=$PWD/views`` passed in 19 s. All 88 group sides agree after
+the reference term, with remainders below 0.01 ps, and the mean arrivals in the views agree with
 those of the layout within 0.01 ps. The worst slacks follow, in ps, with the constraints first
 and the view second.
 
@@ -331,65 +343,65 @@ and the view second.
      - Setup at FF
      - Hold at FF
    * - Frame stream inputs
-     - +22.3 / +45.2
-     - +34.1 / -55.7
-     - +164.0 / +64.6
-     - +18.5 / +31.9
+     - +13.4 / +36.9
+     - +45.5 / -45.8
+     - +166.2 / +65.9
+     - +19.7 / +34.2
    * - ``s_axis_tready``
-     - +108.1 / +116.4
-     - +173.7 / +276.5
-     - +229.0 / +338.6
-     - +76.6 / +81.1
+     - +51.2 / +59.0
+     - +141.1 / +263.7
+     - +214.8 / +334.6
+     - +66.9 / +72.0
    * - Result stream outputs
-     - +162.4 / +170.7
-     - +66.4 / +187.4
-     - +284.9 / +394.5
-     - +36.6 / +33.5
+     - +17.2 / +25.0
+     - +65.5 / +188.1
+     - +205.1 / +325.0
+     - +27.7 / +32.8
    * - ``m_axis_tready``
-     - +49.0 / +71.9
-     - +49.7 / -40.1
-     - +205.8 / +106.4
-     - +19.3 / +32.6
+     - +130.6 / +154.1
+     - +59.4 / -31.9
+     - +255.1 / +154.9
+     - +26.1 / +40.6
    * - ``pt_in``
-     - +65.1 / +88.0
-     - +54.2 / -35.6
-     - +181.7 / +82.4
-     - +14.3 / +27.7
+     - +73.4 / +96.8
+     - +63.3 / -28.0
+     - +181.0 / +80.8
+     - +20.4 / +34.9
    * - ``pt_out``
-     - +97.3 / +110.3
-     - +59.9 / +185.5
-     - +199.3 / +319.2
-     - +25.4 / +32.5
+     - +87.9 / +101.2
+     - +59.9 / +187.9
+     - +191.6 / +314.5
+     - +25.9 / +34.0
    * - AHB-Lite inputs
-     - +830.8 / +853.9
-     - +24.4 / -91.9
-     - +989.8 / +862.4
-     - +10.3 / +22.4
+     - +866.8 / +890.9
+     - +24.0 / -102.9
+     - +1,007.5 / +869.2
+     - +10.5 / +23.2
    * - AHB-Lite outputs
-     - +955.4 / +932.4
-     - +96.6 / +217.0
-     - +1,125.2 / +1,255.2
-     - +46.9 / +37.4
+     - +951.9 / +932.7
+     - +99.8 / +227.0
+     - +1,126.3 / +1,267.8
+     - +45.6 / +36.0
    * - ``rst_n``, ``hresetn``
-     - +733.9 / +733.9
+     - +732.4 / +732.4
      - no check
-     - +738.1 / +738.1
+     - +737.4 / +737.4
      - no check
    * - ``scan_in``
-     - +523.6 / +523.6
+     - +522.4 / +522.4
      - no check
-     - +627.0 / +627.0
+     - +626.7 / +626.7
      - no check
    * - ``scan_out``
-     - +485.4 / +485.4
+     - +345.1 / +345.1
      - no check
-     - +608.7 / +608.7
+     - +534.2 / +534.2
      - no check
    * - Register to register
-     - +20.6 / +20.6
-     - +20.9 / +20.9
-     - +311.5 / +311.5
-     - +7.3 / +7.3
+     - +11.9 / +11.9
+     - +24.1 / +24.1
+     - +308.6 / +308.6
+     - +8.1 / +8.1
 
 .. list-table:: Worst slack, scan shift, constraints / view
    :header-rows: 1
@@ -401,92 +413,93 @@ and the view second.
      - Setup at FF
      - Hold at FF
    * - Frame stream inputs
-     - +2,614.6 / +2,637.5
-     - +34.1 / -55.7
-     - +2,756.3 / +2,656.9
-     - +18.5 / +31.9
+     - +2,605.7 / +2,629.2
+     - +45.5 / -45.8
+     - +2,758.5 / +2,658.2
+     - +19.7 / +34.2
    * - ``s_axis_tready``
-     - +2,700.4 / +2,708.7
-     - +173.7 / +276.5
-     - +2,821.3 / +2,930.9
-     - +76.6 / +81.1
+     - +2,643.5 / +2,651.3
+     - +141.1 / +263.7
+     - +2,807.1 / +2,926.9
+     - +66.9 / +72.0
    * - Result stream outputs
-     - +2,717.7 / +2,726.0
-     - +66.4 / +187.4
-     - +2,840.2 / +2,949.8
-     - +36.6 / +33.5
+     - +2,572.5 / +2,580.3
+     - +65.5 / +188.1
+     - +2,760.4 / +2,880.3
+     - +27.7 / +32.8
    * - ``m_axis_tready``
-     - +2,604.3 / +2,627.2
-     - +49.7 / -40.1
-     - +2,761.1 / +2,661.7
-     - +19.3 / +32.6
+     - +2,685.9 / +2,709.4
+     - +59.4 / -31.9
+     - +2,810.4 / +2,710.2
+     - +26.1 / +40.6
    * - ``pt_in``
-     - +2,731.4 / +2,754.3
-     - +54.2 / -35.6
-     - +2,848.0 / +2,748.7
-     - +14.3 / +27.7
+     - +2,739.7 / +2,763.1
+     - +63.3 / -28.0
+     - +2,847.3 / +2,747.1
+     - +20.4 / +34.9
    * - ``pt_out``
-     - +2,763.7 / +2,776.6
-     - +59.9 / +185.5
-     - +2,865.6 / +2,985.5
-     - +25.4 / +32.5
+     - +2,754.2 / +2,767.5
+     - +59.9 / +187.9
+     - +2,857.9 / +2,980.8
+     - +25.9 / +34.0
    * - AHB-Lite inputs
-     - +2,580.8 / +2,603.9
-     - +24.4 / -91.9
-     - +2,739.8 / +2,612.4
-     - +10.3 / +22.4
+     - +2,616.8 / +2,640.9
+     - +24.0 / -102.9
+     - +2,757.5 / +2,619.2
+     - +10.5 / +23.2
    * - AHB-Lite outputs
-     - +2,555.4 / +2,532.4
-     - +96.6 / +217.0
-     - +2,725.2 / +2,855.2
-     - +46.9 / +37.4
+     - +2,551.9 / +2,532.7
+     - +99.8 / +227.0
+     - +2,726.3 / +2,867.8
+     - +45.6 / +36.0
    * - ``rst_n``, ``hresetn``
-     - +4,993.2 / +4,993.2
+     - +4,991.7 / +4,991.7
      - no check
-     - +4,997.4 / +4,997.4
+     - +4,996.7 / +4,996.7
      - no check
    * - ``scan_in``
-     - +2,709.3 / +2,732.2
-     - +35.9 / -53.9
-     - +2,790.3 / +2,691.0
-     - +18.5 / +31.9
+     - +2,683.6 / +2,707.0
+     - +59.3 / -32.0
+     - +2,771.5 / +2,671.3
+     - +21.4 / +35.9
    * - ``scan_out``
-     - +2,685.1 / +2,693.4
-     - +48.8 / +169.8
-     - +2,825.3 / +2,942.5
-     - +24.8 / +29.2
+     - +2,552.0 / +2,559.8
+     - +63.9 / +186.4
+     - +2,740.5 / +2,860.4
+     - +3.1 / +17.6
    * - Register to register
-     - +2,248.1 / +2,248.1
-     - +20.9 / +20.9
-     - +2,382.1 / +2,382.1
-     - +7.3 / +7.3
+     - +2,239.4 / +2,239.4
+     - +24.1 / +24.1
+     - +2,326.2 / +2,326.2
+     - +8.1 / +8.1
 
-Each difference has the cause given above. At SS the views give the inputs 22.9 ps (``clk``)
-and 23.2 ps (``hclk``) more setup slack than the constraints, which is the late arrival of the
-reference register less the mean. They give ``s_axis_tready`` and the result stream 8.3 ps
-more, ``pt_out`` 12.9 ps more and the AHB-Lite outputs 23.0 ps less, which is the mean less the
-early arrival and less the credit of each launching register (14.6 ps, 10.0 ps and 46.1 ps). At
-FF the views give the inputs 13.3 ps and 12.1 ps more hold slack, and the outputs between
-9.5 ps less (AHB-Lite) and 7.2 ps more (``pt_out``). For ``s_axis_tready`` at SS the worst hold
-path with the view starts at another register than with the constraints, and the same path has
-+177.4 ps with the constraints. The resets and the scan ports in functional mode have a maximum
-delay that counts from no clock, and agree exactly, as do the register-to-register paths.
-``scan_en`` is held by case analysis and has no path with either.
+Each difference has the cause given above. At SS the views give the inputs 23.4 ps (``clk``)
+and 24.2 ps (``hclk``) more setup slack than the constraints, which is the late arrival of the
+reference register less the mean. They give ``s_axis_tready`` and the result stream 7.8 ps
+more, ``pt_out`` 13.3 ps more and the AHB-Lite outputs 19.3 ps less, which is the mean less the
+early arrival and less the credit of each launching register (15.6 ps, 10.1 ps and 43.5 ps). At
+FF the views give the inputs 14.5 ps and 12.7 ps more hold slack, and the outputs between
+9.6 ps less (AHB-Lite) and 8.1 ps more (``pt_out``). In every group the worst path with the view
+is the same as with the constraints. The resets and the scan ports in functional mode have a
+maximum delay that counts from no clock, and agree exactly, as do the register-to-register
+paths. ``scan_en`` is held by case analysis and has no path with either. In scan shift the
+smallest hold slack at a port is that of ``scan_out[12]`` at FF, +3.1 ps with the constraints and
++17.6 ps with the view, from an ``hclk`` flip-flop at the end of its chain (section Scan).
 
 The slacks of the constraints in this section are those of the router's timer. For outputs
 they are lower than those of OpenSTA, which the sign-off command and ``make port-slack`` use,
 because OpenSTA captures an output at the late arrival of the reference register for setup and
-at the early arrival for hold, without credit. The ``pt_out`` setup slack at SS is +97.3 ps here
-and +133.2 ps in the table of the previous section.
+at the early arrival for hold, without credit. The ``pt_out`` setup slack at SS is +87.9 ps here
+and +125.2 ps in the table of the previous section.
 
 The check was seen to fail on a view with one wrong delay. ``make view-timing-fault`` copies
-the functional view with the maximum input delay of ``pt_in[210]`` raised by 50 ps (716.7911 ps
-to 766.7911 ps) and runs the check on it in functional mode at SS. On the final layout it
-failed as it must::
+the functional view with the maximum input delay of ``pt_in[210]`` raised by 50 ps (730.2114 ps
+to 780.2114 ps) and runs the check on it in functional mode at SS. On the final layout of the
+flow at ea22c3f it failed as it must::
 
-    make view-timing-fault FINAL_DIR=build/final VIEWS_DIR=$PWD/views
+    make view-timing-fault CHECKS_DIR=build/h_integ VIEWS_DIR=$PWD/views
 
-    func  SS     pt_in          max       65.12     38.00     65.12     +22.88    -50.00  FAIL
+    func  SS     pt_in          max       73.42     52.05     78.63     +23.42    -50.00  FAIL
     FAIL: func SS pt_in max: the view differs by -50.00 ps beyond the reference term
 
 
@@ -498,8 +511,10 @@ the rising edge of ``clk``: stage 1 (``u_passthru.stage``) next to the west pins
 (``u_passthru.pt_out``) next to the east pins. Neither stage has a reset or a clock gate, so the
 bus passes data during either reset and whatever the state of the core. The hop from stage 1 to
 stage 2 crosses the block in one cycle on M4 to M6, in the corridor between the bank rows.
-The clock of stage 1 is set about 25 ps ahead of the registers' mean arrival, which gives that
-time to the hop. During scan shift both stages are part of the chains, and ``pt_out`` carries scan data.
+The clock of stage 1 arrives before that of stage 2, which gives the difference to the hop. In
+the timing of whole sign-off run 3 at SS, the mean clock arrival of stage 1 is 14.7 ps before the
+mean of all ``clk`` registers and that of stage 2 12.6 ps after it, so the hop gains 27.3 ps.
+During scan shift both stages are part of the chains, and ``pt_out`` carries scan data.
 The statement of work's report in this folder gives the slack and wire length of each part of
 the bus.
 
@@ -558,7 +573,7 @@ Scan
 ----
 
 The block has full scan on 24 chains from ``scan_in[k]`` to ``scan_out[k]``, with lengths that
-differ by at most one. ``scan_en`` = 1 selects shift and opens all clock gates, and ``scan_en``
+differ by at most one. ``scan_en`` = 1 selects shift and opens all 35 clock gates, and ``scan_en``
 must be 0 in functional operation. Both clock pins take the tester clock at 200 MHz in phase,
 and ``rst_n`` and ``hresetn`` must be held at 1 throughout the test. The four flip-flops of the
 two reset synchronizers are not scanned, and the SRAM macros are in no chain.
@@ -567,42 +582,45 @@ The ASAP7 scan flip-flop has only an inverted output, so the data of a chain is 
 each flip-flop whose inverted output feeds the next scan input. The test patterns must follow
 the final netlist, which gives each chain's members and order.
 
-Where a chain holds flip-flops of both clocks, the ``hclk`` flip-flops come first from
-``scan_in``, then a lockup latch (DLLx1, named ``scan_lockup_<chain>_<count>``) clocked by
-``hclk``, then the ``clk`` flip-flops up to ``scan_out``. The latch is transparent while
-``hclk`` is low, so the bit that the last ``hclk`` flip-flop launches at a rising edge reaches
-the first ``clk`` flip-flop half a tester period later, which covers the skew between the two
-trees.
+Where a chain holds flip-flops of both clocks, the flip-flops of the clock that the chain meets
+first keep its head from ``scan_in``, then a lockup latch (DLLx1, named
+``scan_lockup_<chain>_<count>``) clocked by that clock, then the flip-flops of the other clock up
+to ``scan_out``. The latch is transparent while its clock is low, so the bit that the last
+flip-flop before it launches at a rising edge reaches the first flip-flop of the other clock half
+a tester period later, which covers the skew between the two trees. Chains 11 and 12 end on
+``hclk`` flip-flops, so their ``scan_out`` is launched by ``hclk``.
 
 .. list-table:: Chains with a lockup latch
    :header-rows: 1
    :widths: 20 30 20 30
 
    * - Chain
-     - ``hclk`` flip-flops, then
-     - Latch
-     - ``clk`` flip-flops
+     - Flip-flops from ``scan_in``, then
+     - Latch, clocked by
+     - Flip-flops up to ``scan_out``
    * - 11
-     - 11
-     - ``scan_lockup_11_0``
-     - 711
+     - 714 ``clk``
+     - ``scan_lockup_11_0``, ``clk``
+     - 8 ``hclk``
    * - 12
-     - 28
-     - ``scan_lockup_12_1``
-     - 694
+     - 686 ``clk``
+     - ``scan_lockup_12_1``, ``clk``
+     - 36 ``hclk``
    * - 13
-     - 44
-     - ``scan_lockup_13_2``
-     - 678
+     - 36 ``hclk``
+     - ``scan_lockup_13_2``, ``hclk``
+     - 686 ``clk``
    * - 14
-     - 28
-     - ``scan_lockup_14_3``
-     - 694
+     - 31 ``hclk``
+     - ``scan_lockup_14_3``, ``hclk``
+     - 691 ``clk``
 
 The other 20 chains hold ``clk`` flip-flops alone. Chains 22 and 23 hold 721 flip-flops and the
 other 22 chains 722, 17,326 in all. The chains and their order are those that the flow wrote
-with the final layout (``scan_chains.txt``). A shift simulation through every chain of the final
-netlist passes (``make chain-flush``).
+with the final layout (``scan_chains.txt`` of the flow at ea22c3f). A shift simulation through
+every chain of the final netlist passes (``make chain-flush``, run through its script with 3
+threads on the netlist of ``build/flow/final``: ``CHAIN FLUSH PASS: 24 chains, 256 bits compared
+on each``).
 
 
 SRAM macros
@@ -638,9 +656,16 @@ chip's bumps.
 
 The specification's limit is a static drop of 3% of the supply on each rail, from the chip's
 supply to the cells, and the drops of the chip and the block add. With ideal supplies at the
-bumps the block drops 1.71% on VDD and 1.94% on VSS at 185.2 mW on the testbench's workload at
-TT, of which 141.7 mW are the SRAM estimates (whole sign-off run 2, runs/signoff.rst). The block
-therefore takes 2.0% of the 3% on each rail, and the chip's package, bumps and own distribution
-must hold their drop at the bumps over the block within 1.0% (7 mV). With the bump array 12.5 um
-off in both directions the block took up to 2.5% on the earlier layout (runs, power).
-
+bumps the block drops 1.67% (11.7 mV) on VDD and 1.97% (13.8 mV) on VSS at 177.6 mW on the
+testbench's workload at TT (whole sign-off run 3, runs/signoff.rst). That power is the
+sign-off's ``power_mw``, which counts the SRAM macros twice: its macro power, 141.5 mW, is the
+flat clock power of the SRAMs' own Liberty views, 73.0 mW, plus the statement of work's
+estimates for the SRAMs, 68.5 mW. Only the 68.5 mW are the specification's estimates. The
+standard cells take 36.1 mW (``power_mw`` less ``macro_power_mw``), so with the statement of
+work's estimates standing for the SRAMs the block takes 104.6 mW. Release 1.0 took 185.15 mW by
+``power_mw`` and, with 43.44 mW of standard cells, 111.9 mW with the estimates. Both the power
+and the drop figures above include both SRAM figures, the views' own power and the estimates;
+the drop with the estimates alone standing for the SRAMs was not analysed. The block therefore
+takes 2.0% of the 3% on each rail, and the chip's package, bumps and own distribution must hold
+their drop at the bumps over the block within 1.0% (7 mV). With the bump array 12.5 um off in
+both directions the block took up to 2.5% on the earlier layout (runs, power).
