@@ -363,3 +363,231 @@ Limits of these figures:
   give the clock pin's energy by state, so this is an estimate.
 * The activity comes from the sign-off's simulation without cell delays, so glitch power is
   left out, as the power check notes. The SRAM figures are estimates, as stated above.
+
+Power by class and unit, release 1.1
+------------------------------------
+
+Release 1.1 asks for the standard cells' part of the sign-off's power, ``cell_power_mw`` =
+``power_mw - macro_power_mw``, at 39.0 mW or less. The run is whole sign-off run 3, made with
+``--record`` on the final layout of release 1.1 (the flow at ea22c3f; runs/signoff.rst), which
+passed the goal with ``cell_power_mw`` = 36.05 mW. The tables below are the ``--rst`` output of::
+
+    make power-table FINAL_DIR=build/flow/final
+
+run on that run's output folder. The changes that moved the figures are in runs/closure.rst,
+section Power recovery, release 1.1: clock gates on the bank read registers, the network's
+window registers and the result buffer's data registers, each gate moved to the centre of its
+registers, threshold voltage recovery after the hold repair, and slew repair of the scan enable
+tree.
+
+The power both ways. The sign-off's ``power_mw`` counts the SRAM macros twice: their fakeram
+views' own flat clock power (1.345 pJ on every clock edge, whatever ``ce_in`` holds) and the
+statement of work's estimates (68.5 mW). The block's power with the estimates standing for the
+SRAMs is the standard cells plus 68.5 mW.
+
+.. list-table:: Release 1.0 (run 2) against release 1.1 (run 3), mW on the workload at TT
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Change
+   * - ``power_mw`` (sign-off)
+     - 185.15
+     - 177.58
+     - -7.57
+   * - ``macro_power_mw`` (views' own 73.2 and 73.0, plus the estimates 68.5)
+     - 141.71
+     - 141.52
+     - -0.19
+   * - Standard cells, ``cell_power_mw`` (goal at most 39.0)
+     - 43.44
+     - 36.05
+     - -7.38
+   * - Block with the statement of work's SRAM estimates (standard cells + 68.5)
+     - 111.94
+     - 104.55
+     - -7.38
+   * - Clock tree
+     - 9.61
+     - 7.54
+     - -2.07
+   * - Flip-flop clock pins
+     - 12.85
+     - 8.49
+     - -4.36
+   * - Flip-flops otherwise
+     - 5.32
+     - 5.65
+     - +0.33
+   * - Combinational logic
+     - 8.61
+     - 8.24
+     - -0.36
+   * - Hold buffers
+     - 0.79
+     - 0.69
+     - -0.10
+   * - Port buffers
+     - 0.68
+     - 0.68
+     - 0.00
+   * - Repair buffers
+     - 5.58
+     - 4.76
+     - -0.83
+
+The clock tree against release 1.0 (run 2 and run 3 of the sign-off, clocks and slack checks):
+the tree's power fell from 9.61 to 7.54 mW with 1,144 tree cells against 972 (35 clock gates
+against 15, each with a tree of its own); the registers' mean clock arrival at SS rose from
+310.5 to 322.9 ps, the skew from 32.1 to 45.6 ps and the port skew from 14.9 to 19.1 ps; the
+clock-pin slew fell from 24.6 to 23.0 ps. Worst setup at SS went from +24.5 to +15.4 ps and
+worst hold at FF from +7.2 to +8.0 ps. The pad buffers that balance the trees draw little
+(release 1.0: 64 ``clk_pad`` buffers, 0.11 mW), so the padding was not the cause of the tree's
+power; the leaf buffers behind the free-running branches were, and the gates took most of them
+out of the cycles where their registers hold.
+
+Not done: the flip-flops of the lanes without an enable (2,080, clock pins 3.1 mW) and the
+enable registers of the score unit, which the table still lists as clocked while they hold,
+were not gated; the lanes' accumulator registers load in every active cycle.
+
+Figures from the sign-off folder ``build/signoff/gonbad_adr`` on the layout ``build/flow/final``
+(DEF SHA-256 ``f6802b28c45600356e0d5ee15eb6327fa8bf66d240770dd1f9dced6e54f45639``).
+
+Power by class, in mW, on the workload at TT:
+
+====================  =======  ========  =========  =======  ======  =================
+Class                 Cells    Internal  Switching  Leakage  Total   Share of power_mw
+====================  =======  ========  =========  =======  ======  =================
+clock tree            1,144    3.629     3.859      0.053    7.542   4.2 %
+flip-flop clock pins           8.486     0.000      0.000    8.486   4.8 %
+flip-flops, other     17,334   3.248     2.334      0.066    5.647   3.2 %
+combinational logic   60,863   3.338     4.822      0.084    8.244   4.6 %
+hold buffers          3,010    0.556     0.131      0.003    0.691   0.4 %
+port buffers          773      0.226     0.455      0.003    0.684   0.4 %
+repair buffers        9,542    0.560     4.176      0.019    4.755   2.7 %
+scan chain buffers    48       0.001     0.003      0.000    0.004   0.0 %
+fill and tap cells    912,226  0.000     0.000      0.000    0.000   0.0 %
+SRAM macros           19       69.049    1.525      2.449    73.024  41.1 %
+====================  =======  ========  =========  =======  ======  =================
+
+Classes: the SRAM macros are the cells with an estimate in the limits' ``[power] macro_mw``. The
+clock tree is the power check's clock group, the instances with an output that carries a clock
+(clock buffers, inverters and gates). The flip-flops and latches are its sequential group, less the
+macros. Hold buffers are the top-level instances named ``hold<N>``, port buffers ``input<N>`` and
+``output<N>``, repair buffers ``rebuffer<N>``, ``load_slew<N>``, ``split<N>``, ``wire<N>``,
+``max_cap<N>`` and ``max_length<N>``, scan chain buffers ``scan_in_buffer_<N>`` and
+``scan_out_buffer_<N>``, the names that hold repair, port buffering, design and timing repair and
+scan stitching give; these classes take buffers and inverters only. Combinational logic is every
+other cell inside a unit and the top-level cells named ``_<N>_`` (synthesis) and ``remap<N>``. Fill
+and tap cells are known by their cell names. Any other instance stops the script.
+
+The flip-flop clock-pin part is the Liberty internal power of each register's clock pin at the pin's
+toggle rate: rise and fall energy averaged, each state group weighted by the probability of its
+'when' from the pins' duty, at a clock slew of 20 ps. On the 413 registers whose other pins do not
+toggle, the table's internal power is 0.9842 to 1.0042 times the estimate (median 1.0010). At 10 ps
+the part would be 8.487 mW, at 40 ps 8.749 mW, against 8.486 mW at 20 ps. Where the estimate exceeds
+a register's whole internal power the excess is 0.0004 mW over 27 registers; the rest of each
+register's power is 'flip-flops, other'.
+
+The classes summed against the run's figures:
+
+==============================================================  ==========  ===========  ==========  ============
+Sum                                                             Table (mW)  Figure (mW)  Difference  Within 0.5 %
+==============================================================  ==========  ===========  ==========  ============
+classes, summed, against the table's total                      109.076     109.076      +0.000 %    pass
+table and SRAM estimates against power_mw                       177.576     177.576      +0.000 %    pass
+SRAM macros and estimates against macro_power_mw                141.524     141.524      +0.000 %    pass
+standard cells against power_mw - macro_power_mw                36.052      36.052       +0.000 %    pass
+clock tree against clock_power_mw                               7.542       7.542        +0.000 %    pass
+flip-flops and latches against sequential_power_mw              14.133      14.133       -0.000 %    pass
+combinational, buffers and fill against combinational_power_mw  14.378      14.378       +0.000 %    pass
+internal power against internal_power_mw                        89.095      89.095       -0.000 %    pass
+switching power against switching_power_mw                      17.305      17.305       +0.000 %    pass
+leakage power against leakage_power_mw                          2.676       2.676        +0.000 %    pass
+==============================================================  ==========  ===========  ==========  ============
+
+The sign-off adds the statement of work's SRAM estimates, 68.500 mW, to the SRAM views' own power.
+With the estimates standing for the SRAMs, the block takes 36.052 mW of standard cells + 68.500 mW =
+104.552 mW.
+
+Power by unit, in mW (units with an index are summed, their count in brackets):
+
+=====================  ======  ==========  ===============  ============  =============  ============  ==========================  ======  ======
+Unit                   Cells   Clock tree  Flop clock pins  Flops, other  Combinational  Hold buffers  Port, repair, scan buffers  SRAM    Total
+=====================  ======  ==========  ===============  ============  =============  ============  ==========================  ======  ======
+u_bank[0..15] (16)     2,446   0.021       0.500            0.685         0.171          0.000         0.000                       61.717  63.094
+(top level)            16,697  7.479       0.002            0.000         0.369          0.691         5.443                       0.000   13.985
+u_lane[0..7] (8)       14,323  0.000       3.107            1.946         4.190          0.000         0.000                       0.000   9.243
+u_tbank                141     0.000       0.101            0.033         0.025          0.000         0.000                       3.788   3.947
+u_pbuf_row             51      0.000       0.027            0.002         0.001          0.000         0.000                       3.760   3.790
+u_pbuf_col             52      0.000       0.027            0.001         0.001          0.000         0.000                       3.759   3.788
+u_network              12,787  0.005       1.201            1.043         1.285          0.000         0.000                       0.000   3.535
+u_passthru             768     0.000       0.789            1.276         0.953          0.000         0.000                       0.000   3.018
+u_score                8,733   0.000       1.384            0.246         0.364          0.000         0.000                       0.000   1.994
+u_period               15,115  0.000       0.299            0.225         0.294          0.000         0.000                       0.000   0.818
+u_diff                 7,354   0.000       0.320            0.104         0.114          0.000         0.000                       0.000   0.538
+u_colproj              8,481   0.000       0.015            0.017         0.362          0.000         0.000                       0.000   0.394
+u_corrseq              636     0.000       0.232            0.035         0.042          0.000         0.000                       0.000   0.310
+u_ingest               3,750   0.000       0.140            0.032         0.070          0.000         0.000                       0.000   0.242
+u_cdc                  410     0.000       0.177            0.001         0.000          0.000         0.000                       0.000   0.178
+u_ctrl                 159     0.000       0.105            0.000         0.000          0.000         0.000                       0.000   0.106
+u_result               703     0.001       0.037            0.001         0.000          0.000         0.000                       0.000   0.038
+u_lane_gate[0..7] (8)  16      0.023       0.000            0.000         0.000          0.000         0.000                       0.000   0.023
+u_ahb                  69      0.000       0.014            0.000         0.000          0.000         0.000                       0.000   0.014
+u_core_rst_sync        8       0.000       0.007            0.000         0.000          0.000         0.000                       0.000   0.007
+u_corr_gate            2       0.003       0.000            0.000         0.000          0.000         0.000                       0.000   0.003
+u_net_gate             2       0.003       0.000            0.000         0.000          0.000         0.000                       0.000   0.003
+u_fab_rst_sync         8       0.000       0.002            0.000         0.000          0.000         0.000                       0.000   0.002
+u_score_gate           3       0.002       0.000            0.000         0.000          0.000         0.000                       0.000   0.002
+u_diff_gate            1       0.002       0.000            0.000         0.000          0.000         0.000                       0.000   0.002
+u_ingest_gate          7       0.001       0.000            0.000         0.000          0.000         0.000                       0.000   0.001
+u_period_gate          9       0.001       0.000            0.000         0.000          0.000         0.000                       0.000   0.001
+u_colproj_gate         2       0.001       0.000            0.000         0.000          0.000         0.000                       0.000   0.001
+=====================  ======  ==========  ===============  ============  =============  ============  ==========================  ======  ======
+
+Registers by unit and kind ('enable': a synthesized flip-flop whose name holds an enable type such
+as ``$_DFFE_``), with their mean clock cycles and output changes a second, the share of cycles in
+which the output changes, and the clock-pin power, in whole and in the cycles where the output holds
+its value (the clock-pin power times the share of cycles without a change):
+
+==================  =========  =========  ==================  ====================  ==================  ===============  ===============================  ==============
+Unit                Kind       Registers  Clock cycles (M/s)  Output changes (M/s)  Cycles that change  Clock pins (mW)  Clock pins, holding cycles (mW)  Registers (mW)
+==================  =========  =========  ==================  ====================  ==================  ===============  ===============================  ==============
+u_lane[0..7] (8)    no enable  2,080      1004.4              381.93                38.0 %              2.437            1.520                            4.379
+u_score             enable     1,832      630.6               49.03                 7.8 %               1.378            1.270                            1.623
+u_network           no enable  1,747      548.7               195.35                35.6 %              1.156            0.744                            2.189
+u_lane[0..7] (8)    enable     576        1004.4              1.40                  0.1 %               0.669            0.669                            0.674
+u_passthru          no enable  512        1349.5              674.74                50.0 %              0.789            0.395                            2.065
+u_bank[0..15] (16)  no enable  2,064      211.4               88.89                 42.1 %              0.500            0.290                            1.185
+u_diff              enable     1,686      126.4               11.87                 9.4 %               0.252            0.228                            0.304
+u_cdc               enable     153        877.9               0.01                  0.0 %               0.164            0.164                            0.165
+u_period            enable     2,376      79.2                25.00                 31.6 %              0.226            0.155                            0.387
+u_ingest            enable     886        126.3               14.15                 11.2 %              0.135            0.120                            0.167
+u_corrseq           no enable  105        1009.8              118.16                11.7 %              0.125            0.111                            0.153
+u_corrseq           enable     91         1009.8              30.74                 3.0 %               0.107            0.104                            0.115
+u_ctrl              enable     58         1349.5              0.01                  0.0 %               0.095            0.095                            0.096
+u_tbank             enable     64         1349.5              209.70                15.5 %              0.099            0.084                            0.128
+u_period            no enable  771        79.2                28.94                 36.5 %              0.072            0.046                            0.137
+u_diff              no enable  460        126.4               44.79                 35.4 %              0.069            0.044                            0.121
+u_network           enable     32         1130.4              71.90                 6.4 %               0.046            0.043                            0.055
+u_result            enable     44         674.9               0.02                  0.0 %               0.037            0.037                            0.037
+u_pbuf_row          enable     16         1349.5              28.97                 2.1 %               0.025            0.025                            0.027
+u_pbuf_col          enable     16         1349.5              30.90                 2.3 %               0.025            0.025                            0.026
+u_ahb               enable     26         400.0               0.04                  0.0 %               0.013            0.013                            0.013
+u_cdc               no enable  12         874.8               0.02                  0.0 %               0.013            0.013                            0.013
+u_ctrl              no enable  6          1349.5              0.06                  0.0 %               0.010            0.010                            0.010
+u_colproj           enable     1,426      8.9                 3.00                  33.7 %              0.015            0.010                            0.031
+u_core_rst_sync     no enable  4          1349.5              0.01                  0.0 %               0.007            0.007                            0.007
+u_score             no enable  7          630.6               62.28                 9.9 %               0.005            0.005                            0.007
+u_ingest            no enable  31         126.3               1.41                  1.1 %               0.005            0.005                            0.005
+(top level)         latch      4          537.5               0.02                  0.0 %               0.002            0.002                            0.002
+u_fab_rst_sync      no enable  4          400.0               0.01                  0.0 %               0.002            0.002                            0.002
+u_pbuf_col          no enable  1          1349.5              0.06                  0.0 %               0.002            0.002                            0.002
+u_pbuf_row          no enable  1          1349.5              0.06                  0.0 %               0.002            0.002                            0.002
+u_ahb               no enable  1          400.0               0.00                  0.0 %               0.001            0.001                            0.001
+u_tbank             no enable  1          1349.5              1004.02               74.4 %              0.002            0.000                            0.005
+u_colproj           no enable  23         8.9                 1.37                  15.4 %              0.000            0.000                            0.000
+u_result            no enable  218        0.3                 0.05                  16.0 %              0.000            0.000                            0.001
+==================  =========  =========  ==================  ====================  ==================  ===============  ===============================  ==============
