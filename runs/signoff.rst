@@ -1,8 +1,119 @@
 Whole sign-off runs
 ===================
 
-Release run
+Release 1.1
 -----------
+
+Release run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` was started from a clean clone of commit 56846c2 with an
+empty ``build/`` at 02:44 UTC on 2026-12-26. Its result is not recorded here yet.
+
+Run 3, the closing run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran every check on the final layout of release 1.1 (flow at ea22c3f, views
+of 269a9e5), from the repository at 269a9e5 with its records of that hour, with ``--record``,
+which wrote ``runs/signoff.csv`` (commit 56846c2)::
+
+    signoff run signoff/gonbad_adr.toml --record --out build/signoff/gonbad_adr -j 4
+
+The run took 70 minutes on 4 cores, beside the project's own checks (``make -k checks``, all of
+which passed). Its verdict line::
+
+    SIGNOFF PASS gonbad_adr: 30 passed; not applicable: frozen, antenna, levels, record
+
+The checks, in the order they ended (times left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    PASS  faults       3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Its main figures::
+
+    figures: bench_frame_cycles=44027 synth_cells=78416 die_area_um2=69296 core_area_um2=67625
+      cell_area_um2=14544 wire_length_um=1.0718e+06 power_mw=177.58 period_ns=0.7407
+      setup_slack_ns=0.015375 hold_slack_ns=0.007992 timed_endpoints=74788 exceptions=17
+      excepted_endpoints=254 max_delays_ns=5.7407 cell_power_mw=36.052
+
+==================  ==========  ==========  ==========
+Slack, ps           SS          TT          FF
+==================  ==========  ==========  ==========
+setup, func         +15.4       +115.3      +165.7
+hold, func          +23.9       +13.9       +8.0
+setup, shift        +2,242      +2,318      +2,325
+hold, shift         +23.9       +13.9       +8.0
+==================  ==========  ==========  ==========
+
+The goal ``cell_power_mw`` (at most 39.0 mW) read 36.05 mW, with ``power_mw`` 177.58 and
+``macro_power_mw`` 141.52 (runs/power.rst). Static drop with the feed model of 24 bumps for each
+supply: VDD 1.67% (11.7 mV), VSS 1.97% (13.8 mV), at 177.6 mW on the workload at TT. Clock
+figures: mean register arrival of ``clk`` 322.9 ps at SS and 209.3 ps at FF, skew 45.6 ps, port
+skew 19.1 ps, clock-pin slew at most 23.0 ps at TT. 92,714 standard cells were placed. The drc
+deck ran on 148 of the die's 736 windows, with 139,738 markers in 17 rules that stock blocks
+break too and none other. Mutants: 28 of 30 over all modules and 18 of 20 in control logic
+caught; the four survivors are ``adr_score.sv:306`` (bit 0 of the candidate product
+inverted), ``adr_ingest.sv:377`` (the ingest unit's busy flag, its clock gate's enable, stuck
+at 1), ``adr_corrseq.sv:252`` (``next_valid`` stuck at 1) and ``adr_diff.sv:285``
+(``ref_valid`` stuck at 1). The rtl check rests on random cycles for 1,834 of 54,732 compare
+points (``u_colproj.tile_sum`` among them).
+
+The worst setup path at SS, from the run's ``timing/func/SS/setup.rpt`` (ns; the clock paths
+shortened to their ends)::
+
+    Startpoint: s_axis_tdata[88] (input port clocked by clk)
+    Endpoint: u_ingest.sum1_quad[2][7]$_DFFE_PP_
+      0.3472 ^ u_bank[8].rd_data[23]$_DFF_P_/CLK        reference pin
+      0.6802 ^ input external delay                     333 ps budget
+      0.7145 ^ input541/Y (BUFx6f_ASAP7_75t_SL)
+      ...     eleven cells of the first row sums
+      0.9758 ^ u_ingest.sum1_quad[2][7]$_DFFE_PP_/D     data arrival
+      1.0366 ^ u_ingest.sum1_quad[2][7]$_DFFE_PP_/CLK   behind u_ingest_gate
+     -0.0250   clock uncertainty
+     -0.0204   library setup time
+      0.9912   data required time
+      0.0154   slack (MET)
+
+The worst hold path at FF, from ``timing/func/FF/hold.rpt``, is a scan hop inside the period
+estimator, ``u_period.u_col.op_b[12]`` to ``op_b[65]``, with +8.0 ps.
+
+Release 1.0
+-----------
+
+Release run
+~~~~~~~~~~~
 
 Release 1.0 was made from commit 829d92b by the Makefile's own sign-off target, in a clean clone
 of the repository next to this one whose ``build/`` was a link to an empty folder::
@@ -26,7 +137,7 @@ memory in use, sampled every 10 s, peaked at 27.8 GB, which includes two drc run
 that ran beside it.
 
 Run 2, the closing run
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command ran every check on the final 8-lane layout (flow at 6d2c788, RTL at
 28d13a3), from the repository at 51e9d8b, in both modes and at every corner, with
