@@ -1,6 +1,235 @@
-============================
-Gonbad-ADR 1.0 release notes
-============================
+========================
+Gonbad-ADR release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the flat ASAP7 hard macro ``gonbad_adr`` of release 1.0 with its power cut: the
+same ``LANES`` = 8, clocks (``clk`` 1.35 GHz, ``hclk`` 400 MHz), outline (die 311.472 x 222.480
+um), pin positions and layers, port budgets and function. Its release commit is 56846c2; its
+layout is that of the flow at ea22c3f, and its small views in ``views/`` are those of commit
+269a9e5. The sign-off's goal for the release, the standard cells' part of the power
+(``cell_power_mw`` = ``power_mw - macro_power_mw``) at most 39.0 mW, read 36.05 mW against
+43.44 mW at release 1.0.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* Clock gates on registers that hold (RTL, commit f21a163). The power table of release 1.0's
+  sign-off (run record Power, section Power by class and unit, release 1.0) put 12.8 mW of the
+  43.4 mW in the flip-flops' clock pins and 9.6 mW in the clock tree, and listed the 2,048 bank
+  read registers as clocked in every cycle while they loaded in about one in six. Each frame
+  bank's read register, the alignment network's three groups of window registers and the result
+  buffer's data registers now sit behind an ``adr_clkgate``, enabled by the flag that already
+  decided the load, with ``scan_en`` holding it open: 20 gates more, 35 in all. The change was
+  reviewed as a change to the architecture (design review, sections Review of the bank read
+  clock gates and Review of the network window and result data clock gates), and the locked
+  testbench passes on it unchanged (44,027 cycles a frame).
+* Clock gates at their registers (flow/clock_trunk.tcl). The placer put the bank read gates at
+  the banks' edges, up to 117 um from their registers; every gate now moves to the centre of its
+  registers before the tree is built.
+* Threshold voltage recovery (flow/vt_recovery.tcl): SLVT cells with 70 ps of setup slack or
+  more go back to LVT after the hold repair. SLVT share 10.7% to 7.7% of the cells.
+* Slew repair of the scan enable tree on the extracted wires (flow/route_eco.tcl), which the
+  functional constraints hold constant and the flow's timer gave no slew; the repairs also aim
+  10% under the slew limit.
+* Pins fixed at release 1.0's positions (flow/pin_positions.tsv, from release 1.0's abstract by
+  scripts/pin_positions.py). The abstract's 849 signal pins have release 1.0's positions and
+  layers; 276 pin shapes are 1 nm longer, as the pin placer sizes them.
+* Own checks: ``make view-timing`` times the SDC views against the block's constraints by port
+  group (finding PR-2), ``make liberty-check`` also compares the slow view at SS (PR-3), ``make
+  power-table`` sorts the sign-off's power by class and unit, and ``make sow-report`` writes the
+  layout's identity itself (PR-4). The power is stated both ways wherever it is given (PR-1).
+
+The trials that led there are in the run record Closure at 8 lanes, section Power recovery,
+release 1.1.
+
+Power by class, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check on the workload at TT, sorted by ``make power-table`` (run record
+Power, sections for release 1.0 and 1.1), in mW. The sign-off's ``power_mw`` counts the SRAMs
+twice, by their fakeram views' own flat clock power and by the statement of work's estimates
+(68.5 mW); the block's power with those estimates standing for the SRAMs is the standard cells
+plus 68.5 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - 1.0 (run 2)
+     - 1.1 (run 3)
+     - Change
+   * - ``power_mw``
+     - 185.15
+     - 177.58
+     - -7.57
+   * - Standard cells (``cell_power_mw``; goal at most 39.0)
+     - 43.44
+     - 36.05
+     - -7.38
+   * - Block with the statement of work's SRAM estimates
+     - 111.94
+     - 104.55
+     - -7.38
+   * - Clock tree
+     - 9.61
+     - 7.54
+     - -2.07
+   * - Flip-flop clock pins
+     - 12.85
+     - 8.49
+     - -4.36
+   * - Flip-flops otherwise
+     - 5.32
+     - 5.65
+     - +0.33
+   * - Combinational logic
+     - 8.61
+     - 8.24
+     - -0.36
+   * - Hold buffers
+     - 0.79
+     - 0.69
+     - -0.10
+   * - Port and repair buffers
+     - 6.26
+     - 5.44
+     - -0.83
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Setup slack, func, SS / TT / FF
+     - +15.4 / +115.3 / +165.7 ps
+     - Whole sign-off run 3
+   * - Hold slack, func, SS / TT / FF
+     - +23.9 / +13.9 / +8.0 ps
+     - Whole sign-off run 3
+   * - Setup slack, shift, SS / TT / FF
+     - +2,242 / +2,318 / +2,325 ps
+     - Whole sign-off run 3
+   * - Hold slack, shift, SS / TT / FF
+     - +23.9 / +13.9 / +8.0 ps
+     - Whole sign-off run 3
+   * - Cells at synthesis
+     - 78,416
+     - Whole sign-off run 3
+   * - Standard cells in the final layout
+     - 92,714, of them 7.7% SLVT and 3,010 hold buffers
+     - ``make layout-figures``, ``make hold-buffers``
+   * - Mean register clock arrival at SS, skew, port skew, clock-pin slew
+     - 322.9 ps, 45.6 ps, 19.1 ps, 23.0 ps
+     - Whole sign-off run 3
+   * - Frame cycles
+     - 44,027
+     - Whole sign-off run 3
+   * - Static drop, VDD / VSS
+     - 1.67% / 1.97%
+     - Whole sign-off run 3
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The small views are those of ``views/`` (SHA-256 of the files, ``sha256sum``); the large ones
+are those that ``make views-only`` built from the final layout before run 3
+(``checksums.txt``). The GDS records the date it was written, so each build of it has another
+checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``gonbad_adr.gds``
+     - 200,902,930
+     - ``b5f7108f245203cf9d664d15bbda62e7885d6fe42bcd981aee881e96dfea7a6e``
+   * - ``gonbad_adr.v``
+     - 17,271,840
+     - ``c727bdca35d0d5f989767b7f45418786809e96355d24592932666684c9fe15e1``
+   * - ``gonbad_adr_slow.spef`` and ``gonbad_adr_fast.spef``
+     - 154,942,406
+     - ``1174e224a8846006c6e37b9140af9ddf9e807866eb435bab9830d426174b4c80``
+   * - ``gonbad_adr.lef``
+     - 135,474
+     - ``e9c4113ac6634d7e91a9264764ecda0488dc73238dc5599e2b93d41cf2f74352``
+   * - ``gonbad_adr_slow.lib`` (SS)
+     - 2,243,232
+     - ``29ad35db73aa536e3812283720d72b3b44e229a1497f33f4854a100fc896f677``
+   * - ``gonbad_adr_fast.lib`` (FF)
+     - 2,177,892
+     - ``53c0edc6c9e519e73ce89f17e81a2128beaf85737c3996a642607b09623d4887``
+   * - ``gonbad_adr_func.sdc``
+     - 242,578
+     - ``039ed06fdfb3ce08f48672a3bdc338d294c1f64b5c3cbf29f4187fd336f65ae3``
+   * - ``gonbad_adr_shift.sdc``
+     - 249,492
+     - ``429b425f70bac2cfb875d5a62c4b6cee88276407daf2cc2650b2bc8d164f8708``
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole sign-off run 3 with ``--record`` on the final layout ended in ``SIGNOFF PASS gonbad_adr:
+30 passed; not applicable: frozen, antenna, levels, record``, and the project's own checks
+passed on it: four-state simulation, equivalence (EQUIVALENT), chain flush (24 chains), layout
+figures, the statement of work's report, the Liberty checks (fast view at FF within 1.49 ps of
+flat timing against 2 ps; slow view at SS within 3.49 ps against 3.5 ps), the SDC views' timing
+(88 port-group sides within 1 ps after the clock-reference term) and hold buffers by class.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+56846c2 with an empty ``build/``, was started at 02:44 UTC on 2026-12-26; its result is not
+recorded here yet (run record Whole sign-off runs, section Release 1.1).
+
+Listed misses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty: the power goal is met. As at release 1.0, four mutants survive
+the testbench (LW-3), 28 of 30 and 18 of 20 caught; the draw of release 1.1 has the ingest
+unit's busy flag stuck at 1 (``adr_ingest.sv:377``, which only holds its clock gate open) where
+release 1.0's had ``SE`` of lane 2's clock gate stuck at 1, and the other three are release
+1.0's. None of the four lies in the new gates. Finding PR1-R4 stays open: the network's
+window gates repeat the network gate's enable term in their own module.
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock arrival and skew. The 20 new gated trees and the moved gates raised the registers' mean
+  clock arrival at SS from 310.5 to 322.9 ps and the skew from 32.1 to 45.6 ps; the latest tree
+  is now ``u_colproj_gate``'s. Setup at SS fell from +24.5 to +15.4 ps, still above the aim of
+  +10 ps.
+* Hold buffers. 3,010 against 2,893; the register-to-register class rose from 741 to 1,037, in
+  part because the gated registers lost the hold multiplexers that had delayed their short paths
+  (``u_result`` 183, ``u_network`` 325); 817 delay the ``pt_in`` paths.
+* Slow Liberty view. It agrees with flat timing at SS within 3.49 ps against a tolerance of 3.5
+  ps; ``pt_out[0]``'s own net inside the block is 1.27 fF, more than the 1 fF that the tolerance
+  allows for (integration notes).
+* SDC views at the other corner. The views give the block's slack for setup at SS and hold at
+  FF only; each view carries the SS mean arrival in every maximum delay and the FF mean in every
+  minimum delay, so hold read at SS with them shows false misses (integration notes, Timing with
+  the SDC views).
+* Output slack in OpenSTA. ``make port-slack`` and the sign-off read output setup against the
+  reference register without common-path credit, up to 36 ps more than the router's timer gives
+  (integration notes).
+* Power. The workload's activity comes from a run without cell delays, so glitch power is left
+  out; the lanes' and the score unit's registers that the power table still lists as clocked
+  while they hold were not gated. The drop was not analysed with the statement of work's SRAM
+  estimates alone standing for the SRAMs.
+* The weaknesses of release 1.0 below that are not named here stand, but for the SDC views'
+  check, which release 1.1 added.
+
+Release 1.0
+-----------
+
 
 Release 1.0 is the flat ASAP7 hard macro ``gonbad_adr`` with ``LANES`` = 8, its core clock
 ``clk`` at 1.35 GHz and its fabric clock ``hclk`` at 400 MHz, released from commit 829d92b. The
@@ -34,7 +263,7 @@ registers.
 
 
 Views
------
+~~~~~
 
 ``make views`` builds every view from the final layout of the flow, and ``make views-only
 FINAL_DIR=DIR VIEWS_DIR=DIR`` builds them from a copy of a layout. The released views were built
@@ -87,7 +316,7 @@ the same checksum.
 
 
 Sign-off
---------
+~~~~~~~~
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 829d92b with an empty ``build/``, ended in ``SIGNOFF PASS gonbad_adr: 31 passed; not applicable:
@@ -101,7 +330,7 @@ views and the statement of work's report).
 
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 The sign-off configuration's list of pending items, ``signoff/pending``, is empty. One finding
 of the design review stands as listed: LW-3, mutants of the RTL that survive the testbench. In
@@ -119,7 +348,7 @@ command's proof does not decide them in its time, so they remain survivors.
 
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Hold buffers. The final layout holds 2,893 hold buffers, and 1,022 of them delay the 256
   ``pt_in`` paths into stage 1 of the pass-through bus, about four a bit. A larger clock offset
@@ -148,8 +377,10 @@ Known weaknesses
 * Repeated code. The three memory wrappers (``adr_bank``, ``adr_tbank``, ``adr_pbuf``) and the
   three behavioural SRAM models repeat each other except for their sizes. They were not merged
   into one parameterized module because the RTL is frozen.
-* Power and drop. The power and the static drop rest on the statement of work's SRAM power
-  estimates (141.7 mW of the 185.2 mW), so both are estimates.
+* Power and drop. The power and the static drop rest on estimates for the SRAMs. Until release
+  1.1 this line said that 141.7 mW of the 185.2 mW were the statement of work's SRAM estimates;
+  only 68.5 mW are, and 73.2 mW are the fakeram views' own flat clock power, so the sign-off
+  counts the SRAMs twice (finding PR-1; run record Power).
 * SDC views. The SDC views were not timed against the block's own constraints to show equal
   slack. Their port delays count from the registers' mean clock arrival, where the constraints
   count from the register nearest it (run record Hand-off views and the statement of work's
