@@ -84,3 +84,24 @@ There the first arm of adr_score.sv:109 was reached. The case ``equal_columns`` 
 survivors of that run, in the column projection and in the ST x SF multiplier (commit d3d5b6d).
 
 Not checked: coverage at 5 and 11 lanes, and the mutants at 5 and 11 lanes.
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 (commit f21a163, clock gates on the bank read, network window and
+result data registers) was run through the same checks in whole sign-off run 3
+(runs/signoff.rst): coverage passed (99.84% of lines, 99.43% of branches), and the mutant draw
+caught 28 of 30 over all modules and 18 of 20 in control logic, against bars of 26 and 14. The
+draw depends on the RTL, so it differs from release 1.0's. Its four survivors:
+
+* ``adr_score.sv:306``, bit 0 of the candidate product inverted in the product comparison (as
+  at release 1.0);
+* ``adr_ingest.sv:377``, the ingest unit's busy flag stuck at 1: the flag only enables the
+  unit's clock gate, and a gate held open changes no value that the unit's registers take, so
+  no port shows it (it costs only power);
+* ``adr_corrseq.sv:252``, ``next_valid`` stuck at 1 in the window load (as at release 1.0);
+* ``adr_diff.sv:285``, ``ref_valid`` stuck at 1 (as at release 1.0).
+
+Release 1.0's survivor ``adr_clkgate.sv:8`` (``SE`` of lane 2's clock gate stuck at 1) was not
+drawn this time. None of the four lies in the new gates. The testbench is locked, so no test
+was added for them; they stay listed under LW-3.
