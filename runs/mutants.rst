@@ -96,9 +96,10 @@ draw depends on the RTL, so it differs from release 1.0's. Its four survivors:
 
 * ``adr_score.sv:306``, bit 0 of the candidate product inverted in the product comparison (as
   at release 1.0);
-* ``adr_ingest.sv:377``, the ingest unit's busy flag stuck at 1: the flag only enables the
-  unit's clock gate, and a gate held open changes no value that the unit's registers take, so
-  no port shows it (it costs only power);
+* ``adr_ingest.sv:377``, the ingest unit's busy flag stuck at 1: the flag enables the unit's
+  clock gate, so its registers are then clocked in idle cycles too, and no port value of the
+  bench showed it; that no register of the unit takes another value in those cycles was not
+  proved;
 * ``adr_corrseq.sv:252``, ``next_valid`` stuck at 1 in the window load (as at release 1.0);
 * ``adr_diff.sv:285``, ``ref_valid`` stuck at 1 (as at release 1.0).
 
