@@ -74,8 +74,9 @@ The test command, which `.ci/run` calls, is `make ci`. It runs the model's tests
 the generated cases are current, lints the RTL, runs the testbench, short runs of the bench at
 5 and 11 lanes, coverage and mutants through the sign-off command, synthesizes, runs the layout
 flow through detailed routing, checks the floorplan and scan rules, runs the early sign-off on
-the placed layout and proves the routed netlist equal to the RTL. It took 16 minutes in a fresh
-clone with an empty home folder at commit 1c83a3b.
+the placed layout and proves the routed netlist equal to the RTL. It passed in 18 minutes in a
+fresh clone with an empty home folder at commit 798c203 (release 1.1's records; the RTL, flow
+and Makefile as at the release commit 56846c2).
 
 `make signoff` rebuilds everything from the committed files (synthesis, the layout to GDS, the
 views), runs the whole sign-off and then the project's own checks (`make checks`: four-state
