@@ -187,8 +187,11 @@ figures, the statement of work's report, the Liberty checks (fast view at FF wit
 flat timing against 2 ps; slow view at SS within 3.49 ps against 3.5 ps), the SDC views' timing
 (88 port-group sides within 1 ps after the clock-reference term) and hold buffers by class.
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-56846c2 with an empty ``build/``, was started at 02:44 UTC on 2026-12-26; its result is not
-recorded here yet (run record Whole sign-off runs, section Release 1.1).
+56846c2 with an empty ``build/``, ended in ``SIGNOFF PASS gonbad_adr: 31 passed; not applicable:
+frozen, antenna, levels``, with the record check's 17 figures equal to run 3's and the rebuilt
+DEF and netlist byte for byte run 3's, and the project's own checks passed. It took 1 hour 40
+minutes, and the machine's memory in use peaked at 21.9 GB with a CI run beside it (run record
+Whole sign-off runs, section Release 1.1).
 
 Listed misses of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,8 +7,28 @@ Release 1.1
 Release run of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--release`` was started from a clean clone of commit 56846c2 with an
-empty ``build/`` at 02:44 UTC on 2026-12-26. Its result is not recorded here yet.
+The release run of release 1.1 was made from commit 56846c2 by the Makefile's own sign-off
+target, in a clean clone of the repository next to this one whose ``build/`` was a link to an
+empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It synthesized the RTL, ran the layout flow to GDS, built the views, ran the sign-off command
+with the release bars and then the project's own checks. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr: 31 passed; not applicable: frozen, antenna, levels
+
+The rebuilt views equalled the committed ones (check rebuilt), and the record check found all
+17 figures equal to runs/signoff.csv from run 3 below (``cell_power_mw`` 36.05 among them). The
+rebuilt DEF and netlist are byte for byte those of run 3. The own checks passed: four-state
+simulation, equivalence (EQUIVALENT), chain flush (24 chains), layout figures, the statement of
+work's report, which rewrote doc/report.rst to the committed file exactly (the clone's
+``git status`` stayed clean), the Liberty checks (1.49 ps at FF, 3.49 ps at SS), the SDC views'
+timing (88 group sides) and the hold buffers by class. The whole target took 1 hour 40 minutes
+on this machine (15 cores; the flow at 6 threads, the sign-off command with 4). Its largest
+process held 13.8 GB, and the machine's memory in use, sampled every 10 s, peaked at 21.9 GB,
+which includes the first 18 minutes of a CI run (``.ci/run`` in another fresh clone, at
+798c203) that ran beside it.
 
 Run 3, the closing run of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

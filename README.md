@@ -21,7 +21,11 @@ notes in `doc/release.rst` and the small hand-off views in `views/`. The run rec
 Release 1.1 is the current release: the same block, clocks, outline, pin positions, port
 budgets and function as release 1.0, with the standard cells' power cut from 43.44 to 36.05 mW
 (sign-off goal at most 39.0 mW). Its layout is that of the flow at ea22c3f; the release commit
-is 56846c2 (runs/signoff.rst, section Release 1.1). What changed since release 1.0:
+is 56846c2. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 56846c2 with an
+empty `build/` ended in `SIGNOFF PASS gonbad_adr: 31 passed; not applicable: frozen, antenna,
+levels`, with every own check passing, in 1 hour 40 minutes on this machine (15 cores); memory
+in use peaked at 21.9 GB, the largest process at 13.8 GB (runs/signoff.rst, section Release
+1.1). What changed since release 1.0:
 
 - Clock gates on registers that hold their value (RTL change after freeze, for the power table
   of release 1.0's sign-off): each frame bank's read register, the alignment network's window
@@ -115,8 +119,10 @@ Release 1.1 is signed off on its final layout: whole sign-off run 3 ended in SIG
 wrote), with the power goal met (36.05 mW of standard cells against at most 39.0), and
 `signoff/pending` is empty. The project's own checks (four-state simulation, equivalence, chain
 flush, layout figures, the statement of work's report, the Liberty checks at FF and SS, the SDC
-view timing, hold buffers by class, power table, port slack) pass on the same layout. The
-release run from a clean checkout is recorded in runs/signoff.rst.
+view timing, hold buffers by class, power table, port slack) pass on the same layout, and the
+release run from a clean checkout of 56846c2 passed 31 checks with the release bars. The figures
+of this README come from commit 56846c2's layout; later commits change records and documents
+only.
 
 Closed: specification, reference model and 34 cases, full-size RTL at 8 lanes with short bench
 runs at 5 and 11, testbench (ten runs, coverage 99.8% of lines and 99.4% of branches, mutants 28
