@@ -863,6 +863,150 @@ drivers that the constraints assume outside the block. On the routed layout of `
 flow-final`` at commit 4d9eaa9, 12.2% of the 113,431 standard cells are SLVT.
 
 
+
+Spare cells
+-----------
+
+Once the chip's base layers are made, a change of function or a timing fix inside the block can
+only be made in the metal and via layers, by wiring up cells that are already placed. Since
+release 1.2 the block carries islands of spare cells for such changes. A spare is an ordinary
+library cell with its inputs tied to a constant and its output open, so it takes no part in the
+function and adds only leakage.
+
+Kinds
+~~~~~
+
+Each island holds the same mix. It covers the changes that a block like this one most often
+needs: an extra term in a register's enable or select, an inverted or buffered copy of a
+signal, a parity or compare bit, one more register stage, and a delay on a short path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - Inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversion, the select of the multiplexer
+   * - Strong inverter
+     - ``INVx4_ASAP7_75t_SL``
+     - 1
+     - driving a long or loaded net on a setup path
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - hold delay, isolating a load
+   * - Strong buffer
+     - ``BUFx4_ASAP7_75t_SL``
+     - 1
+     - repeater on a setup path
+   * - NAND, NOR
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - gating a term, general logic
+   * - AND-OR, OR-AND
+     - ``AO21x1_ASAP7_75t_L``, ``OA21x2_ASAP7_75t_L``
+     - 1 each
+     - adding a term to an enable or a reset
+   * - XOR, XNOR
+     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - parity, compare, conditional inversion
+   * - Multiplexer
+     - ``AO22x1_ASAP7_75t_L`` with an inverter of the island
+     - 1
+     - 2:1 selection
+   * - Four-input gate
+     - ``AND4x1_ASAP7_75t_L``
+     - 1
+     - wide terms, decode
+   * - Flip-flop
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - one more register stage or state bit
+   * - Constant
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant 1 for a change
+   * - Input ties
+     - ``TIELOx1_ASAP7_75t_L``
+     - 3
+     - hold the island's inputs low
+
+The 7.5-track library has no two-input multiplexer cell, so the multiplexer is an AO22 whose two
+select inputs are driven by the select and by one of the island's inverters. All strengths are
+single or double, except the strong inverter and buffer, because a spare with a larger input
+load would slow the net that it is hooked onto. The logic kinds and the flip-flop are LVT, the
+block's default. The strong inverter and buffer are SLVT, because they are the cells that a fix
+at 1.35 GHz at SS reaches for (a BUFx4 SLVT adds 1.1 ps for each fF of load at SS, a NAND2x1
+LVT 5.1 ps). A threshold voltage cannot be changed in metal, so the choice is made here. The
+two SLVT spares of each island count in the SLVT share, and each island's leakage is 31 nW at
+TT, 70% of it in those two cells.
+
+Islands and grid
+~~~~~~~~~~~~~~~~
+
+The islands stand on a square grid of 22 um pitch, centred on the core, so that one column runs
+down the middle of the centre column and one row along the pass-through corridor. The grid
+reaches to within half a pitch of each core edge. An island's cells are packed into two rows
+(3.726 x 0.540 um). Where a grid point falls on a memory, the island goes to the nearest free
+place within 11 um (Manhattan distance from the grid point to the island's centre), and where
+two rows do not fit, as in the channels of about 2 um between frame banks, it is packed into
+five rows (1.512 x 1.350 um). A place is free where no tap cell, fixed cell, exclusive region or
+hard blockage lies. Cells that global placement has put there are moved off the islands by the
+detailed placement.
+
+The central third of the outline, where the bank data, the lanes, the score unit and the
+pass-through bus meet, is covered by the same grid as the rest: five columns of islands. No
+point is left out there to spare routing tracks, because a change is most likely where most of
+the logic is.
+
+Distance
+~~~~~~~~
+
+The bar is 25 um, as the Manhattan distance from the centre of any flip-flop of the design to
+the centre of the nearest spare of each kind. A grid of pitch p gives at most p from any point
+to its nearest grid point, so 22 um leaves 3 um for the islands moved off the memories and for
+the flip-flops that the later steps move.
+
+The bar is set by the wire delay at SS. With the platform's signal wire (32.3 ohm and 0.173 fF
+for each um), 25 um of wire has 0.81 kohm and 4.3 fF. Its own delay is 1.7 ps (half RC). The
+load costs more: 22 ps behind a NAND2x1 LVT and 5 ps behind the strong SLVT buffer at SS. A
+spare gate hooked in at the bar, with a wire there and a wire back, thus adds about 60 ps at SS
+behind single-strength cells and about 30 ps at the median distance, which is about 11 um. In
+release 1.1, 94.7% of the 37,467 timed endpoints at SS had at least 75 ps of setup slack, and
+97.4% at least 50 ps (report_checks of the routed layout of run 3). A change on a tighter path
+uses the strong SLVT buffer to drive the long wire, or the nearest island.
+
+Holding the spares
+~~~~~~~~~~~~~~~~~~
+
+The island's 33 inputs are tied low by its three TIELO cells, at most 12 inputs on each, so that
+the tie nets stay within the island. Outputs are left open. Every name starts with ``spare_``:
+cells are ``spare_iCC_RR_KIND_N`` (grid column CC, grid row RR), and the tie nets
+``spare_iCC_RR_tieN``. A change script finds them by that prefix and by the kind.
+
+The gates, the ties and the tie nets are marked dont_touch, which keeps them out of design
+repair, timing repair, resizing, buffer removal and the threshold voltage recovery. The
+flip-flops are not marked, because the tree builder stops at a dont_touch flip-flop. Their clock
+and data inputs are tied low, so no clock reaches them and no repair sees a path through them.
+They are plain flip-flops, not scan flip-flops, so the chain stitching, which takes only scan
+flip-flops, leaves them out. The 24 chains and their lengths are those of the design alone. A
+register that a change builds from a spare flip-flop is therefore not scanned. The islands are
+placed with a fixed status after global placement, before the scan stitching, the clock tree and
+every repair, and no later step moves them.
+
+``make spare-check`` checks the final DEF and netlist: the count of each kind in each island,
+every spare input on a tie net, no spare output connected, no spare in a chain or on a clock
+net, and for each kind the largest distance from a flip-flop to its nearest spare against the
+bar. The figures of the final layout, with the utilization and the central third's overflow
+before and after the islands, are in the runs (runs, spare cells).
+
+
 Layout results
 --------------
 
