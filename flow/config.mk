@@ -55,6 +55,20 @@ export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
+
+# spare cells (flow/spare_cells.tcl, run by the global placement hook)
+export SPARE_PREFIX = spare_
+SPARE_LVT = SDFHx1 INVx2 INVx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AO21x1 OA21x2 XOR2x1 XNOR2x1 AO22x1 \
+  AND4x1 TIEHIx1
+SPARE_SLVT = INVx4 BUFx4
+export SPARE_CELLS = $(foreach cell,$(SPARE_LVT),$(cell)_ASAP7_75t_L) $(foreach cell,$(SPARE_SLVT),$(cell)_ASAP7_75t_SL)
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_FANOUT = 12
+export SPARE_PITCH = 22
+export SPARE_SEARCH = 11
+export SPARE_ROWS = 2 5
+# the port strips of the pass-through bus are full of port buffers
+export SPARE_KEEP_OUT = pt_ports_in pt_ports_out
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 

@@ -41,12 +41,12 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# scan flip-flops and their clock domains
+# scan flip-flops and their clock domains, spares aside
 set flops {}
 set domain [dict create]
 set domain_of_net [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]

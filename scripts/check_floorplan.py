@@ -232,10 +232,12 @@ def upstream_flops(layout, net, depth):
     return found
 
 
-def check_chains(layout, chains, check):
+def check_chains(layout, chains, spare_prefix, check):
     cache = {}
-    flops = {name for name, c in layout.components.items() if c.master.startswith("SDF")}
-    others = [name for name, c in layout.components.items()
+    # spare flip-flops stay out of the chains
+    design = {name: c for name, c in layout.components.items() if not name.startswith(spare_prefix)}
+    flops = {name for name, c in design.items() if c.master.startswith("SDF")}
+    others = [name for name, c in design.items()
               if FLOP.match(c.master) and not c.master.startswith("SDF")]
     check.require(all(layout.components[name].master.startswith("DFFASRHQN") for name in others),
                   "chains", "flip-flops without scan other than the reset synchronisers: %s" %
@@ -343,7 +345,7 @@ def main():
     check_macros(layout, settings, check)
     check_keepouts(layout, settings, check)
     check_pins(layout, check)
-    check_chains(layout, int(settings["SCAN_CHAINS"]), check)
+    check_chains(layout, int(settings["SCAN_CHAINS"]), settings["SPARE_PREFIX"], check)
     check_layers(layout, settings, route_script, check)
     for fault in check.faults:
         print("FAIL " + fault)
