@@ -6,7 +6,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 .PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean \
   chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers \
   view-timing view-timing-fault \
-  power-table
+  power-table spare-check spare-check-fault spare-check-fault-input spare-check-fault-island
 
 all: views
 
@@ -196,7 +196,67 @@ power-table:
 	  --rst $(POWER_RST) > $(CHECKS_DIR)/power_table.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/power_table.txt; exit $$status
 
-checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers
+# spare cell islands of the final layout against the settings of flow/config.mk, which the
+# platform's make reads. The island count is that of the flow run's global placement log.
+SPARE_SETTING = $(shell $(MAKE) --no-print-directory -s -f flow/config.mk --eval 'value: ; @echo $$($(1))' value)
+SPARE_PREFIX = $(call SPARE_SETTING,SPARE_PREFIX)
+SPARE_LOG ?= $(FLOW_WORK)/logs/asap7/gonbad_adr/base/3_3_place_gp.log
+SPARE_ISLANDS ?= $(shell sed -n 's/.*spare cells: \([0-9]*\) islands of [0-9]* cells.*/\1/p' $(SPARE_LOG) | tail -n 1)
+SPARE_CHAINS ?= $(firstword $(wildcard $(FINAL_DIR)/scan_chains.txt) $(FLOW_RESULTS)/scan_chains.txt)
+# bar of the plan, section "Spare cells", subsection "Distance"
+SPARE_MAX_DISTANCE = 25
+SPARE_CHECK_ARGUMENTS = --chains $(SPARE_CHAINS) --flow-home $(FLOW_HOME) --prefix '$(SPARE_PREFIX)' \
+  --cells '$(call SPARE_SETTING,SPARE_CELLS)' --tie-cell '$(call SPARE_SETTING,SPARE_TIE_CELL)' \
+  --tie-fanout '$(call SPARE_SETTING,SPARE_TIE_FANOUT)' --min-islands '$(SPARE_ISLANDS)' \
+  --max-distance $(SPARE_MAX_DISTANCE) --clock clk --clock hclk
+
+spare-check:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_check.py $(SPARE_CHECK_ARGUMENTS) --def $(FINAL_DIR)/gonbad_adr.def \
+	  --netlist $(FINAL_DIR)/gonbad_adr.v > $(CHECKS_DIR)/spare_check.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/spare_check.txt; exit $$status
+
+# The same check on two broken copies of the final layout, each of which must fail for its own
+# reason: the A input of one NAND2 spare taken off its tie net in the DEF, and the first island
+# of the DEF removed from the DEF and the netlist.
+SPARE_FAULT_DIR = $(CHECKS_DIR)/spare_fault
+
+spare-check-fault: spare-check-fault-input spare-check-fault-island
+
+spare-check-fault-input:
+	mkdir -p $(SPARE_FAULT_DIR)/input
+	pin=$$(grep -o -m 1 '( $(SPARE_PREFIX)i[0-9]*_[0-9]*_NAND2x1_0 A )' $(FINAL_DIR)/gonbad_adr.def); \
+	  test -n "$$pin" || { echo "no NAND2x1 spare input on a net in $(FINAL_DIR)/gonbad_adr.def"; exit 1; }; \
+	  sed "0,/$$pin/s///" $(FINAL_DIR)/gonbad_adr.def > $(SPARE_FAULT_DIR)/input/gonbad_adr.def; \
+	  set -- $$pin; reason="input $$2/$$3 on no net"; \
+	  python3 scripts/spare_check.py $(SPARE_CHECK_ARGUMENTS) --def $(SPARE_FAULT_DIR)/input/gonbad_adr.def \
+	    --netlist $(FINAL_DIR)/gonbad_adr.v > $(SPARE_FAULT_DIR)/input.txt; \
+	  status=$$?; cat $(SPARE_FAULT_DIR)/input.txt; \
+	  echo "fault: $$2/$$3 taken off its net, expected exit 1 and: $$reason"; \
+	  [ $$status -eq 1 ] && grep -qF "$$reason" $(SPARE_FAULT_DIR)/input.txt \
+	    || { echo "spare-check-fault-input: the check did not fail for that reason"; exit 1; }; \
+	  echo "spare-check-fault-input: failed as expected"
+
+spare-check-fault-island:
+	mkdir -p $(SPARE_FAULT_DIR)/island
+	island=$$(grep -o -m 1 -- '- $(SPARE_PREFIX)i[0-9]*_[0-9]*_' $(FINAL_DIR)/gonbad_adr.def | cut -c 3-); \
+	  test -n "$$island" || { echo "no spare cell in $(FINAL_DIR)/gonbad_adr.def"; exit 1; }; \
+	  for view in def v; do \
+	    awk -v island=$$island '($$1 == "-" || $$1 == "wire" || $$1 ~ /_ASAP7_75t_/) && index($$2, island) == 1 { skip = 1 } \
+	      skip { skip = $$NF !~ /;$$/; count++; next } { print } END { exit count == 0 }' \
+	      $(FINAL_DIR)/gonbad_adr.$$view > $(SPARE_FAULT_DIR)/island/gonbad_adr.$$view \
+	      || { echo "island $$island not found in gonbad_adr.$$view"; exit 1; }; \
+	  done; \
+	  reason="islands in the DEF, at least $(SPARE_ISLANDS) expected"; \
+	  python3 scripts/spare_check.py $(SPARE_CHECK_ARGUMENTS) --def $(SPARE_FAULT_DIR)/island/gonbad_adr.def \
+	    --netlist $(SPARE_FAULT_DIR)/island/gonbad_adr.v > $(SPARE_FAULT_DIR)/island.txt; \
+	  status=$$?; cat $(SPARE_FAULT_DIR)/island.txt; \
+	  echo "fault: island $${island%_} removed, expected exit 1 and: $$reason"; \
+	  [ $$status -eq 1 ] && grep -qF "$$reason" $(SPARE_FAULT_DIR)/island.txt \
+	    || { echo "spare-check-fault-island: the check did not fail for that reason"; exit 1; }; \
+	  echo "spare-check-fault-island: failed as expected"
+
+checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars
