@@ -568,7 +568,7 @@ pad buffers in front of its root.
 The trunk and branch buffers are SLVT BUFx16f cells, placed by the flow's step before the tree
 builder, which builds the leaf trees of SLVT buffers (BUFx4 to BUFx24). Against LVT buffers the
 registers' mean clock arrival at SS fell from 359 to 303 ps, and the hold buffers from 3,092 to
-2,444 (runs, closure). They are the only SLVT cells outside the repairs.
+2,444 (runs, closure). They are the only SLVT cells outside the repairs and the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -858,7 +858,8 @@ LVT is the default for all cells. The clock trunk and trees are SLVT, and the re
 use SLVT on any path short of time, up to 25% of all cells, which is the chip's leakage budget
 for this block. The count is taken by
 a script of the project on the final netlist, over all standard cells except tap and filler
-cells, which would otherwise dilute it. RVT cells occur only as tap cells and as the port
+cells, which would otherwise dilute it. The spare cells are counted, two SLVT cells in each
+island among them (section Spare cells). RVT cells occur only as tap cells and as the port
 drivers that the constraints assume outside the block. On the routed layout of ``make
 flow-final`` at commit 4d9eaa9, 12.2% of the 113,431 standard cells are SLVT.
 
@@ -925,9 +926,9 @@ signal, a parity or compare bit, one more register stage, and a delay on a short
      - 1
      - wide terms, decode
    * - Flip-flop
-     - ``DFFHQNx1_ASAP7_75t_L``
+     - ``SDFHx1_ASAP7_75t_L``
      - 1
-     - one more register stage or state bit
+     - one more register stage or state bit, with scan
    * - Constant
      - ``TIEHIx1_ASAP7_75t_L``
      - 1
@@ -941,24 +942,32 @@ The 7.5-track library has no two-input multiplexer cell, so the multiplexer is a
 select inputs are driven by the select and by one of the island's inverters. All strengths are
 single or double, except the strong inverter and buffer, because a spare with a larger input
 load would slow the net that it is hooked onto. The logic kinds and the flip-flop are LVT, the
-block's default. The strong inverter and buffer are SLVT, because they are the cells that a fix
-at 1.35 GHz at SS reaches for (a BUFx4 SLVT adds 1.1 ps for each fF of load at SS, a NAND2x1
-LVT 5.1 ps). A threshold voltage cannot be changed in metal, so the choice is made here. The
-two SLVT spares of each island count in the SLVT share, and each island's leakage is 31 nW at
-TT, 70% of it in those two cells.
+block's default. The strong inverter and buffer are SLVT, because a change that drives a long or
+heavy net at 1.35 GHz at SS needs them (a BUFx4 SLVT adds 1.1 ps for each fF of load at SS, a
+NAND2x1 LVT 5.1 ps). A threshold voltage cannot be changed in metal, so the choice is made here. The
+two SLVT spares of each island count in the SLVT share. With its inputs low, an island leaks
+61 nW at TT and about 0.4 uW at SS, three quarters of it in those two cells.
+
+The spare flip-flop is a scan flip-flop, so that a register built from it in a change can join
+the scan chains. While it is a spare it is in no chain.
 
 Islands and grid
 ~~~~~~~~~~~~~~~~
 
 The islands stand on a square grid of 22 um pitch, centred on the core, so that one column runs
 down the middle of the centre column and one row along the pass-through corridor. The grid
-reaches to within half a pitch of each core edge. An island's cells are packed into two rows
-(3.726 x 0.540 um). Where a grid point falls on a memory, the island goes to the nearest free
-place within 11 um (Manhattan distance from the grid point to the island's centre), and where
-two rows do not fit, as in the channels of about 2 um between frame banks, it is packed into
-five rows (1.512 x 1.350 um). A place is free where no tap cell, fixed cell, exclusive region or
-hard blockage lies. Cells that global placement has put there are moved off the islands by the
-detailed placement.
+reaches to within half a pitch of each core edge, and a point that falls beyond an edge moves
+onto it. On the outline of 307.692 x 219.780 um this gives 15 columns and 11 rows, 165 points.
+An island's cells are packed into two rows (3.834 x 0.540 um). Where a grid point falls on a
+memory, the island goes to the nearest free place within 11 um (Manhattan distance from the grid
+point to the island's centre), and where two rows do not fit, as in the channels of about 2 um
+between frame banks, it is packed into five rows (1.566 x 1.350 um). A point with no free place
+within 11 um has no island, which leaves 153 islands, 36 of them in five rows. A place is free
+where no tap cell, fixed cell, exclusive region, hard blockage or port strip of the pass-through
+bus lies. The floorplan's regions are inclusive, so islands may stand in the pass-through stage
+regions, next to the stage flip-flops that they serve. The port strips at the corridor's two
+ends hold the bus's port buffers and get no island. Cells that global placement has put on an
+island are moved off it by the detailed placement.
 
 The central third of the outline, where the bank data, the lanes, the score unit and the
 pass-through bus meet, is covered by the same grid as the rest: five columns of islands. No
@@ -976,35 +985,57 @@ the flip-flops that the later steps move.
 The bar is set by the wire delay at SS. With the platform's signal wire (32.3 ohm and 0.173 fF
 for each um), 25 um of wire has 0.81 kohm and 4.3 fF. Its own delay is 1.7 ps (half RC). The
 load costs more: 22 ps behind a NAND2x1 LVT and 5 ps behind the strong SLVT buffer at SS. A
-spare gate hooked in at the bar, with a wire there and a wire back, thus adds about 60 ps at SS
-behind single-strength cells and about 30 ps at the median distance, which is about 11 um. In
-release 1.1, 94.7% of the 37,467 timed endpoints at SS had at least 75 ps of setup slack, and
-97.4% at least 50 ps (report_checks of the routed layout of run 3). A change on a tighter path
-uses the strong SLVT buffer to drive the long wire, or the nearest island.
+gate hooked into a path at the bar, with a wire there from an LVT NAND2x1 and a wire back,
+adds 60 to 68 ps at SS for a NAND2x1 and 65 to 79 ps for an AO21x1, or up to 83 ps with the
+5% derate. At the median distance, about 11 um, it adds 31 to 37 ps and 38 to 48 ps. In
+release 1.1, 93.6% of the 37,467 timed endpoints at SS had at least 83 ps of setup slack and
+99.2% at least 30 ps (report_checks of the routed layout of run 3). A change on an endpoint
+with less slack than its spare and wires cost, such as the network's word paths into the
+lanes, is not possible in metal alone and needs the base layers. The strong spares do not help
+here: a BUFx4 adds 26 ps of its own at SS, more than it saves on 25 um of wire. They serve nets
+that a change makes much longer or heavier than that.
 
 Holding the spares
 ~~~~~~~~~~~~~~~~~~
 
-The island's 33 inputs are tied low by its three TIELO cells, at most 12 inputs on each, so that
-the tie nets stay within the island. Outputs are left open. Every name starts with ``spare_``:
+The island's 35 inputs are tied low by its three TIELO cells, at most 12 inputs on each, so that
+the tie nets stay within the island. The kit's tie cells have no capacitance or fan-out limit,
+and 12 inputs load a tie net with at most 18 fF. Outputs are left open. Every name starts with ``spare_``:
 cells are ``spare_iCC_RR_KIND_N`` (grid column CC, grid row RR), and the tie nets
 ``spare_iCC_RR_tieN``. A change script finds them by that prefix and by the kind.
 
 The gates, the ties and the tie nets are marked dont_touch, which keeps them out of design
 repair, timing repair, resizing, buffer removal and the threshold voltage recovery. The
-flip-flops are not marked, because the tree builder stops at a dont_touch flip-flop. Their clock
-and data inputs are tied low, so no clock reaches them and no repair sees a path through them.
-They are plain flip-flops, not scan flip-flops, so the chain stitching, which takes only scan
-flip-flops, leaves them out. The 24 chains and their lengths are those of the design alone. A
-register that a change builds from a spare flip-flop is therefore not scanned. The islands are
-placed with a fixed status after global placement, before the scan stitching, the clock tree and
-every repair, and no later step moves them.
+flip-flops are not marked, because the tree builder stops at a dont_touch flip-flop. Their clock,
+data, scan data and scan enable inputs are tied low, so no clock reaches them and no repair
+sees a path through them. No step after global placement removes unloaded cells, and the
+spare check below counts every kind in every island on the final layout. The chain stitching
+skips cells with the spare prefix, so the 24 chains and their lengths are those of the design
+alone. The islands are placed with a fixed status after global placement, before the scan
+stitching, the clock tree and every repair, and no later step moves them.
+
+A spare is free while all its inputs are on its own island's tie nets and its output is open.
+A change that uses one takes its input pins off the tie net (the tie net keeps its other
+loads), clears its dont_touch, and renames it with the prefix ``eco_``, so that it is no longer
+found as a spare. A spare flip-flop is clocked from a leaf net of the clock of the registers
+that it works with, behind the same gate, chosen among the leaves whose sinks have at least
+5 ps of hold slack at FF, because its pin and wire delay the leaf's other sinks by up to 2 ps
+at FF and 5 ps at SS. Its scan input is taken from the flip-flop before it in its stripe's
+chain, which then drives the next flip-flop from the new one, so the chain grows by one. Both
+corners are timed again after the change, and hold misses are mended with the island's
+buffers and inverters (a BUFx2 with 25 um of wire gives about 30 ps at FF). A second change of
+the same kind near the same flip-flop may have to go to the next island, up to 44 um away.
 
 ``make spare-check`` checks the final DEF and netlist: the count of each kind in each island,
 every spare input on a tie net, no spare output connected, no spare in a chain or on a clock
 net, and for each kind the largest distance from a flip-flop to its nearest spare against the
-bar. The figures of the final layout, with the utilization and the central third's overflow
-before and after the islands, are in the runs (runs, spare cells).
+bar. On a layout after a change, the used spares carry the prefix ``eco_`` and the change's own
+sign-off states the counts that it expects.
+
+The statement of work's starting utilization of 56% applies to the design's cells at the
+floorplan, which the outline is derived from. The islands come after it and add 2.1% to the
+standard-cell area. The figures of the final layout, with the utilization and the central
+third's overflow before and after the islands, are in the runs (runs, spare cells).
 
 
 Layout results
