@@ -95,9 +95,13 @@ views-only:
 flow-power-sources:
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/gonbad_adr.def --output signoff/power_sources.toml
 
+# IMAGE_ONLY (a name pattern, such as spare_*) leaves only the macros and those cells in the picture
+IMAGE_ONLY ?=
+
 flow-image:
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(FLOW_RESULTS)/$(IMAGE_STAGE).def \
-	  IMAGE_PNG=$(FLOW_REPORTS)/$(IMAGE_STAGE).png $(VIEWER_EXE) -exit -no_init flow/image.tcl
+	  IMAGE_ONLY='$(IMAGE_ONLY)' IMAGE_PNG=$(FLOW_REPORTS)/$(IMAGE_STAGE)$(if $(IMAGE_ONLY),_only).png \
+	  $(VIEWER_EXE) -exit -no_init flow/image.tcl
 
 flow-check:
 	python3 scripts/check_floorplan.py --config flow/config.mk --def $(FLOW_RESULTS)/3_place.def \
