@@ -83,7 +83,7 @@ layout-figures:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/layout_figures.py --def $(FINAL_DIR)/gonbad_adr.def --spef $(FINAL_DIR)/gonbad_adr.spef \
 	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --flow-home $(FLOW_HOME) \
-	  --out $(CHECKS_DIR)/layout_figures > $(CHECKS_DIR)/layout_figures.txt; \
+	  --spare-prefix '$(SPARE_PREFIX)' --out $(CHECKS_DIR)/layout_figures > $(CHECKS_DIR)/layout_figures.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/layout_figures.txt; exit $$status
 
 # The statement of work's report, written to doc/report.rst. It names the layout by its folder,

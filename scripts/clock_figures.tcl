@@ -59,8 +59,14 @@ proc record {group pin} {
   }
 }
 
+# Spare flip-flops have their clock tied low and are counted apart.
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
+  if {$::env(LAYOUT_SPARE_PREFIX) ne "" && [string match $::env(LAYOUT_SPARE_PREFIX)* [get_full_name $inst]]} {
+    incr spares
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     puts $out "error [get_full_name $pin] is reached by [llength $clocks] clocks"
@@ -154,5 +160,6 @@ if {$::env(LAYOUT_SLEW_CLOCKS) ne ""} {
   }
 }
 
+puts $out "spares $spares"
 puts $out "done"
 close $out

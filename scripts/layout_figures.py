@@ -14,6 +14,7 @@ SLVT_LIMIT = 0.25
 CORNERS = ("SS", "TT", "FF")
 GROUP_LINE = re.compile(r"^group (\w+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
 SLEW_LINE = re.compile(r"^slew (\w+) (\S+) (-?[\d.]+)$")
+SPARE_LINE = re.compile(r"^spares (\d+)$")
 TREE_LINE = re.compile(r"^tree_pins (\w+) (\d+)$")
 LIMIT = re.compile(r"^\s*set_max_transition\s+(?:-clock_path\s+([\d.]+)|([\d.]+)\s+-clock_path)\s+"
                    r"\[(?:all_clocks|get_clocks\s+(?:\{([\w\s]+)\}|(\w+)))\]\s*(?:#.*)?$")
@@ -115,7 +116,8 @@ def measure(arguments, corner, mode, sdc, parasitics, slew_clocks, work):
     environment = dict(os.environ, FLOW_HOME=arguments.flow_home, LAYOUT_CORNER=corner,
                        LAYOUT_DEF=str(Path(arguments.def_file).resolve()), LAYOUT_SDC=str(Path(sdc).resolve()),
                        LAYOUT_PARASITICS=parasitics, LAYOUT_SPEF=str(arguments.spef or ""),
-                       LAYOUT_WORK=str(work), LAYOUT_OUT=str(out), LAYOUT_SLEW_CLOCKS=" ".join(slew_clocks))
+                       LAYOUT_WORK=str(work), LAYOUT_OUT=str(out), LAYOUT_SLEW_CLOCKS=" ".join(slew_clocks),
+                       LAYOUT_SPARE_PREFIX=arguments.spare_prefix)
     script = Path(__file__).resolve().parent / "clock_figures.tcl"
     command = ["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), str(script)]
     try:
@@ -134,6 +136,7 @@ def measure(arguments, corner, mode, sdc, parasitics, slew_clocks, work):
     slews = {}
     trees = {}
     errors = []
+    spares = None
     finished = False
     for line in out.read_text().splitlines():
         group = GROUP_LINE.match(line)
@@ -145,18 +148,20 @@ def measure(arguments, corner, mode, sdc, parasitics, slew_clocks, work):
             slews.setdefault(slew.group(1), []).append((float(slew.group(3)), slew.group(2)))
         elif tree:
             trees[tree.group(1)] = int(tree.group(2))
+        elif SPARE_LINE.match(line):
+            spares = int(SPARE_LINE.match(line).group(1))
         elif line == "done":
             finished = True
         elif line.startswith("error "):
             errors.append("%s %s: %s" % (mode, corner, line[6:]))
         else:
             raise FigureError("%s %s: line not understood in %s: %r" % (mode, corner, out, line))
-    if not finished:
+    if not finished or spares is None:
         raise FigureError("%s %s: the measurement did not finish (%s)" % (mode, corner, out))
     for clock in slew_clocks:
         if not trees.get(clock):
             raise FigureError("%s %s: no clock-tree pin found for %s" % (mode, corner, clock))
-    return groups, slews, errors
+    return groups, slews, errors, spares
 
 
 def main():
@@ -172,6 +177,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--spare-prefix", default="",
+                        help="name prefix of the spare flip-flops, whose clock is tied and which are only counted")
     arguments = parser.parse_args()
 
     work = Path(arguments.out).resolve()
@@ -202,17 +209,20 @@ def main():
         failures.append("SLVT share %.1f%% is over 25%%" % (100 * figures["slvt_share"]))
 
     rows = []
+    spare_counts = []
     for name, sdc in modes:
         slew_clocks = []
         if limits[name]:
             slew_clocks = clock_names(sdc) if "*" in limits[name] else sorted(limits[name])
         for corner in arguments.corners:
             try:
-                groups, slews, errors = measure(arguments, corner, name, sdc, parasitics, slew_clocks, work)
+                groups, slews, errors, spares = measure(arguments, corner, name, sdc, parasitics, slew_clocks,
+                                                        work)
             except FigureError as error:
                 failures.append(str(error))
                 continue
             failures += errors
+            spare_counts.append(spares)
             if parasitics == "extract":
                 parasitics = "spef"
                 arguments.spef = work / "extracted.spef"
@@ -229,6 +239,9 @@ def main():
                                     % (name, corner, clock, len(over), pin))
 
     print()
+    if arguments.spare_prefix:
+        print("spare flip-flops, clock tied low, left out of the clock figures: %s"
+              % ", ".join(sorted({str(count) for count in spare_counts})))
     print("clock arrival at register and memory clock pins, rising edge, late, in ps")
     print("%-6s %-6s %-16s %7s %9s %9s %9s %9s" % ("mode", "corner", "group", "pins", "min", "mean", "max",
                                                     "spread"))
