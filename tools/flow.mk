@@ -72,21 +72,28 @@ flow-final: flow-route
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/gonbad_adr.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/gonbad_adr.spef
 
-# Hand-off views, in one session for each corner's timing model, each mode's clock arrival at
-# the fast corner and each mode's constraints. ASAP7 has one set of extraction rules, so the
-# slow and fast SPEF are the same extraction. views-only builds them from FINAL_DIR as it stands.
+# Hand-off views, in one session for each corner's timing model and for each mode's constraints
+# at each corner. ASAP7 has one set of extraction rules, so the slow and fast SPEF are the same
+# extraction, which also serves the typical corner. views-only builds them from FINAL_DIR as it
+# stands.
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+
 views: flow-final
 	$(MAKE) --no-print-directory views-only
 
 views-only:
 	mkdir -p $(VIEWS_DIR)
-	VIEW_KIND=liberty VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/liberty_slow.log 2>&1
-	VIEW_KIND=liberty VIEW_CORNER=fast $(VIEW) > $(VIEWS_DIR)/liberty_fast.log 2>&1
+	rm -f $(VIEWS_DIR)/gonbad_adr_*.lib $(VIEWS_DIR)/gonbad_adr_*.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_KIND=liberty VIEW_CORNER=$$corner $(VIEW) > $(VIEWS_DIR)/liberty_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS_DIR)/liberty_$$corner.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_KIND=constraints VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW) > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
 	VIEW_KIND=abstract VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/abstract.log 2>&1
-	VIEW_KIND=arrival VIEW_MODE=func VIEW_CORNER=fast $(VIEW) > $(VIEWS_DIR)/arrival_func.log 2>&1
-	VIEW_KIND=arrival VIEW_MODE=shift VIEW_CORNER=fast $(VIEW) > $(VIEWS_DIR)/arrival_shift.log 2>&1
-	VIEW_KIND=constraints VIEW_MODE=func VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/sdc_func.log 2>&1
-	VIEW_KIND=constraints VIEW_MODE=shift VIEW_CORNER=slow $(VIEW) > $(VIEWS_DIR)/sdc_shift.log 2>&1
 	cp $(FINAL_DIR)/gonbad_adr.gds $(FINAL_DIR)/gonbad_adr.v $(VIEWS_DIR)/
 	cp $(FINAL_DIR)/gonbad_adr.spef $(VIEWS_DIR)/gonbad_adr_slow.spef
 	cp $(FINAL_DIR)/gonbad_adr.spef $(VIEWS_DIR)/gonbad_adr_fast.spef
