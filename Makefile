@@ -104,19 +104,27 @@ sow-report:
 	  > $(CHECKS_DIR)/sow_report.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/sow_report.txt; exit $$status
 
-# clock-to-output of each timing view against flat timing of the routed layout at its corner. The
-# view takes the port's own net in the block as part of the load, so the chip leaves it out. The
-# tolerance is the output buffer's (BUFx2) delay into 1 fF of that net, 1.5 ps at FF and 3 ps at
-# SS, and 0.5 ps for the interpolation in the view's tables.
-LIBERTY_CHECK_VIEW_FF ?= $(VIEWS_DIR)/gonbad_adr_fast.lib
+# clock-to-output of each timing view against flat timing of the routed layout at its corner, at
+# the 5 fF of the constraints. A view may be faster than flat timing by the interpolation in its
+# tables alone. The delay rises less than linearly with the load, so the straight line between
+# the two table points around 5 fF lies below it, by up to 0.68 ps at SS, 0.49 ps at TT and
+# 0.18 ps at FF on the eight outputs, most where the points are 0 and 11.2 fF. A view may be slower
+# by the pessimism of the writer's late arcs, which lie above flat timing at their own table points
+# by up to 1.33 ps at SS, 0.81 ps at TT and 0.61 ps at FF.
 LIBERTY_CHECK_VIEW_SS ?= $(VIEWS_DIR)/gonbad_adr_slow.lib
-LIBERTY_CHECK_TOLERANCE_FF = 2
-LIBERTY_CHECK_TOLERANCE_SS = 3.5
+LIBERTY_CHECK_VIEW_TT ?= $(VIEWS_DIR)/gonbad_adr_typical.lib
+LIBERTY_CHECK_VIEW_FF ?= $(VIEWS_DIR)/gonbad_adr_fast.lib
+LIBERTY_CHECK_TOLERANCE_SS = 0.8
+LIBERTY_CHECK_TOLERANCE_TT = 0.6
+LIBERTY_CHECK_TOLERANCE_FF = 0.25
+LIBERTY_CHECK_PESSIMISM_SS = 1.5
+LIBERTY_CHECK_PESSIMISM_TT = 1
+LIBERTY_CHECK_PESSIMISM_FF = 0.75
 LIBERTY_CHECK_PORTS = pt_out[0] pt_out[255] m_axis_tdata[0] m_axis_tdata[63] m_axis_tvalid s_axis_tready \
   ahb_hrdata[0] ahb_hreadyout
-LIBERTY_CHECK_TARGETS = liberty-check-FF liberty-check-SS
+LIBERTY_CHECK_TARGETS = liberty-check-FF liberty-check-TT liberty-check-SS
 
-.PHONY: $(LIBERTY_CHECK_TARGETS)
+.PHONY: $(LIBERTY_CHECK_TARGETS) liberty-check-fault
 
 liberty-check: $(LIBERTY_CHECK_TARGETS)
 
@@ -124,9 +132,24 @@ $(LIBERTY_CHECK_TARGETS): liberty-check-%:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/liberty_check.py --liberty $(LIBERTY_CHECK_VIEW_$*) --corner $* --def $(FINAL_DIR)/gonbad_adr.def \
 	  --spef $(FINAL_DIR)/gonbad_adr.spef --sdc constraints/func.sdc $(foreach port,$(LIBERTY_CHECK_PORTS),--port '$(port)') \
-	  --tolerance $(LIBERTY_CHECK_TOLERANCE_$*) --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/liberty_check_$* \
-	  > $(CHECKS_DIR)/liberty_check_$*.txt; \
+	  --tolerance $(LIBERTY_CHECK_TOLERANCE_$*) --pessimism $(LIBERTY_CHECK_PESSIMISM_$*) --flow-home $(FLOW_HOME) \
+	  --out $(CHECKS_DIR)/liberty_check_$* > $(CHECKS_DIR)/liberty_check_$*.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/liberty_check_$*.txt; exit $$status
+
+# The SS comparison on a copy of the slow view in which the load index of the tables of pt_out[0]
+# is raised by that port's own net in the block (1.2709 fF), as the writer gives it. It must fail.
+LIBERTY_CHECK_FAULT_DIR = $(CHECKS_DIR)/liberty_check_fault
+
+liberty-check-fault:
+	mkdir -p $(LIBERTY_CHECK_FAULT_DIR)
+	awk -v pin='pin("pt_out[0]")' -v shift=1.2709 \
+	  'index($$0, "pin(\"") { inside = index($$0, pin) > 0 } \
+	  inside && /index_2\("/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), loads, ","); \
+	    text = ""; for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") (loads[i] + shift); \
+	    $$0 = substr($$0, 1, RSTART) text substr($$0, RSTART + RLENGTH - 1); tables++ } \
+	  { print } END { exit tables == 0 }' $(LIBERTY_CHECK_VIEW_SS) > $(LIBERTY_CHECK_FAULT_DIR)/gonbad_adr_slow.lib
+	$(MAKE) --no-print-directory liberty-check-SS CHECKS_DIR=$(LIBERTY_CHECK_FAULT_DIR) \
+	  LIBERTY_CHECK_VIEW_SS=$(LIBERTY_CHECK_FAULT_DIR)/gonbad_adr_slow.lib
 
 # worst slack at the port groups in functional mode, at the slow and fast corners
 port-slack:
@@ -140,29 +163,32 @@ port-slack:
 	  cat $(CHECKS_DIR)/port_slack_$$corner.txt; \
 	done
 
-# worst setup and hold slack of each port group with the SDC views against that with the
-# constraints, in both modes at SS and FF
+# worst setup and hold slack of each port group with the SDC view of each mode and corner against
+# that with the constraints, at SS, TT and FF
 VIEW_TIMING_ARGUMENTS = --def $(FINAL_DIR)/gonbad_adr.def --spef $(FINAL_DIR)/gonbad_adr.spef --flow-home $(FLOW_HOME) \
   --constraints func=constraints/func.sdc --constraints shift=constraints/shift.sdc --timer $(LAYOUT_EXE) --jobs 2 --threads 2
+VIEW_TIMING_VIEWS = $(foreach mode,func shift,--view $(mode):SS=$(VIEWS_DIR)/gonbad_adr_$(mode)_slow.sdc \
+  --view $(mode):TT=$(VIEWS_DIR)/gonbad_adr_$(mode)_typical.sdc --view $(mode):FF=$(VIEWS_DIR)/gonbad_adr_$(mode)_fast.sdc)
 
 view-timing:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/view_timing.py $(VIEW_TIMING_ARGUMENTS) --view func=$(VIEWS_DIR)/gonbad_adr_func.sdc \
-	  --view shift=$(VIEWS_DIR)/gonbad_adr_shift.sdc --out $(CHECKS_DIR)/view_timing > $(CHECKS_DIR)/view_timing.txt; \
+	python3 scripts/view_timing.py $(VIEW_TIMING_ARGUMENTS) $(VIEW_TIMING_VIEWS) --out $(CHECKS_DIR)/view_timing \
+	  > $(CHECKS_DIR)/view_timing.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/view_timing.txt; exit $$status
 
-# The same comparison on a copy of the functional view in which the maximum input delay of one
-# port is 50 ps higher. It must fail.
+# The same comparison in functional mode at TT on a copy of that corner's view in which the
+# minimum input delay of one port is 50 ps lower. It must fail on the hold of that port's group.
 VIEW_TIMING_FAULT_PORT ?= pt_in[210]
 VIEW_TIMING_FAULT_DIR = $(CHECKS_DIR)/view_timing_fault
 
 view-timing-fault:
 	mkdir -p $(VIEW_TIMING_FAULT_DIR)
 	awk -v ports='[get_ports {$(VIEW_TIMING_FAULT_PORT)}]' \
-	  '$$1 == "set_input_delay" && index($$0, "-max -add_delay " ports) { $$2 = sprintf("%.4f", $$2 + 50); count++ } \
-	  { print } END { exit count != 1 }' $(VIEWS_DIR)/gonbad_adr_func.sdc > $(VIEW_TIMING_FAULT_DIR)/gonbad_adr_func.sdc
-	python3 scripts/view_timing.py $(VIEW_TIMING_ARGUMENTS) --view func=$(VIEW_TIMING_FAULT_DIR)/gonbad_adr_func.sdc \
-	  --mode func --corner SS --out $(VIEW_TIMING_FAULT_DIR) > $(VIEW_TIMING_FAULT_DIR).txt; \
+	  '$$1 == "set_input_delay" && index($$0, "-min -add_delay " ports) { $$2 = sprintf("%.4f", $$2 - 50); count++ } \
+	  { print } END { exit count != 1 }' $(VIEWS_DIR)/gonbad_adr_func_typical.sdc \
+	  > $(VIEW_TIMING_FAULT_DIR)/gonbad_adr_func_typical.sdc
+	python3 scripts/view_timing.py $(VIEW_TIMING_ARGUMENTS) --view func:TT=$(VIEW_TIMING_FAULT_DIR)/gonbad_adr_func_typical.sdc \
+	  --mode func --corner TT --out $(VIEW_TIMING_FAULT_DIR) > $(VIEW_TIMING_FAULT_DIR).txt; \
 	  status=$$?; cat $(VIEW_TIMING_FAULT_DIR).txt; exit $$status
 
 # pin table of the integration notes, from the committed abstract
@@ -172,10 +198,12 @@ pin-table:
 	mv $(CHECKS_DIR)/pins.rst doc/pins.rst
 
 # committed copies of the small hand-off views
-VIEW_FILES = gonbad_adr.lef gonbad_adr_slow.lib gonbad_adr_fast.lib gonbad_adr_func.sdc gonbad_adr_shift.sdc
+VIEW_FILES = gonbad_adr.lef $(foreach corner,slow typical fast,gonbad_adr_$(corner).lib \
+  gonbad_adr_func_$(corner).sdc gonbad_adr_shift_$(corner).sdc)
 
 views-copy:
 	mkdir -p views
+	rm -f views/gonbad_adr_*.lib views/gonbad_adr_*.sdc
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 
 # hold buffers of the final layout by endpoint class

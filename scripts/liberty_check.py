@@ -3,9 +3,14 @@
 
 For each named output the latest and earliest arrival from the clock port, timed on the routed
 layout with its SPEF at one corner, must equal the late and early arcs of the view at the same
-clock slew (none) and output load, within the tolerance. The view's arcs carry no on-chip
-variation, so the timing of the top applies its derates to them as to any cell, and so does
-this comparison, with the global derates of the constraints.
+clock slew (none) and output load. The view's arcs carry no on-chip variation, so the timing of
+the top applies its derates to them as to any cell, and so does this comparison, with the global
+derates of the constraints.
+
+The view is looked up at the load of the constraints, which is all that a timer that leaves the
+driver's pin capacitance out sees, and at that load plus the output's capacitance in the view,
+which other timers add. A view that is faster than flat timing (a late arc earlier or an early arc
+later) may differ by the tolerance, and one that is slower by the pessimism limit.
 """
 
 import argparse
@@ -62,28 +67,30 @@ class Liberty:
         return body
 
     def lookup(self, table_name, table, slew, load):
-        variables, indices = self.templates[table_name]
+        variables, template_indices = self.templates[table_name]
+        indices = dict(template_indices)
+        indices.update({name: numbers(values) for name, values in
+                        re.findall(r"(index_\d)\s*\(\s*\"([^\"]*)\"", table)})
         values = numbers(re.search(r"values\s*\((.*?)\)\s*;", table, re.S).group(1))
         axes = {}
         for key, variable in variables.items():
-            index = indices["index_" + key[-1]]
-            axes[variable] = index
+            axes[variable] = indices["index_" + key[-1]]
         slews = axes.get("input_net_transition")
         loads = axes.get("total_output_net_capacitance")
         if not slews or not loads or len(values) != len(slews) * len(loads):
             raise CheckError("table %s is not a slew-by-load table" % table_name)
         if variables["variable_1"] != "input_net_transition":
             raise CheckError("table %s has load as its first variable" % table_name)
+        if not loads[0] <= load <= loads[-1]:
+            raise CheckError("table %s does not reach %.3f fF" % (table_name, load))
         grid = [values[row * len(loads):(row + 1) * len(loads)] for row in range(len(slews))]
         return bilinear(slews, loads, grid, slew, load)
 
-    def first_load(self, table_name):
-        """The smallest load of a table, which is the capacitance of the port's own net inside the block."""
-        variables, indices = self.templates[table_name]
-        for key, variable in variables.items():
-            if variable == "total_output_net_capacitance":
-                return indices["index_" + key[-1]][0]
-        raise CheckError("table %s has no load axis" % table_name)
+    def capacitance(self, pin_name):
+        match = re.search(r"(?<!\w)capacitance\s*:\s*(-?[\d.]+)\s*;", self.pin(pin_name))
+        if not match:
+            raise CheckError("%s has no capacitance in the Liberty view" % pin_name)
+        return float(match.group(1))
 
     def arcs(self, pin_name, clock):
         """Late and early clock-to-output delay of a pin as {side: (table lists)}."""
@@ -167,7 +174,10 @@ def main():
     parser.add_argument("--sdc", required=True, help="functional-mode constraints")
     parser.add_argument("--corner", required=True, choices=["SS", "TT", "FF"])
     parser.add_argument("--port", action="append", required=True, help="output port, repeated")
-    parser.add_argument("--tolerance", type=float, default=2.0, help="largest difference in ps")
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="largest difference in ps where the view is faster than flat timing")
+    parser.add_argument("--pessimism", type=float, required=True,
+                        help="largest difference in ps where the view is slower than flat timing")
     add_session_arguments(parser)
     arguments = parser.parse_args()
 
@@ -180,30 +190,40 @@ def main():
         for port in arguments.port:
             clock = arrivals[port, "max"][0]
             arcs = liberty.arcs(port, clock)
-            for side, pick, derate in (("max", max, derates["late"]), ("min", min, derates["early"])):
-                view = derate * pick(liberty.lookup(name, table, 0.0, load) for name, table in arcs[side])
-                own_net = max(liberty.first_load(name) for name, _ in arcs[side])
-                with_net = derate * pick(liberty.lookup(name, table, 0.0, load + own_net) for name, table in arcs[side])
+            pin = liberty.capacitance(port)
+            for side, pick, derate, sign in (("max", max, derates["late"], 1), ("min", min, derates["early"], -1)):
                 flat = arrivals[port, side][1]
-                rows.append((port, clock, side, flat, view, view - flat, own_net, with_net - flat))
+                differences = [derate * pick(liberty.lookup(name, table, 0.0, chip) for name, table in arcs[side]) - flat
+                               for chip in (load, load + pin)]
+                rows.append((port, clock, side, flat, flat + differences[0], differences[0], pin, differences[1],
+                             [sign * difference for difference in differences]))
     except (CheckError, SessionError, OSError, KeyError) as error:
         print("liberty_check: %s" % error, file=sys.stderr)
         return 1
 
     print("view %s against the routed layout at %s, load %.2f fF, view derated by %.2f late and %.2f early"
           % (arguments.liberty, arguments.corner, load, derates["late"], derates["early"]))
-    print("the last two columns: the port's own net in the block, and the difference with it added to the load")
+    print("the last two columns: the output's capacitance in the view, and the difference with it added to the load")
     print("%-22s %-6s %-5s %10s %10s %10s %8s %10s"
-          % ("port", "clock", "side", "flat ps", "view ps", "difference", "net fF", "with net"))
-    worst = 0.0
-    for port, clock, side, flat, view, difference, own_net, with_net in rows:
+          % ("port", "clock", "side", "flat ps", "view ps", "difference", "pin fF", "with pin"))
+    faster = 0.0
+    slower = 0.0
+    for port, clock, side, flat, view, difference, pin, with_pin, lateness in rows:
         print("%-22s %-6s %-5s %10.2f %10.2f %+10.2f %8.3f %+10.2f"
-              % (port, clock, side, flat, view, difference, own_net, with_net))
-        worst = max(worst, abs(difference))
-    if worst > arguments.tolerance:
-        print("FAIL: the view differs from flat timing by up to %.2f ps, over %.2f ps" % (worst, arguments.tolerance))
+              % (port, clock, side, flat, view, difference, pin, with_pin))
+        faster = max([faster] + [-value for value in lateness])
+        slower = max([slower] + lateness)
+    faults = []
+    if faster > arguments.tolerance:
+        faults.append("the view is faster than flat timing by up to %.2f ps, over %.2f ps" % (faster, arguments.tolerance))
+    if slower > arguments.pessimism:
+        faults.append("the view is slower than flat timing by up to %.2f ps, over %.2f ps" % (slower, arguments.pessimism))
+    for fault in faults:
+        print("FAIL: %s" % fault)
+    if faults:
         return 1
-    print("LIBERTY CHECK PASS: within %.2f ps (largest difference %.2f ps)" % (arguments.tolerance, worst))
+    print("LIBERTY CHECK PASS: faster by at most %.2f ps (limit %.2f ps), slower by at most %.2f ps (limit %.2f ps)"
+          % (faster, arguments.tolerance, slower, arguments.pessimism))
     return 0
 
 

@@ -15,12 +15,12 @@ from layout_session import SessionError, add_session_arguments, run_openroad, wo
 HERE = Path(__file__).resolve().parent
 SIDES = ("max", "min")
 MODES = ("func", "shift")
-CORNER_SIDE = {"SS": "max", "FF": "min"}
+CORNERS = ("SS", "TT", "FF")
 PORTS_LINE = re.compile(r"^ports (\w+) (\d+)$")
 SLACK_LINE = re.compile(r"^(slack|same) (\w+) (max|min) (-?[\d.]+) (\S+) (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)$")
 NONE_LINE = re.compile(r"^(none|none_same) (\w+) (max|min)$")
 REFERENCE_LINE = re.compile(r"^reference (\w+) (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
-MEAN_LINE = re.compile(r"^# slow corner (.+), fast corner (.+)$", re.M)
+MEAN_LINE = re.compile(r"^# (SS|TT|FF) ((?:\w+ -?[\d.]+ ?)+)$", re.M)
 
 # A budget is a port delay from a clock, a bound a maximum delay alone. The hold of a bound is
 # a false path, and scan_en is held by case analysis, so those sides have no path.
@@ -47,18 +47,15 @@ class CheckError(Exception):
     pass
 
 
-def view_means(path):
-    """{'max'|'min': {clock: ps}} from the view's first lines: slow corner for max, fast for min."""
+def view_means(path, corner):
+    """{clock: ps} from the view's first lines, the mean arrival that all its port delays hold."""
     match = MEAN_LINE.search(Path(path).read_text()[:4096])
     if not match:
         raise CheckError("%s gives no mean clock arrivals in its first lines" % path)
-    means = {}
-    for side, text in zip(SIDES, match.groups()):
-        words = text.split()
-        if len(words) % 2 or not all(re.fullmatch(r"-?[\d.]+", value) for value in words[1::2]):
-            raise CheckError("mean arrivals not understood in %s: %r" % (path, text))
-        means[side] = {clock: float(value) for clock, value in zip(words[0::2], words[1::2])}
-    return means
+    if match.group(1) != corner:
+        raise CheckError("%s is the view of %s, given for %s" % (path, match.group(1), corner))
+    words = match.group(2).split()
+    return {clock: float(value) for clock, value in zip(words[0::2], words[1::2])}
 
 
 def parasitics_faults(log, spef):
@@ -135,17 +132,16 @@ def reference_term(group, side, path, own, means, tolerance):
     The constraints count a budget from the clock at the reference register with on-chip
     variation: an input launches at its late arrival for a maximum delay and at its early one for
     a minimum delay, and an output is captured at the arrival that the timer gives the check, with
-    the common clock path credited. The view counts from the clock port with the mean arrival in
-    the delay, that of the slow corner in a maximum delay and that of the fast corner in a minimum
-    one, and has no common clock path.
+    the common clock path credited. The view counts from the clock port with the mean arrival of
+    its corner in every delay, and has no common clock path.
     """
     clock = path["clock"]
     if clock not in own["reference"]:
         raise CheckError("%s %s: no reference register for clock %s" % (group[0], side, clock))
-    if clock not in means[side]:
+    if clock not in means:
         raise CheckError("%s %s: the view gives no mean arrival of clock %s" % (group[0], side, clock))
     reference = own["reference"][clock]
-    mean = means[side][clock]
+    mean = means[clock]
     credit = path["credit"] if side == "max" else -path["credit"]
     if group[1] == "from":
         shift = reference[side] - mean if side == "max" else mean - reference[side]
@@ -161,9 +157,9 @@ def compare(mode, corner, own, view, means, tolerance):
     rows = []
     faults = []
 
-    # the view's arrivals against those of this layout, where the view took them from this corner
+    # the view's arrivals against those of this layout at the view's corner
     for clock, reference in own["reference"].items():
-        written = means[CORNER_SIDE[corner]].get(clock)
+        written = means.get(clock)
         if written is None or abs(written - reference["mean"]) > tolerance:
             faults.append("%s %s: the mean arrival of %s is %.2f ps, the view gives %s"
                           % (mode, corner, clock, reference["mean"], "none" if written is None else "%.2f ps" % written))
@@ -225,11 +221,18 @@ def report(rows, faults, results, means, modes, corners, tolerance, work):
     for mode in modes:
         for corner in corners:
             for clock, reference in sorted(results["own_%s_%s" % (mode, corner)]["reference"].items()):
-                print("%s %s %s: mean arrival %.2f ps; the constraints count from %s, late %.2f ps, early %.2f ps"
-                      % (mode, corner, clock, reference["mean"], reference["pin"], reference["max"], reference["min"]))
-        for clock in sorted(means[mode]["max"]):
-            print("%s %s: the view counts maximum delays from %.2f ps and minimum delays from %.2f ps"
-                  % (mode, clock, means[mode]["max"][clock], means[mode]["min"].get(clock, nan)))
+                print("%s %s %s: mean arrival %.2f ps, in the view %.2f ps; the constraints count from %s, late %.2f ps, "
+                      "early %.2f ps" % (mode, corner, clock, reference["mean"], means[mode, corner].get(clock, nan),
+                                         reference["pin"], reference["max"], reference["min"]))
+    print("largest residual of each mode, corner and check (ps)")
+    for mode in modes:
+        for corner in corners:
+            for side, check in zip(SIDES, ("setup", "hold")):
+                residuals = [row["residual"] for row in rows
+                             if (row["mode"], row["corner"], row["side"]) == (mode, corner, side)]
+                if residuals:
+                    print("%-5s %-2s %-5s %+6.2f over %d group sides"
+                          % (mode, corner, check, max(residuals, key=abs), len(residuals)))
 
     if not rows:
         faults.append("no group side was compared")
@@ -247,44 +250,44 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--constraints", action="append", required=True, metavar="MODE=SDC",
                         help="the block's own constraints of a mode, repeated")
-    parser.add_argument("--view", action="append", required=True, metavar="MODE=SDC",
-                        help="the hand-off SDC view of a mode, repeated")
+    parser.add_argument("--view", action="append", required=True, metavar="MODE:CORNER=SDC",
+                        help="the hand-off SDC view of a mode at a corner, repeated")
     parser.add_argument("--mode", action="append", choices=MODES, help="mode to time, repeated (default both)")
-    parser.add_argument("--corner", action="append", choices=sorted(CORNER_SIDE),
-                        help="corner, repeated (default both)")
+    parser.add_argument("--corner", action="append", choices=CORNERS, help="corner, repeated (default all three)")
     parser.add_argument("--timer", required=True, help="timing program that runs view_timing.tcl")
     parser.add_argument("--tolerance", type=float, default=1.0, help="largest residual difference in ps")
     parser.add_argument("--jobs", type=int, default=2, help="timing sessions at a time")
     add_session_arguments(parser)
     arguments = parser.parse_args()
     modes = arguments.mode or list(MODES)
-    corners = arguments.corner or ["SS", "FF"]
+    corners = arguments.corner or list(CORNERS)
+    cases = [(mode, corner) for mode in modes for corner in corners]
 
     try:
         constraints = dict(item.split("=", 1) for item in arguments.constraints)
-        views = dict(item.split("=", 1) for item in arguments.view)
-        for mode in modes:
-            if mode not in constraints or mode not in views:
-                raise CheckError("mode %s needs both --constraints and --view" % mode)
-        work = work_folder(arguments, *[constraints[mode] for mode in modes] + [views[mode] for mode in modes])
-        means = {mode: view_means(views[mode]) for mode in modes}
+        views = {tuple(item.split("=", 1)[0].split(":")): item.split("=", 1)[1] for item in arguments.view}
+        for mode, corner in cases:
+            if mode not in constraints or (mode, corner) not in views:
+                raise CheckError("mode %s at %s needs --constraints %s=SDC and --view %s:%s=SDC"
+                                 % (mode, corner, mode, mode, corner))
+        work = work_folder(arguments, *[constraints[mode] for mode in modes] + [views[case] for case in cases])
+        means = {case: view_means(views[case], case[1]) for case in cases}
         with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            futures = [pool.submit(session, arguments, mode, corner, "view", views[mode], work)
-                       for mode in modes for corner in corners]
+            futures = [pool.submit(session, arguments, mode, corner, "view", views[mode, corner], work)
+                       for mode, corner in cases]
             results = dict(future.result() for future in futures)
             futures = [pool.submit(session, arguments, mode, corner, "own", constraints[mode], work,
                                    worst_paths(results["view_%s_%s" % (mode, corner)]))
-                       for mode in modes for corner in corners]
+                       for mode, corner in cases]
             results.update(future.result() for future in futures)
         rows = []
         faults = []
-        for mode in modes:
-            for corner in corners:
-                more_rows, more_faults = compare(mode, corner, results["own_%s_%s" % (mode, corner)],
-                                                 results["view_%s_%s" % (mode, corner)], means[mode],
-                                                 arguments.tolerance)
-                rows += more_rows
-                faults += more_faults
+        for mode, corner in cases:
+            more_rows, more_faults = compare(mode, corner, results["own_%s_%s" % (mode, corner)],
+                                             results["view_%s_%s" % (mode, corner)], means[mode, corner],
+                                             arguments.tolerance)
+            rows += more_rows
+            faults += more_faults
     except (CheckError, SessionError, OSError, ValueError) as error:
         print("view_timing: %s" % error, file=sys.stderr)
         return 1
