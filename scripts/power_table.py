@@ -10,6 +10,10 @@ instances into classes and units and compares the sums with the figures.
 Classes, in the order an instance is tested against them:
 
 * SRAM macros: the cell has an estimate in the limits file's [power] macro_mw.
+* spare cells: top-level name spare_<...>, the islands of spare cells. Their power is leakage
+  alone. The sums against the sign-off's figures count them with the combinational logic, which
+  puts the spare flip-flops' leakage (about 0.2 uW in all) on the wrong side of the
+  sequential and combinational figures.
 * clock tree: the instance is in the sign-off's clock group (an output pin that carries a clock:
   the buffers and inverters of the clock nets and the clock gates); its cell must be a buffer,
   an inverter or a clock gate.
@@ -65,7 +69,9 @@ TOP_NAMES = [
 ]
 BUFFER_CLASSES = {"hold buffers", "port buffers", "repair buffers", "scan chain buffers"}
 CLASSES = ["clock tree", "flip-flop clock pins", "flip-flops, other", "combinational logic", "hold buffers",
-           "port buffers", "repair buffers", "scan chain buffers", "fill and tap cells", "SRAM macros"]
+           "port buffers", "repair buffers", "scan chain buffers", "spare cells", "fill and tap cells",
+           "SRAM macros"]
+SPARE = re.compile(r"spare_\w+")
 ENABLE = re.compile(r"\$_[A-Z]*DFF[A-Z]*E_")
 TOP_UNIT = "(top level)"
 
@@ -415,6 +421,8 @@ def unit_group(unit):
 def class_of(name, cell, groups, estimates):
     if cell in estimates:
         return "SRAM macros"
+    if SPARE.fullmatch(name):
+        return "spare cells"
     if name in groups["clock"]:
         if not CLOCK_CELL.match(cell):
             raise TableError("instance %s (%s) is on a clock net but is no buffer, inverter or clock gate" % (name,
@@ -559,7 +567,7 @@ def totals(result):
     table_total = result["table_total"] * 1e3
     flops = (classes["flip-flop clock pins"].total + classes["flip-flops, other"].total) * 1e3
     logic = sum(classes[label].total for label in ("combinational logic", "hold buffers", "port buffers",
-                                                   "repair buffers", "scan chain buffers",
+                                                   "repair buffers", "scan chain buffers", "spare cells",
                                                    "fill and tap cells")) * 1e3
     parts = [sum(classes[label].parts[index] for label in CLASSES) * 1e3 for index in range(3)]
     checks = [
@@ -684,8 +692,9 @@ RECOGNITION = (
     "``max_cap<N>`` and ``max_length<N>``, scan chain buffers ``scan_in_buffer_<N>`` and "
     "``scan_out_buffer_<N>``, the names that hold repair, port buffering, design and timing repair and scan "
     "stitching give; these classes take buffers and inverters only. Combinational logic is every other cell "
-    "inside a unit and the top-level cells named ``_<N>_`` (synthesis) and ``remap<N>``. Fill and tap cells "
-    "are known by their cell names. Any other instance stops the script.")
+    "inside a unit and the top-level cells named ``_<N>_`` (synthesis) and ``remap<N>``. Spare cells are the "
+    "top-level instances named ``spare_<...>``; the sums against the sign-off's figures count them with the "
+    "combinational logic. Fill and tap cells are known by their cell names. Any other instance stops the script.")
 
 
 def write_rst(path, result, method, checks, estimate, cells, slew, arguments):
