@@ -15,6 +15,8 @@ route (A)   4d9eaa9      GDS              +6.75   0       +1.0    0         0   
 route (B)   c406684      GDS              +2.3    0       0 viol  0         0    n/a
 closure 0   acae4f8      GDS              +6.0    0       +7.2    0         0    n/a
 closure 7   6d2c788      GDS              +24.5   0       +7.2    0         0    14,843
+power P8    ea22c3f      GDS              +15.4   0       +8.0    0         0    14,544
+spares      d9c47d9      GDS              +19.6   0       +7.2    0         0    14,863
 ==========  ===========  ===============  ======  ======  ======  ========  ===  ==========
 
 Hold was not repaired or judged before the clock tree. Layout A's figures are the sign-off
@@ -22,6 +24,8 @@ command's; layout B's are the flow's own (its WNS from the flow's extraction, it
 count of violations at both corners). The closure rows are at 8 lanes, and their figures are
 the sign-off command's: trial 0, the first 8-lane layout, from its slack check, and trial 7,
 the final layout, from whole sign-off run 2, whose DRC count is the router's and the deck's.
+The power row is release 1.1's final layout (whole sign-off run 3) and the spares row release
+1.2's (run 4), each with the router's DRC count.
 The records:
 
 * ``area.rst``: cells and area by unit, LANES, the outline.
@@ -39,5 +43,8 @@ The records:
   limit, with the drop map ``ir_drop.png``.
 * ``handoff.rst``: the hand-off views, the check of the fast Liberty view and the statement of
   work's report.
-* ``signoff.rst``: the whole sign-off runs: run 2, the closing run on the final layout, and
-  run 1 on layout A with its failures and fixes.
+* ``spares.rst``: the spare cells of release 1.2, by kind and island, with the figures before
+  and after them and the picture ``spares.png``.
+* ``signoff.rst``: the whole sign-off runs: the release runs, run 4 and run 3, the closing runs
+  of releases 1.2 and 1.1, run 2, the closing run of release 1.0, and run 1 on layout A with its
+  failures and fixes.

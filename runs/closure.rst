@@ -182,6 +182,7 @@ the sign-off command alone (``--only slack,clocks,electrical`` and ``--only powe
        repair mended 10 nets. No global-route overflow. The final layout of release 1.1:
        whole sign-off run 3 (runs/signoff.rst).
 
-The pictures ``placed.png``, ``routed.png`` and ``grt_congestion.png`` are now of trial P8's
-layout, the final one of release 1.1, drawn by the same targets. Its global routing left no
+The pictures ``placed.png``, ``routed.png`` and ``grt_congestion.png`` were of trial P8's
+layout, the final one of release 1.1, drawn by the same targets; since release 1.2 they are of
+its final layout, with the spare cells (run record Spare cells). Its global routing left no
 overflow (``make flow-figures``) and detailed routing no violation.

@@ -1,16 +1,16 @@
 name,figure,value
 gonbad_adr,bench_frame_cycles,44027
-gonbad_adr,cell_area_um2,14543.7
-gonbad_adr,cell_power_mw,36.0524
+gonbad_adr,cell_area_um2,14862.7
+gonbad_adr,cell_power_mw,36.686
 gonbad_adr,core_area_um2,67624.5
 gonbad_adr,die_area_um2,69296.3
 gonbad_adr,excepted_endpoints,254
 gonbad_adr,exceptions,17
-gonbad_adr,hold_slack_ns,0.007992
+gonbad_adr,hold_slack_ns,0.007154
 gonbad_adr,max_delays_ns,5.7407
 gonbad_adr,period_ns,0.7407
-gonbad_adr,power_mw,177.576
-gonbad_adr,setup_slack_ns,0.015375
+gonbad_adr,power_mw,178.13
+gonbad_adr,setup_slack_ns,0.019622
 gonbad_adr,synth_cells,78416
 gonbad_adr,timed_endpoints,74788
-gonbad_adr,wire_length_um,1.07179e+06
+gonbad_adr,wire_length_um,1.06991e+06

@@ -1,6 +1,94 @@
 Whole sign-off runs
 ===================
 
+Release 1.2
+-----------
+
+Run 4, the closing run of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran every check on the final layout of release 1.2 (flow at d9c47d9, with
+the islands of spare cells; views of e093001), from the repository at e093001, with
+``--record``, which wrote ``runs/signoff.csv``::
+
+    signoff run signoff/gonbad_adr.toml --record --out build/signoff/gonbad_adr -j 4
+
+The run took 72 minutes on 4 cores; a CI run took 18 of those minutes beside it. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr: 30 passed; not applicable: frozen, antenna, levels, record
+
+The checks, in the order they ended (times left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      10 of 10 items passed
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    PASS  faults       3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Its main figures::
+
+    figures: bench_frame_cycles=44027 synth_cells=78416 die_area_um2=69296 core_area_um2=67625
+      cell_area_um2=14863 wire_length_um=1.0699e+06 power_mw=178.13 period_ns=0.7407
+      setup_slack_ns=0.019622 hold_slack_ns=0.007154 timed_endpoints=74788 exceptions=17
+      excepted_endpoints=254 max_delays_ns=5.7407 cell_power_mw=36.686
+
+==================  ==========  ==========  ==========
+Slack, ps           SS          TT          FF
+==================  ==========  ==========  ==========
+setup, func         +19.6       +123.0      +173.0
+hold, func          +18.2       +12.8       +7.2
+setup, shift        +2,236      +2,316      +2,326
+hold, shift         +18.2       +12.8       +7.2
+==================  ==========  ==========  ==========
+
+The goal ``cell_power_mw`` (at most 39.0 mW) read 36.69 mW, with ``power_mw`` 178.13 and
+``macro_power_mw`` 141.44 (runs/power.rst); the 3,060 spare cells leak 0.009 mW of it. Static
+drop with the feed model of 24 bumps for each supply: VDD 1.68% (11.8 mV), VSS 1.94% (13.6 mV),
+at 178.1 mW on the workload at TT. Clock figures: mean register arrival of ``clk`` 328.5 ps at SS
+and 212.1 ps at FF, skew 52.4 ps, port skew 25.7 ps (scan shift at SS; 18.7 ps in functional
+mode), clock-pin slew at most 25.0 ps at TT; the spare flip-flops, whose clock is tied, are no
+clock pins of the tree (17,353 clock pins, as in run 3). The drc deck ran on 148 of the die's
+736 windows, with 141,587 markers in 17 rules that stock blocks break too and none other.
+Mutants: 28 of 30 over all modules and 18 of 20 in control logic caught, with the same four
+survivors as run 3. The rtl check rests on random cycles for 1,835 of 54,732 compare points.
+No check needed an entry for the spare cells: the equivalence and rtl checks, the structure,
+constrained and clocks checks and the gate-level simulations passed with the tied flip-flops
+and the open outputs.
+
+The worst setup path at SS, from the run's ``timing/func/SS/setup.rpt``, lies inside lane 1:
+``u_lane[1].inc_f[0]`` to ``u_lane[1].sum_f[17]``, through the lane's adder, with +19.6 ps. The
+worst hold path at FF, from ``timing/func/FF/hold.rpt``, is a scan hop inside the period
+estimator, ``u_period.u_col.op_b[46]`` to ``op_b[43]``, with +7.2 ps.
+
 Release 1.1
 -----------
 
