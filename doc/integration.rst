@@ -9,11 +9,12 @@ classification engine on the east, and the 256-bit bus between the two passes th
 behaviour at the ports and registers is defined in the Gonbad-ADR interface specification. These
 notes give what the chip needs to place, connect, clock, time, test and power the block.
 
-The figures in these notes are those of the final layout of release 1.1 at ``LANES`` = 8, the
-flow at commit ea22c3f, and of the views built from it (commit 269a9e5). Each section names the
-command or the whole sign-off run that measured its figures, on the flow's final layout folder
-(``build/flow/final``) and the committed views. The run record Hand-off views and the statement
-of work's report gives the commands that measured the figures of release 1.0.
+The figures in these notes are those of the final layout of release 1.2 at ``LANES`` = 8, the
+flow at commit d9c47d9, and of the views built from it (commit e093001), unless a section names
+another layout. Each section names the command or the whole sign-off run that measured its
+figures, on the flow's final layout folder (``build/flow/final``) and the committed views. The
+run record Hand-off views and the statement of work's report gives the commands that measured
+the figures of release 1.0.
 
 
 Views
@@ -36,19 +37,25 @@ Views
    * - Liberty, slow corner
      - ``gonbad_adr_slow.lib``
      - Timing model at SS, 0.63 V, 100 C.
+   * - Liberty, typical corner
+     - ``gonbad_adr_typical.lib``
+     - Timing model at TT, 0.70 V, 25 C.
    * - Liberty, fast corner
      - ``gonbad_adr_fast.lib``
-     - Timing model at FF, 0.77 V.
+     - Timing model at FF, 0.77 V, 0 C.
    * - Netlist
      - ``gonbad_adr.v``
      - Final Verilog netlist with the scan chains.
    * - SPEF
      - ``gonbad_adr_slow.spef``, ``gonbad_adr_fast.spef``
      - Extracted parasitics of the final layout. ASAP7 has one set of extraction rules, so the
-       two files hold the same extraction.
-   * - SDC
-     - ``gonbad_adr_func.sdc``, ``gonbad_adr_shift.sdc``
-     - Constraints of the two modes, ``func`` and ``shift``.
+       two files hold the same extraction, which serves all three corners.
+   * - SDC, functional mode
+     - ``gonbad_adr_func_slow.sdc``, ``gonbad_adr_func_typical.sdc``, ``gonbad_adr_func_fast.sdc``
+     - Constraints of mode ``func`` at SS, TT and FF.
+   * - SDC, scan shift
+     - ``gonbad_adr_shift_slow.sdc``, ``gonbad_adr_shift_typical.sdc``, ``gonbad_adr_shift_fast.sdc``
+     - Constraints of mode ``shift`` at SS, TT and FF.
 
 ``make views`` builds all of them in ``build/views/`` from the final layout of the flow, and
 ``make views-only FINAL_DIR=DIR VIEWS_DIR=DIR`` builds them from a given layout folder without
@@ -59,32 +66,96 @@ checksums of the large views are listed in ``checksums.txt`` beside them.
 Each Liberty view is written in a session of its own with the libraries of its corner alone.
 Its constraints are the functional ones without the driving cells of the inputs, which would
 otherwise be counted into every arc. The arcs carry no on-chip variation: the chip's timing
-applies its own derates to them, as to any cell. The SRAM paths inside the views rest on the
-typical-only SRAM models (section SRAM macros).
+applies its own derates to them, as to any cell. The setup and hold arcs of the inputs include
+the block's own variation on its clock and data paths, and no clock uncertainty. The SRAM paths
+inside the views rest on the typical-only SRAM models (section SRAM macros).
 
-The SDC views stand alone and source no other file. The block's own constraints take each port
+The load of an output arc is the chip's side of the net alone: the capacitance of the chip's
+wire and of the pins that it drives. The block's own net from its last cell to the pin is inside
+the arc, and the output pins have no capacitance, so a timer reads the same delay whether or not
+it counts the driver's pin capacitance into the load. The timing model writer indexes its tables
+by that net plus the chip's load and gives the pin that net as its capacitance, so the view
+generator takes the net off each load index and sets the pin capacitance to 0. The capacitance of
+an input pin is the block's own net from the pin plus the input pins that it drives, which the
+chip's extraction does not see (4.23 fF on ``s_axis_tdata[127]`` at SS, of which 3.71 fF is
+wire).
+
+At a data slew of 0 at the pin, the setup and hold arcs of the inputs agree with flat timing of
+the layout in the router's timer within 0.1 ps, except the setup arc of ``s_axis_tdata[127]``,
+which asks for 2.9 ps less than flat timing at SS and 1.0 ps less at FF. With a slower edge they
+do not agree. Flat timing
+changes by 1 to 3.3 ps between a slew of 0 and 40 ps, while the views change by about a quarter
+of the slew. At SS the views then ask for less hold time than flat timing, by 2.4 ps at a slew of
+10 ps, 4.9 ps at 20 ps and 8.6 ps at 40 ps (3.1, 6.2 and 11.1 ps on the AHB-Lite inputs), and for
+up to 7.8 ps more setup time at 40 ps (10.1 ps on the AHB-Lite inputs). At FF the hold shortfall
+is 1.9 to 2.5 ps at 10 ps and 5.6 to 6.9 ps at 40 ps. The chip must therefore keep that much hold
+margin at the block's inputs, according to the slew that it delivers there. These figures come
+from a comparison of the slow and fast views of the final layout with flat timing at the same
+slews, on ``s_axis_tdata[127]``, ``m_axis_tready``, ``pt_in[0]`` and ``ahb_haddr[0]``, which is
+not part of the checks.
+
+Each SDC view stands alone and sources no other file. The block's own constraints take each port
 delay from the register whose clock arrival lies nearest the mean arrival, so that the port
 budgets follow the clock tree. In the SDC views these delays are numbers counted from the clock
-port: each maximum delay includes the mean arrival at the slow corner, and each minimum delay
-the mean arrival at the fast corner. The SDC views give both figures in their first lines.
+pin, and each includes the mean arrival at the view's corner, in the maximum and the minimum
+delays alike. The first lines of each SDC view give its corner and those arrivals. The chip times
+each corner with the views of that corner (section Timing with the SDC views).
 
-``make liberty-check`` compares the clock-to-output arcs of each Liberty view, derated as
-above, with flat timing of the routed layout at the view's corner, the fast view at FF and the
-slow view at SS, for eight outputs. The last cell of each output stands at its pin, so the
-port's own net inside the block is short, 0.13 to 1.27 fF on these outputs. The views count that
-net as part of the load, while the chip's timer counts only the chip's side of the net, so the
-views are slightly fast. The tolerance is the delay of the output buffer (BUFx2) into 1 fF of
-that net, 1.5 ps at FF and 3 ps at SS, and 0.5 ps for the interpolation in the view's tables:
-2 ps at FF and 3.5 ps at SS.
+``make liberty-check`` compares the clock-to-output arcs of each Liberty view, derated as above,
+with flat timing of the routed layout at the view's corner, for eight outputs with the 5 fF of
+the constraints. It looks each arc up at that load, and at that load plus the pin's capacitance
+in the view. A view may be faster than flat timing (a late arc earlier, or an early arc later) by
+the error of the linear interpolation in its tables alone. The delay rises less than linearly
+with the load, so the straight line between the two table points around 5 fF lies below it, by
+up to 0.68 ps at SS, 0.49 ps at TT and 0.18 ps at FF. The limits are 0.8, 0.6 and 0.25 ps. A view
+may be slower by the pessimism of the model writer's late arcs, which lie above flat timing at
+their own table points by up to 1.33 ps at SS, 0.81 ps at TT and 0.61 ps at FF, with limits of
+1.5, 1 and 0.75 ps. The interpolation and writer figures come from flat timing of the eight
+outputs at the table points on either side of 5 fF (0, 2.9, 5.8, 11.5 and 46.1 fF less each
+port's own net), in a comparison that is not part of the checks.
 
-On the views of 269a9e5 both comparisons pass (``make liberty-check CHECKS_DIR=build/h_integ
-VIEWS_DIR=$PWD/views`` on the flow's final layout). At FF every arc, late and early, is within
-1.49 ps of flat timing, and at SS within 3.49 ps, 0.01 ps inside the tolerance. The largest
-differences are on ``pt_out[0]``, which has the longest net (1.27 fF, more than the 1 fF that
-the tolerance allows for), where the view is 1.36 ps faster late and 1.49 ps faster early at
-FF, and 3.49 ps and 3.08 ps faster at SS. Looked up at 5 fF plus the port's own net, every arc
-at both corners is within 1.07 ps of flat timing. A chip that wants that accuracy adds the
-first load point of each table, which is that net, to the load.
+On the views built from the final layout of release 1.2 (``make views-only``, then ``make
+liberty-check``) all three comparisons pass:
+
+.. list-table:: Liberty views against flat timing, eight outputs at 5 fF
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Difference, view less flat
+     - SS
+     - TT
+     - FF
+   * - Late arcs
+     - -0.09 to +1.00 ps
+     - +0.29 to +0.58 ps
+     - +0.34 to +0.61 ps
+   * - Early arcs
+     - -0.52 to -0.15 ps
+     - -0.29 to 0.00 ps
+     - -0.09 to 0.00 ps
+   * - Faster than flat, largest
+     - 0.09 ps
+     - 0.00 ps
+     - 0.00 ps
+   * - Slower than flat, largest
+     - 1.00 ps
+     - 0.58 ps
+     - 0.61 ps
+
+The largest late differences are on ``ahb_hrdata[0]`` (+1.00 ps at SS) and ``m_axis_tvalid``
+(+0.99 ps), whose paths are among the longest of the eight. On ``pt_out[0]`` the view is 0.15 ps
+late and 0.25 ps early at SS. The views of release 1.1 took the own net as part of the load and
+were up to 3.49 ps fast at SS and 1.49 ps at FF on that port of release 1.1's layout, for a timer
+that leaves the driver's pin capacitance out. ``make liberty-check-fault`` gives the check a copy
+of the slow view with that fault put back into the tables of ``pt_out[0]`` (1.2709 fF, that
+port's own net on release 1.1's layout), and the check fails as it must::
+
+    make liberty-check-fault
+
+    pt_out[0]              clk    max       509.95     506.43      -3.52    0.000      -3.52
+    pt_out[0]              clk    min       442.50     439.58      -2.91    0.000      -2.91
+    FAIL: the view is faster than flat timing by up to 3.52 ps, over 0.80 ps
+    FAIL: the view is slower than flat timing by up to 2.91 ps, over 1.50 ps
 
 The outline is a rectangle 1.4 times as wide as it is tall, fixed at RTL freeze. The die is
 311.472 x 222.480 um, with a core of 307.692 x 219.780 um.
@@ -115,24 +186,27 @@ The insertion delay from each clock pin to the registers is in the Liberty views
 clock tree must deliver each clock to the block's pin earlier than to the chip's own registers
 that exchange data with the block, by the block's mean arrival at that corner, so that both
 sides see the clock edge together. The mean arrivals below were measured by the views' build
-(flow/views.tcl, commit 269a9e5) and stand in the first lines of the SDC views.
+(flow/views.tcl, commit e093001) and stand in the first lines of the SDC views of each corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Mean clock arrival at the registers
-     - Slow corner
-     - Fast corner
+     - SS
+     - TT
+     - FF
    * - ``clk``
-     - 323.2 ps
-     - 208.5 ps
+     - 328.1 ps
+     - 251.1 ps
+     - 210.3 ps
    * - ``hclk``
-     - 347.7 ps
-     - 196.7 ps
+     - 350.6 ps
+     - 255.4 ps
+     - 200.0 ps
 
-The ``hclk`` tree is padded towards the latency of ``clk``. It arrives 24.5 ps after ``clk`` at
-the slow corner and 11.8 ps before it at the fast corner.
+The ``hclk`` tree is padded towards the latency of ``clk``. It arrives 22.5 ps after ``clk`` at
+SS, 4.4 ps after it at TT and 10.2 ps before it at FF.
 
 
 Port timing
@@ -178,54 +252,58 @@ of wire. ``rst_n`` and ``hresetn`` have no budget but a maximum delay of one cor
 reset synchronizers in functional mode, and the scan ports have a budget in ``shift`` alone.
 
 Counted from the clock pin, as in the SDC views, the functional budgets become the delays
-below, with the arrivals above. A maximum input delay adds the arrival at the slow corner
-to the budget and a maximum output delay subtracts it. The minimum delays are the arrival at
-the fast corner, added for inputs and subtracted for outputs. The table gives the delays of
-the functional SDC view of 269a9e5, rounded to 0.1 ps.
+below, with the arrivals above. Each corner's view adds that corner's arrival to every input
+delay and subtracts it from every output delay, the maximum and the minimum alike, so the
+minimum delays are the arrival itself. The table gives the delays of the functional SDC views
+of e093001, rounded to 0.1 ps.
 
 .. list-table:: Functional port delays from the clock pin
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 16 12 18 18 18 18
 
    * - Ports
+     - Corner
      - Input, max
      - Input, min
      - Output, max
      - Output, min
    * - ``s_axis_*``
-     - 656.2 ps
-     - 208.5 ps
-     - 9.8 ps
-     - -208.5 ps
+     - SS, TT, FF
+     - 661.1, 584.1, 543.3 ps
+     - 328.1, 251.1, 210.3 ps
+     - 4.9, 81.9, 122.7 ps
+     - -328.1, -251.1, -210.3 ps
    * - ``m_axis_*``
-     - 619.2 ps
-     - 208.5 ps
-     - -27.2 ps
-     - -208.5 ps
+     - SS, TT, FF
+     - 624.1, 547.1, 506.3 ps
+     - 328.1, 251.1, 210.3 ps
+     - -32.1, 44.9, 85.7 ps
+     - -328.1, -251.1, -210.3 ps
    * - ``pt_*``
-     - 730.2 ps
-     - 208.5 ps
-     - 83.8 ps
-     - -208.5 ps
+     - SS, TT, FF
+     - 735.1, 658.1, 617.3 ps
+     - 328.1, 251.1, 210.3 ps
+     - 78.9, 155.9, 196.7 ps
+     - -328.1, -251.1, -210.3 ps
    * - ``ahb_*``
-     - 1,597.7 ps
-     - 196.7 ps
-     - 752.3 ps
-     - -196.7 ps
+     - SS, TT, FF
+     - 1,600.6, 1,505.4, 1,450.0 ps
+     - 350.6, 255.4, 200.0 ps
+     - 749.4, 844.6, 900.0 ps
+     - -350.6, -255.4, -200.0 ps
 
 
 Margins for the chip's timing
 -----------------------------
 
 The block's own timing against the port budgets leaves the slack below, in functional mode,
-with setup at the slow corner and hold at the fast corner (``make port-slack
-CHECKS_DIR=build/h_integ`` on the layout of the flow at ea22c3f). A chip whose interface paths
-take less than the budgets gains the difference, and one whose paths take more loses it. Of the
-port groups, the frame stream inputs leave the least setup slack, 13.1 ps, so the front end must
-keep to its 333 ps. The block's worst setup path, +12.1 ps, lies inside the block. The worst
-setup paths of ``s_axis_tready`` and of the result stream outputs start at the core's registered
-reset (``u_core_rst_sync.rst``, in the timing of whole sign-off run 3), and the result stream
-outputs keep 49.1 ps, against 193.7 ps at release 1.0. Flat timing of the chip sees the block's
+with setup at the slow corner and hold at the fast corner (``make port-slack`` on the final
+layout of release 1.2). A chip whose interface paths take less than the budgets gains the
+difference, and one whose paths take more loses it. Of the port groups, the frame stream inputs
+leave the least setup slack, 26.0 ps, so the front end must keep to its 333 ps. The block's
+worst setup path, +14.8 ps, lies inside the block. The result stream outputs keep 140.2 ps,
+against 49.1 ps at release 1.1, whose worst output paths started at the core's registered
+reset. Flat timing of the chip sees the block's
 boundary with the chip's own clock tree and wires, and can read the hold slack inside the block a
 few ps lower than the block's own timing does. The smallest hold slacks below, at the AHB-Lite
 inputs, at the frame stream inputs and ``pt_in``, and inside the block, are the ones for the
@@ -239,44 +317,44 @@ chip's flat timing to confirm.
      - Setup at SS
      - Hold at FF
    * - Frame stream inputs (``s_axis_tdata``, ``tvalid``, ``tlast``)
-     - +13.1 ps
-     - +20.2 ps
+     - +26.0 ps
+     - +20.3 ps
    * - ``s_axis_tready``
-     - +83.1 ps
-     - +86.4 ps
+     - +77.8 ps
+     - +93.1 ps
    * - Result stream outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-     - +49.1 ps
-     - +47.3 ps
+     - +140.2 ps
+     - +45.6 ps
    * - ``m_axis_tready``
-     - +130.1 ps
-     - +28.8 ps
+     - +157.7 ps
+     - +18.3 ps
    * - ``pt_in``
-     - +72.9 ps
-     - +20.4 ps
+     - +83.6 ps
+     - +18.8 ps
    * - ``pt_out``
-     - +125.2 ps
-     - +48.5 ps
+     - +128.0 ps
+     - +47.2 ps
    * - AHB-Lite inputs
-     - +866.6 ps
-     - +10.7 ps
+     - +864.0 ps
+     - +10.1 ps
    * - AHB-Lite outputs
-     - +957.4 ps
-     - +48.6 ps
+     - +963.7 ps
+     - +48.7 ps
    * - Whole block, all paths
-     - +12.1 ps
-     - +8.1 ps
+     - +14.8 ps
+     - +7.3 ps
 
-The closing whole sign-off run on the same layout (run 3, runs/signoff.rst: ``signoff run
+The closing whole sign-off run on the same layout (run 4, runs/signoff.rst: ``signoff run
 signoff/gonbad_adr.toml --record --out build/signoff/gonbad_adr -j 4``, verdict PASS) gives the
 block's worst slack over all paths in functional mode at each corner, from its own extraction of
-the layout. Its worst setup path at SS is a frame stream input, ``s_axis_tdata[88]`` into the
-first row sums of ``u_ingest``, and its worst hold path at FF is a scan hop inside ``u_period``
-(``u_col.op_b[12]`` to ``u_col.op_b[65]``). In the run's timing at FF the worst hold path from an
-AHB-Lite input, ``ahb_hsize[1]``, has +10.8 ps, and that from ``pt_in``, ``pt_in[138]``, has
-+8.4 ps, 12.0 ps less than ``make port-slack`` reads on the flow's extraction. Flat timing of
-the chip may read hold inside the block a few picoseconds worse than the block alone, which the
-+8.0 ps at FF leaves room for; the ``pt_in`` hold paths are the ones for the chip to confirm
-first.
+the layout. Its worst setup path at SS lies inside lane 1 (``u_lane[1].inc_f[0]`` to
+``u_lane[1].sum_f[17]``), and its worst hold path at FF is a scan hop inside ``u_period``
+(``u_col.op_b[46]`` to ``u_col.op_b[43]``). Among the ten worst hold paths of the run's timing at
+FF, the one from an AHB-Lite input, ``ahb_haddr[9]``, has +10.0 ps; the run's report lists no
+``pt_in`` path among them, and ``make port-slack`` reads +18.8 ps there on the flow's
+extraction. Flat timing of the chip may read hold inside the block a few picoseconds worse than
+the block alone, which the +7.2 ps at FF leaves room for; the AHB-Lite and ``pt_in`` hold paths
+are the ones for the chip to confirm first.
 
 .. list-table:: Sign-off slack over all paths, functional mode
    :header-rows: 1
@@ -287,13 +365,13 @@ first.
      - TT
      - FF
    * - Setup
-     - +15.4 ps
-     - +115.3 ps
-     - +165.7 ps
+     - +19.6 ps
+     - +123.0 ps
+     - +173.0 ps
    * - Hold
-     - +23.9 ps
-     - +13.9 ps
-     - +8.0 ps
+     - +18.2 ps
+     - +12.8 ps
+     - +7.2 ps
 
 
 Timing with the SDC views
@@ -306,201 +384,254 @@ arrival. An input is launched at the late arrival for a maximum delay and at the
 a minimum delay. An output is captured at the early arrival for a maximum delay and at the late
 arrival for a minimum delay, with credit for the clock path that the reference register shares
 with the launching register. The views count each budget from the clock pin, with the mean
-arrival added, that of the slow corner in every maximum delay and that of the fast corner in
-every minimum delay, and without variation.
-
-At the corner that a delay was taken from, setup at SS and hold at FF, the two differ only by
-that variation. At the other corner a view's delays hold the other corner's arrival, and its
-slack is off by the difference of the two mean arrivals, 114.7 ps on ``clk`` and 151.1 ps on
-``hclk``. The chip must therefore time the SDC views for setup at SS and for hold at FF only.
-Timed for hold at SS, every input group reads a violation with the views (-28.0 ps to -102.9 ps)
-where the block's own hold slack is +24.0 ps or more. For hold at SS and setup at FF the chip
-takes the block's own slack from the tables below.
+arrival at their corner added, and without variation. The chip times the block at each corner
+with the SDC views of that corner, for setup and hold alike.
 
 ``make view-timing`` checks this. It times the routed layout in the router's timer with each
-SDC view and with the constraints of the same mode, at SS and at FF, and takes the worst setup
-and hold path of each port group, of the resets and of the register-to-register paths. It times
-the view's worst path with the constraints as well, and removes from the difference the part
-that the two clock references explain, from the reference register's arrivals and the credit
-that the timer reports and the mean arrivals written in the view. The remainder must be within
-1 ps, and the mean arrivals in each view must match those of the layout at their corner within
-1 ps. The check fails on a larger remainder, on a timed group without a path, on a path where
-the constraints time none, and on any line of the timer's output that it cannot read.
+SDC view and with the constraints of the same mode, at the view's corner, and takes the worst
+setup and hold path of each port group, of the resets and of the register-to-register paths. It
+times the view's worst path with the constraints as well, and removes from the difference the
+part that the two clock references explain, from the reference register's arrivals and the
+credit that the timer reports and the mean arrivals written in the view. The remainder must be
+within 1 ps, and the mean arrivals in each view must match those of the layout at the view's
+corner within 1 ps. The check fails on a larger remainder, on a view of another corner, on a
+timed group without a path, on a path where the constraints time none, and on any line of the
+timer's output that it cannot read.
 
-On the final layout (the flow at ea22c3f) with the views of commit 269a9e5, ``make view-timing
-CHECKS_DIR=build/h_integ VIEWS_DIR=$PWD/views`` passed in 19 s. All 88 group sides agree after
-the reference term, with remainders below 0.01 ps, and the mean arrivals in the views agree with
-those of the layout within 0.01 ps. The worst slacks follow, in ps, with the constraints first
-and the view second.
+On the final layout of release 1.2 with the views built from it, ``make view-timing`` passed in
+under a minute (24 timing sessions, two at a time with two threads each). All 132 group sides,
+in both modes at SS, TT and FF, agree after the reference term with remainders below 0.01 ps,
+and the mean arrivals in the views agree with those of the layout within 0.01 ps (section
+Clocks). The worst slacks follow, in ps, with the constraints first and the view second.
 
 .. list-table:: Worst slack, functional mode, constraints / view
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 22 13 13 13 13 13 13
 
    * - Paths
      - Setup at SS
      - Hold at SS
+     - Setup at TT
+     - Hold at TT
      - Setup at FF
      - Hold at FF
    * - Frame stream inputs
-     - +13.4 / +36.9
-     - +45.5 / -45.8
-     - +166.2 / +65.9
-     - +19.7 / +34.2
+     - +22.6 / +45.6
+     - +43.8 / +66.9
+     - +120.8 / +138.8
+     - +26.4 / +44.4
+     - +172.6 / +186.6
+     - +18.2 / +32.2
    * - ``s_axis_tready``
-     - +51.2 / +59.0
-     - +141.1 / +263.7
-     - +214.8 / +334.6
-     - +66.9 / +72.0
+     - +47.1 / +54.8
+     - +155.3 / +162.9
+     - +149.0 / +156.0
+     - +104.2 / +111.1
+     - +209.2 / +214.2
+     - +73.5 / +78.5
    * - Result stream outputs
-     - +17.2 / +25.0
-     - +65.5 / +188.1
-     - +205.1 / +325.0
-     - +27.7 / +32.8
+     - +109.5 / +117.1
+     - +67.1 / +74.7
+     - +202.5 / +209.4
+     - +41.3 / +48.2
+     - +257.1 / +262.1
+     - +26.1 / +31.1
    * - ``m_axis_tready``
-     - +130.6 / +154.1
-     - +59.4 / -31.9
-     - +255.1 / +154.9
-     - +26.1 / +40.6
+     - +157.6 / +180.6
+     - +35.9 / +58.9
+     - +232.2 / +250.2
+     - +25.8 / +43.8
+     - +269.9 / +284.0
+     - +18.8 / +32.8
    * - ``pt_in``
-     - +73.4 / +96.8
-     - +63.3 / -28.0
-     - +181.0 / +80.8
-     - +20.4 / +34.9
+     - +83.6 / +106.7
+     - +50.4 / +73.4
+     - +151.8 / +169.8
+     - +30.4 / +48.4
+     - +184.7 / +198.7
+     - +19.3 / +33.4
    * - ``pt_out``
-     - +87.9 / +101.2
-     - +59.9 / +187.9
-     - +191.6 / +314.5
-     - +25.9 / +34.0
+     - +92.0 / +105.0
+     - +64.1 / +77.1
+     - +157.8 / +168.3
+     - +39.7 / +50.3
+     - +197.9 / +205.7
+     - +24.9 / +32.7
    * - AHB-Lite inputs
-     - +866.8 / +890.9
-     - +24.0 / -102.9
-     - +1,007.5 / +869.2
-     - +10.5 / +23.2
+     - +864.2 / +888.3
+     - +34.8 / +58.9
+     - +955.9 / +972.9
+     - +19.0 / +36.0
+     - +1,006.4 / +1,019.2
+     - +9.9 / +22.7
    * - AHB-Lite outputs
-     - +951.9 / +932.7
-     - +99.8 / +227.0
-     - +1,126.3 / +1,267.8
-     - +45.6 / +36.0
+     - +959.2 / +939.0
+     - +92.4 / +75.5
+     - +1,068.8 / +1,054.8
+     - +61.9 / +50.4
+     - +1,131.0 / +1,120.5
+     - +44.2 / +35.9
    * - ``rst_n``, ``hresetn``
-     - +732.4 / +732.4
+     - +732.0 / +732.0
      - no check
-     - +737.4 / +737.4
+     - +735.5 / +735.5
+     - no check
+     - +737.1 / +737.1
      - no check
    * - ``scan_in``
-     - +522.4 / +522.4
+     - +535.6 / +535.6
      - no check
-     - +626.7 / +626.7
+     - +598.1 / +598.1
+     - no check
+     - +631.2 / +631.2
      - no check
    * - ``scan_out``
-     - +345.1 / +345.1
+     - +500.5 / +500.5
      - no check
-     - +534.2 / +534.2
+     - +573.5 / +573.5
+     - no check
+     - +616.3 / +616.3
      - no check
    * - Register to register
-     - +11.9 / +11.9
-     - +24.1 / +24.1
-     - +308.6 / +308.6
-     - +8.1 / +8.1
+     - +14.9 / +14.9
+     - +21.1 / +21.1
+     - +218.0 / +218.0
+     - +13.0 / +13.0
+     - +310.0 / +310.0
+     - +7.3 / +7.3
 
 .. list-table:: Worst slack, scan shift, constraints / view
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 22 13 13 13 13 13 13
 
    * - Paths
      - Setup at SS
      - Hold at SS
+     - Setup at TT
+     - Hold at TT
      - Setup at FF
      - Hold at FF
    * - Frame stream inputs
-     - +2,605.7 / +2,629.2
-     - +45.5 / -45.8
-     - +2,758.5 / +2,658.2
-     - +19.7 / +34.2
+     - +2,614.9 / +2,637.9
+     - +43.8 / +66.9
+     - +2,713.1 / +2,731.1
+     - +26.4 / +44.4
+     - +2,764.9 / +2,778.9
+     - +18.2 / +32.2
    * - ``s_axis_tready``
-     - +2,643.5 / +2,651.3
-     - +141.1 / +263.7
-     - +2,807.1 / +2,926.9
-     - +66.9 / +72.0
+     - +2,639.4 / +2,647.1
+     - +155.3 / +162.9
+     - +2,741.3 / +2,748.3
+     - +104.2 / +111.1
+     - +2,801.5 / +2,806.5
+     - +73.5 / +78.5
    * - Result stream outputs
-     - +2,572.5 / +2,580.3
-     - +65.5 / +188.1
-     - +2,760.4 / +2,880.3
-     - +27.7 / +32.8
+     - +2,664.8 / +2,672.4
+     - +67.1 / +74.7
+     - +2,757.8 / +2,764.7
+     - +41.3 / +48.2
+     - +2,812.4 / +2,817.4
+     - +26.1 / +31.1
    * - ``m_axis_tready``
-     - +2,685.9 / +2,709.4
-     - +59.4 / -31.9
-     - +2,810.4 / +2,710.2
-     - +26.1 / +40.6
+     - +2,712.9 / +2,735.9
+     - +35.9 / +58.9
+     - +2,787.4 / +2,805.4
+     - +25.8 / +43.8
+     - +2,825.2 / +2,839.3
+     - +18.8 / +32.8
    * - ``pt_in``
-     - +2,739.7 / +2,763.1
-     - +63.3 / -28.0
-     - +2,847.3 / +2,747.1
-     - +20.4 / +34.9
+     - +2,749.9 / +2,772.9
+     - +50.4 / +73.4
+     - +2,818.1 / +2,836.1
+     - +30.4 / +48.4
+     - +2,850.9 / +2,865.0
+     - +19.3 / +33.4
    * - ``pt_out``
-     - +2,754.2 / +2,767.5
-     - +59.9 / +187.9
-     - +2,857.9 / +2,980.8
-     - +25.9 / +34.0
+     - +2,758.3 / +2,771.3
+     - +64.1 / +77.1
+     - +2,824.1 / +2,834.6
+     - +39.7 / +50.3
+     - +2,864.2 / +2,872.0
+     - +24.9 / +32.7
    * - AHB-Lite inputs
-     - +2,616.8 / +2,640.9
-     - +24.0 / -102.9
-     - +2,757.5 / +2,619.2
-     - +10.5 / +23.2
+     - +2,614.2 / +2,638.3
+     - +34.8 / +58.9
+     - +2,705.9 / +2,722.9
+     - +19.0 / +36.0
+     - +2,756.4 / +2,769.2
+     - +9.9 / +22.7
    * - AHB-Lite outputs
-     - +2,551.9 / +2,532.7
-     - +99.8 / +227.0
-     - +2,726.3 / +2,867.8
-     - +45.6 / +36.0
+     - +2,559.2 / +2,539.0
+     - +92.4 / +75.5
+     - +2,668.8 / +2,654.8
+     - +61.9 / +50.4
+     - +2,731.0 / +2,720.5
+     - +44.2 / +35.9
    * - ``rst_n``, ``hresetn``
-     - +4,991.7 / +4,991.7
+     - +4,991.3 / +4,991.3
      - no check
-     - +4,996.7 / +4,996.7
+     - +4,994.9 / +4,994.9
+     - no check
+     - +4,996.4 / +4,996.4
      - no check
    * - ``scan_in``
-     - +2,683.6 / +2,707.0
-     - +59.3 / -32.0
-     - +2,771.5 / +2,671.3
-     - +21.4 / +35.9
+     - +2,712.0 / +2,735.0
+     - +34.1 / +57.2
+     - +2,784.4 / +2,802.4
+     - +28.7 / +46.7
+     - +2,804.6 / +2,818.7
+     - +22.9 / +36.9
    * - ``scan_out``
-     - +2,552.0 / +2,559.8
-     - +63.9 / +186.4
-     - +2,740.5 / +2,860.4
-     - +3.1 / +17.6
+     - +2,695.5 / +2,703.1
+     - +63.9 / +73.2
+     - +2,778.7 / +2,785.7
+     - +27.9 / +45.9
+     - +2,838.6 / +2,832.7
+     - +4.4 / +18.4
    * - Register to register
-     - +2,239.4 / +2,239.4
-     - +24.1 / +24.1
-     - +2,326.2 / +2,326.2
-     - +8.1 / +8.1
+     - +2,232.3 / +2,232.3
+     - +21.1 / +21.1
+     - +2,318.8 / +2,318.8
+     - +13.0 / +13.0
+     - +2,328.4 / +2,328.4
+     - +7.3 / +7.3
 
-Each difference has the cause given above. At SS the views give the inputs 23.4 ps (``clk``)
-and 24.2 ps (``hclk``) more setup slack than the constraints, which is the late arrival of the
-reference register less the mean. They give ``s_axis_tready`` and the result stream 7.8 ps
-more, ``pt_out`` 13.3 ps more and the AHB-Lite outputs 19.3 ps less, which is the mean less the
-early arrival and less the credit of each launching register (15.6 ps, 10.1 ps and 43.5 ps). At
-FF the views give the inputs 14.5 ps and 12.7 ps more hold slack, and the outputs between
-9.6 ps less (AHB-Lite) and 8.1 ps more (``pt_out``). In every group the worst path with the view
-is the same as with the constraints. The resets and the scan ports in functional mode have a
-maximum delay that counts from no clock, and agree exactly, as do the register-to-register
-paths. ``scan_en`` is held by case analysis and has no path with either. In scan shift the
-smallest hold slack at a port is that of ``scan_out[12]`` at FF, +3.1 ps with the constraints and
-+17.6 ps with the view, from an ``hclk`` flip-flop at the end of its chain (section Scan).
+Each difference has the cause given above, and is the same in both modes. The views give the
+inputs more slack than the constraints, for setup and hold alike, by the late arrival of the
+reference register less the mean: 23.0 ps (``clk``) and 24.1 ps (``hclk``) at SS, 18.0 ps and
+17.0 ps at TT, 14.0 ps and 12.8 ps at FF. They give ``s_axis_tready`` and the result stream
+7.6 ps, 6.9 ps and 5.0 ps more at SS, TT and FF, ``pt_out`` 13.0 ps, 10.6 ps and 7.9 ps more, and
+the AHB-Lite outputs between 8.3 ps and 20.1 ps less. For the outputs the term is the mean less
+the early arrival and less the credit of each launching register. In every group the worst path
+with the view is the same as with the constraints, except the hold of ``scan_out`` in scan shift
+at SS, where the view's worst path has +65.6 ps with the constraints against the constraints'
+own worst of +63.9 ps. The resets and the scan ports in functional mode have a maximum delay that
+counts from no clock, and agree exactly, as do the register-to-register paths. ``scan_en`` is
+held by case analysis and has no path with either. In scan shift the smallest hold slack at a
+port is that of ``scan_out`` at FF, +4.4 ps with the constraints and +18.5 ps with the view, from
+an ``hclk`` flip-flop at the end of its chain (section Scan).
+
+The views of release 1.1 held one arrival for each side, that of SS in every maximum delay and
+that of FF in every minimum delay, and gave the block's slack for setup at SS and hold at FF only.
+Timed on release 1.1's layout for hold at SS they read -28.0 ps to -102.9 ps on the input groups,
+where the block's own hold slack was +24.0 ps or more. On release 1.2 the view of SS gives the
+AHB-Lite inputs +58.9 ps of hold at SS.
 
 The slacks of the constraints in this section are those of the router's timer. For outputs
 they are lower than those of OpenSTA, which the sign-off command and ``make port-slack`` use,
 because OpenSTA captures an output at the late arrival of the reference register for setup and
-at the early arrival for hold, without credit. The ``pt_out`` setup slack at SS is +87.9 ps here
-and +125.2 ps in the table of the previous section.
+at the early arrival for hold, without credit. The ``pt_out`` setup slack at SS is +92.0 ps here
+and +128.0 ps in the table of the previous section.
 
-The check was seen to fail on a view with one wrong delay. ``make view-timing-fault`` copies
-the functional view with the maximum input delay of ``pt_in[210]`` raised by 50 ps (730.2114 ps
-to 780.2114 ps) and runs the check on it in functional mode at SS. On the final layout of the
-flow at ea22c3f it failed as it must::
+The check was seen to fail on a view with one wrong delay. ``make view-timing-fault`` copies the
+functional view of TT with the minimum input delay of ``pt_in[210]`` lowered by 50 ps and runs
+the check on it in functional mode at TT. On the final layout of release 1.2 it failed as it
+must::
 
-    make view-timing-fault CHECKS_DIR=build/h_integ VIEWS_DIR=$PWD/views
+    make view-timing-fault
 
-    func  SS     pt_in          max       73.42     52.05     78.63     +23.42    -50.00  FAIL
-    FAIL: func SS pt_in max: the view differs by -50.00 ps beyond the reference term
+    func  TT     pt_in          min       30.40     14.68     46.68     +18.00    -50.00  FAIL
+    FAIL: func TT pt_in min: the view differs by -50.00 ps beyond the reference term
 
 
 Pass-through bus
@@ -617,7 +748,7 @@ a tester period later, which covers the skew between the two trees. Chains 11 an
 
 The other 20 chains hold ``clk`` flip-flops alone. Chains 22 and 23 hold 721 flip-flops and the
 other 22 chains 722, 17,326 in all. The chains and their order are those that the flow wrote
-with the final layout (``scan_chains.txt`` of the flow at ea22c3f). A shift simulation through
+with the final layout (``scan_chains.txt`` of the flow at d9c47d9). A shift simulation through
 every chain of the final netlist passes (``make chain-flush``, run through its script with 3
 threads on the netlist of ``build/flow/final``: ``CHAIN FLUSH PASS: 24 chains, 256 bits compared
 on each``).
@@ -639,6 +770,38 @@ testbench, the sign-off's simulations and the chain flush test use the project's
 ``rtl/sram/``, and a chip-level simulation should use the same models.
 
 
+
+Spare cells
+-----------
+
+Since release 1.2 the block holds 153 islands of spare cells, so that a change of function or a
+timing fix inside the block can be made in the metal and via layers alone, once the base layers
+of the chip are made. Every island holds the same 20 cells: two INVx2, one INVx4 (SLVT), one
+BUFx2, one BUFx4 (SLVT), two NAND2x1, two NOR2x1, one AO21x1, one OA21x2, one XOR2x1, one
+XNOR2x1, one AO22x1 (with an inverter, the 2:1 multiplexer), one AND4x1, one scan flip-flop
+SDFHx1, one TIEHIx1, and three TIELOx1 that tie the 35 inputs low. All cells without a note are
+LVT. The islands stand on a grid of 22 um pitch over the standard-cell area, the central third
+included, and in the channels between the frame banks, and every flip-flop of the block has a
+spare of each kind within 22.5 um (Manhattan distance between cell centres; the plan's bar is
+25 um). They take 312.3 um² (2.15% of the standard-cell area) and leak about 9 uW at TT.
+
+A spare is free while all its inputs are on its own island's tie nets
+(``spare_iCC_RR_tieN``) and its output is open. Cell names are ``spare_iCC_RR_KIND_N``, with the
+kind as the cell name without its library suffix (``spare_i07_05_NAND2x1_1``). A change that
+uses a spare takes its input pins off the tie net, clears the cell's dont_touch, and renames it
+with the prefix ``eco_``. A spare flip-flop is clocked from a leaf net of the clock and gate of
+the registers that it works with, one whose sinks have at least 5 ps of hold slack at FF, and
+is stitched into its stripe's scan chain after the flip-flop before it. The delay that a spare
+adds at SS, 60 to 83 ps at 25 um and 31 to 48 ps at 11 um for a two-input gate with its wires,
+is given by kind in the plan (section Spare cells). A path with less slack than that needs a
+change in the base layers.
+
+The spares are in no scan chain and on no clock net, and their outputs drive nothing, so the
+function, the timing views and the scan chains are those of the design without them. The
+hand-off netlist contains them, and an equivalence check of the chip sees them as cells without
+a load. ``make spare-check`` checks them on the final layout.
+
+
 Power
 -----
 
@@ -656,14 +819,15 @@ chip's bumps.
 
 The specification's limit is a static drop of 3% of the supply on each rail, from the chip's
 supply to the cells, and the drops of the chip and the block add. With ideal supplies at the
-bumps the block drops 1.67% (11.7 mV) on VDD and 1.97% (13.8 mV) on VSS at 177.6 mW on the
-testbench's workload at TT (whole sign-off run 3, runs/signoff.rst). That power is the
-sign-off's ``power_mw``, which counts the SRAM macros twice: its macro power, 141.5 mW, is the
-flat clock power of the SRAMs' own Liberty views, 73.0 mW, plus the statement of work's
+bumps the block drops 1.68% (11.8 mV) on VDD and 1.94% (13.6 mV) on VSS at 178.1 mW on the
+testbench's workload at TT (whole sign-off run 4, runs/signoff.rst). That power is the
+sign-off's ``power_mw``, which counts the SRAM macros twice: its macro power, 141.4 mW, is the
+flat clock power of the SRAMs' own Liberty views, 72.9 mW, plus the statement of work's
 estimates for the SRAMs, 68.5 mW. Only the 68.5 mW are the specification's estimates. The
-standard cells take 36.1 mW (``power_mw`` less ``macro_power_mw``), so with the statement of
-work's estimates standing for the SRAMs the block takes 104.6 mW. Release 1.0 took 185.15 mW by
-``power_mw`` and, with 43.44 mW of standard cells, 111.9 mW with the estimates. Both the power
+standard cells take 36.7 mW (``power_mw`` less ``macro_power_mw``), of which the spare cells
+leak 0.009 mW, so with the statement of work's estimates standing for the SRAMs the block takes
+105.2 mW. Release 1.1 took 177.6 mW by ``power_mw`` and, with 36.05 mW of standard cells,
+104.6 mW with the estimates; release 1.0 took 185.15 mW and 111.9 mW. Both the power
 and the drop figures above include both SRAM figures, the views' own power and the estimates;
 the drop with the estimates alone standing for the SRAMs was not analysed. The block therefore
 takes 2.0% of the 3% on each rail, and the chip's package, bumps and own distribution must hold

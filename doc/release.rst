@@ -2,6 +2,181 @@
 Gonbad-ADR release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the block of release 1.1 with islands of spare cells in its base layers, so that
+a later change of function or a timing fix can be made in the metal and via layers alone, and
+with hand-off views for every corner. The function, the locked testbench, the clocks, the
+outline (die 311.472 x 222.480 um), the pin positions and every target of the statement of work
+are those of release 1.1. Its layout is that of the flow at d9c47d9, and its views in
+``views/`` are those of commit e093001. The release commit, from which the release run below
+was made, is named with that run in runs/signoff.rst.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* Spare cells (flow/spare_cells.tcl, plan section Spare cells). 153 islands of 20 cells on a
+  22 um grid, the central third and the channels between the frame banks included, placed with
+  a fixed status after global placement: inverters and buffers of two strengths (the strong
+  ones SLVT), NAND2, NOR2, AO21, OA21, XOR2, XNOR2, an AO22 for a multiplexer, AND4, a scan
+  flip-flop and a TIEHI, with the 35 inputs tied low by three TIELO cells. Every flip-flop lies
+  within 22.5 um of a spare of each kind (bar 25 um). 3,060 cells, 312.3 um² (2.15% of the
+  standard-cell area); utilization 0.5687 without and 0.5733 with them; no global-route
+  overflow in the central third before or after. The plan's section was reviewed before the
+  flow changed (design review, Review of the spare cells: SC-1 to SC-10).
+* The scan stitching skips the spares, the floorplan check leaves them out of its chain rules,
+  ``make layout-figures`` counts the spare flip-flops apart, and ``make power-table`` gives them
+  a class of their own. ``make spare-check`` checks them on the final layout (kinds by island,
+  ties, open outputs, chains, clock nets, distances) and ``make spare-check-fault`` shows it
+  failing.
+* SDC views for each mode at SS, TT and FF, each with that corner's mean clock arrival in its
+  maximum and minimum delays (finding RV-1); ``make view-timing`` compares them with the block's
+  constraints at every corner for setup and hold.
+* Liberty views at SS, TT and FF whose output tables take the chip's load alone, the port's own
+  net in the block being inside the arc (finding RV-2); ``make liberty-check`` compares all three
+  with flat timing, with a tolerance from the interpolation alone.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Setup slack, func, SS / TT / FF
+     - +19.6 / +123.0 / +173.0 ps
+     - Whole sign-off run 4
+   * - Hold slack, func, SS / TT / FF
+     - +18.2 / +12.8 / +7.2 ps
+     - Whole sign-off run 4
+   * - Setup slack, shift, SS / TT / FF
+     - +2,236 / +2,316 / +2,326 ps
+     - Whole sign-off run 4
+   * - Hold slack, shift, SS / TT / FF
+     - +18.2 / +12.8 / +7.2 ps
+     - Whole sign-off run 4
+   * - ``cell_power_mw`` (goal at most 39.0) and ``power_mw``
+     - 36.69 mW and 178.13 mW
+     - Whole sign-off run 4
+   * - Cells at synthesis
+     - 78,416
+     - Whole sign-off run 4
+   * - Standard cells in the final layout
+     - 95,857, of them 3,060 spare cells, 8.3% SLVT and 3,005 hold buffers
+     - ``make layout-figures``, ``make spare-check``, ``make hold-buffers``
+   * - Mean register clock arrival at SS, skew, port skew, clock-pin slew
+     - 328.5 ps, 52.4 ps, 25.7 ps, 25.0 ps
+     - Whole sign-off run 4
+   * - Frame cycles
+     - 44,027
+     - Whole sign-off run 4
+   * - Static drop, VDD / VSS
+     - 1.68% / 1.94%
+     - Whole sign-off run 4
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The small views are those of ``views/`` (SHA-256 of the files, ``sha256sum``); the large ones
+are those that ``make views-only`` built from the final layout before run 4
+(``checksums.txt``). The GDS records the date it was written, so each build of it has another
+checksum. The SDC views ``gonbad_adr_func.sdc`` and ``gonbad_adr_shift.sdc`` of earlier
+releases are replaced by the views of each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``gonbad_adr.gds``
+     - 203,963,566
+     - ``68a407521aa43937d5ca2912710108435eae23be1536150ce30cd5f56ab35e22``
+   * - ``gonbad_adr.v``
+     - 17,575,589
+     - ``b0f6fe29fdf8da9eb6c81ede8ee346b825f9dcacecc8668825eabbfebcb084a5``
+   * - ``gonbad_adr_slow.spef`` and ``gonbad_adr_fast.spef``
+     - 154,177,722
+     - ``c534ab867c59c79659dd8a75be5dbf33e4c118c389fedd6d8fb446f2e871635c``
+   * - ``gonbad_adr.lef``
+     - 135,474
+     - ``e9c4113ac6634d7e91a9264764ecda0488dc73238dc5599e2b93d41cf2f74352``
+   * - ``gonbad_adr_slow.lib`` (SS)``
+     - 2,503,964
+     - ``f30bf500eeb6ce6422766c114299297ca1917fb0e7989e868537b525273d073c``
+   * - ``gonbad_adr_typical.lib`` (TT)``
+     - 2,473,806
+     - ``acdbf40f2c1165499113feae85bb2309f29a8b56e02179f1776a45cabb6e6173``
+   * - ``gonbad_adr_fast.lib`` (FF)``
+     - 2,429,598
+     - ``057a0a873c540acc8f54e540703b33d7cd3fdd29af0a150cd58297f468dfcecc``
+   * - ``gonbad_adr_func_slow.sdc``
+     - 242,566
+     - ``051371a3575a52075dfd4f2d65cdcb4749791ff9518e47469ee75aa5150a81d4``
+   * - ``gonbad_adr_func_typical.sdc``
+     - 242,760
+     - ``a2cf0ef9b1377a99f5f20caba5a0f71a87833b70960d416999099988557052d5``
+   * - ``gonbad_adr_func_fast.sdc``
+     - 242,758
+     - ``a0a96849feb3ad4cc899c8cf3ca3976fc74d20f58e8293faaa4303a064903f67``
+   * - ``gonbad_adr_shift_slow.sdc``
+     - 249,480
+     - ``112b9748288b4eade007b95a3f8f819917956f0148191e1ca2630176fe139d13``
+   * - ``gonbad_adr_shift_typical.sdc``
+     - 249,483
+     - ``5d9ecfe013e44bf9c8146ec5da8312b8d76b158f73727a328dded8fad42bbaf8``
+   * - ``gonbad_adr_shift_fast.sdc``
+     - 249,480
+     - ``4ffc92f425fd3f750b562d15a964e71d8342a807ebcea8ab97b037bfbe67970d``
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole sign-off run 4 with ``--record`` on the final layout ended in ``SIGNOFF PASS gonbad_adr:
+30 passed; not applicable: frozen, antenna, levels, record``. The project's own checks passed on
+the same layout: four-state simulation, equivalence (EQUIVALENT), chain flush (24 chains),
+layout figures, the statement of work's report (doc/report.rst rewritten), the Liberty checks
+(faster than flat timing by at most 0.09 ps at SS, 0.00 ps at TT and FF; slower by at most
+1.00, 0.58 and 0.61 ps), the SDC views' timing (132 group sides within 0.01 ps), hold buffers
+by class and the spare check. The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout with an empty ``build/``, is recorded in runs/signoff.rst (section Release run of
+release 1.2).
+
+Listed misses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. As at release 1.1, four mutants survive the testbench (LW-3), 28
+of 30 and 18 of 20 caught, the same four. Finding PR1-R4 stays open. Finding SC-3 is not
+changed: the spare cells serve no function of the block, which the statement of work otherwise
+asks of every cell; they are the base for changes in metal that this release asks for. Finding
+RV-3 is open: the input setup and hold arcs of the Liberty views follow the data slew less than
+flat timing does.
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Spare cells. A change in metal at the bar of 25 um adds 60 to 83 ps at SS with a two-input
+  gate, so endpoints with less slack (6.4% of them at release 1.1) need the base layers. One
+  island holds one of most kinds, so a second change of a kind near the same place may reach
+  44 um. The spare flip-flop has to be stitched into its chain by the change that uses it. How
+  far the legaliser moved cells off the islands, and at what cost to each path, was not measured.
+* Clock tree. The tree builder chose larger leaf buffers on the new placement: tree power 7.54 to
+  8.32 mW, mean clock arrival at SS 322.9 to 328.5 ps, skew 45.6 to 52.4 ps, port skew 19.1 to
+  25.7 ps; the cause was not analysed beyond the buffer counts.
+* Hold at FF. +7.2 ps against +8.0 ps at release 1.1, on a scan hop in the period estimator.
+* Input arcs of the Liberty views (RV-3): at SS a view asks for up to 8.6 ps less hold time
+  than flat timing at a data slew of 40 ps (11.1 ps on the AHB-Lite inputs); the chip keeps that
+  margin (integration notes, section Views).
+* Liberty check bars. The limits rest on the eight checked outputs of one layout, with about
+  20% above the interpolation error measured there.
+* The weaknesses of release 1.1 below stand, but for the slow Liberty view's tolerance and the
+  SDC views at the other corner, which this release fixes.
+
 Release 1.1
 -----------
 
