@@ -1000,8 +1000,8 @@ Holding the spares
 
 The island's 35 inputs are tied low by its three TIELO cells, at most 12 inputs on each, so that
 the tie nets stay within the island. The kit's tie cells have no capacitance or fan-out limit,
-and 12 inputs load a tie net with at most 18 fF. Outputs are left open. Every name starts with ``spare_``:
-cells are ``spare_iCC_RR_KIND_N`` (grid column CC, grid row RR), and the tie nets
+and 12 inputs load a tie net with at most 18 fF. Outputs are left open. Every name starts with
+``spare_``: cells are ``spare_iCC_RR_KIND_N`` (grid column CC, grid row RR), and the tie nets
 ``spare_iCC_RR_tieN``. A change script finds them by that prefix and by the kind.
 
 The gates, the ties and the tie nets are marked dont_touch, which keeps them out of design
