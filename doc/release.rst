@@ -11,7 +11,7 @@ with hand-off views for every corner. The function, the locked testbench, the cl
 outline (die 311.472 x 222.480 um), the pin positions and every target of the statement of work
 are those of release 1.1. Its layout is that of the flow at d9c47d9, and its views in
 ``views/`` are those of commit e093001. The release commit, from which the release run below
-was made, is named with that run in runs/signoff.rst.
+was made, is d9a0bf8.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -144,8 +144,11 @@ layout figures, the statement of work's report (doc/report.rst rewritten), the L
 (faster than flat timing by at most 0.09 ps at SS, 0.00 ps at TT and FF; slower by at most
 1.00, 0.58 and 0.61 ps), the SDC views' timing (132 group sides within 0.01 ps), hold buffers
 by class and the spare check. The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout with an empty ``build/``, is recorded in runs/signoff.rst (section Release run of
-release 1.2).
+clean checkout of commit d9a0bf8 with an empty ``build/``, ended in ``SIGNOFF PASS gonbad_adr:
+31 passed; not applicable: frozen, antenna, levels``, with the record check's 17 figures equal
+to run 4's and the rebuilt DEF and netlist byte for byte run 4's, and the project's own checks
+passed. It took 1 hour 48 minutes, and the machine's memory in use peaked at 21.5 GB (run
+record Whole sign-off runs, section Release 1.2).
 
 Listed misses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,6 +4,33 @@ Whole sign-off runs
 Release 1.2
 -----------
 
+Release run of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of release 1.2 was made from commit d9a0bf8 by the Makefile's own sign-off
+target, in a clean clone of the repository next to this one whose ``build/`` was a link to an
+empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It synthesized the RTL, ran the layout flow to GDS, built the views, ran the sign-off command
+with the release bars and then the project's own checks. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr: 31 passed; not applicable: frozen, antenna, levels
+
+The rebuilt views equalled the committed ones (check rebuilt, 10 views), and the record check
+found all 17 figures equal to runs/signoff.csv from run 4 below (``cell_power_mw`` 36.69 among
+them). The rebuilt DEF and netlist are byte for byte those of run 4. The own checks passed:
+four-state simulation, equivalence (EQUIVALENT), chain flush (24 chains), layout figures, the
+statement of work's report, which rewrote doc/report.rst to the committed file exactly (the
+clone's ``git status`` stayed clean), the Liberty checks at SS, TT and FF, the SDC views' timing
+(132 group sides), the hold buffers by class and the spare check. The whole target took 1 hour
+48 minutes on this machine (15 cores; the flow at 6 threads, the sign-off command with 4). Its
+largest process held 13.6 GB, and the machine's memory in use, sampled every 10 s, peaked at
+21.5 GB. A first attempt from a clone in another folder, where the sign-off command found no
+locked limits to compare and would have left the lock check out, was stopped after 12 minutes
+and made again from the clone next to this one.
+
 Run 4, the closing run of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

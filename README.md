@@ -23,9 +23,12 @@ pin positions, port budgets and targets) with islands of spare cells in its base
 that a later change can be made in the metal and via layers alone, and hand-off views for every
 corner. Its layout is that of the flow at d9c47d9 and its views those of e093001. Whole
 sign-off run 4 on that layout ended in `SIGNOFF PASS gonbad_adr: 30 passed; not applicable:
-frozen, antenna, levels, record` (runs/signoff.rst). The release run from a clean checkout,
-`make signoff SIGNOFF_FLAGS=--release`, is recorded in runs/signoff.rst, section Release run of
-release 1.2, with the release commit. What changed since release 1.1:
+frozen, antenna, levels, record` (runs/signoff.rst). The release commit is d9a0bf8: `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with an empty `build/` ended in
+`SIGNOFF PASS gonbad_adr: 31 passed; not applicable: frozen, antenna, levels`, with every own
+check passing, in 1 hour 48 minutes on this machine (15 cores); memory in use peaked at 21.5 GB,
+the largest process at 13.6 GB (runs/signoff.rst, section Release 1.2). What changed since
+release 1.1:
 
 - Spare cells: 153 islands of 20 cells (inverters and buffers of two strengths, NAND2, NOR2,
   AO21, OA21, XOR2, XNOR2, AO22 as a multiplexer, AND4, a scan flip-flop, TIEHI, and three TIELO
@@ -120,8 +123,9 @@ wrote), with the power goal met (36.69 mW of standard cells against at most 39.0
 `signoff/pending` is empty. The project's own checks (four-state simulation, equivalence, chain
 flush, layout figures, the statement of work's report, the Liberty checks at SS, TT and FF, the
 SDC view timing, hold buffers by class, the spare check, power table, port slack) pass on the
-same layout. The figures of this README come from the layout of the flow at d9c47d9 and the
-views of e093001.
+same layout, and the release run from a clean checkout of d9a0bf8 passed 31 checks with the
+release bars. The figures of this README come from the layout of the flow at d9c47d9 and the
+views of e093001; later commits change records and documents only.
 
 Closed: specification, reference model and 34 cases, full-size RTL at 8 lanes with short bench
 runs at 5 and 11, testbench (ten runs, coverage 99.8% of lines and 99.4% of branches, mutants 28
