@@ -251,6 +251,10 @@ When no frame is in progress, ``s_axis_tready`` is 0 in each cycle in which any 
 When none of these holds, ``s_axis_tready`` is 1 no later than the third ``clk`` edge after the
 last of them ended.
 
+``CTRL.enable`` is 0 after ``hresetn``. Once the defaults that the fabric sends after its reset
+have reached the core, the input therefore takes no new frame until the fabric has written
+``CTRL.enable`` = 1 (section Resets).
+
 Enable is used only before the first beat of a frame. A frame in progress always runs to its
 end, whatever is written to ``CTRL`` meanwhile.
 
@@ -419,7 +423,7 @@ Register map
    * - 0x004
      - ``CTRL``
      - RW
-     - 0x0000_0001
+     - 0x0000_0000
      - [0] enable.
    * - 0x008
      - ``THRESH``
@@ -446,7 +450,8 @@ The reset values are those that ``hresetn`` gives, except ``STATUS.core_in_reset
 follows the core at all times. Bits not listed read as 0, and writes to them have no effect.
 
 ``CTRL.enable``
-   1 lets the input side accept new frames. 0 stops it before the next frame.
+   1 lets the input side accept new frames. 0 stops it before the next frame. It resets to 0,
+   so the input takes no frame after ``hresetn`` until it is written 1.
 
 ``THRESH.threshold``
    The threshold of the difference step. A difference counts when it is strictly greater.
@@ -463,9 +468,10 @@ follows the core at all times. Bits not listed read as 0, and writes to them hav
    three ``hclk`` edges later.
 
 ``FRAMES``
-   Results produced and framing errors counted since the end of the last core reset, each
-   modulo 65,536. A result is produced when it is copied into the result buffer. Bits 15:0 equal
-   the frame number of the next result.
+   Counts since the end of the last core reset. Bits 15:0 count the results produced, modulo
+   65,536, and equal the frame number of the next result. A result is produced when it is copied
+   into the result buffer. Bits 31:16 count the framing errors up to 65,535 and hold that value
+   until the next core reset. Further framing errors are not counted.
 
 ``LAST``
    Bits 31:0 of the header of the last result produced, 0 if there is none since the end of the
@@ -488,7 +494,8 @@ Configuration
 ~~~~~~~~~~~~~
 
 The configuration word holds ``CTRL.enable`` and ``THRESH.threshold``. The fabric sends it after
-each write to either register and once after the end of each reset of either domain. Writes
+each write to either register and once after the end of each reset of either domain. After a
+reset of the fabric it carries the reset values, enable 0 and threshold 0x10. Writes
 that come while a send is in flight are merged, and the core receives the latest value. An
 intermediate value may not reach the core at all.
 
@@ -669,35 +676,41 @@ Each reset alone
      - ``hresetn`` alone
    * - Core
      - The frame in progress, a discard, a frame waiting for the result buffer and the result
-       buffer are dropped. Counters and the frame number return to 0. The core drops the
-       received configuration, and the input stays closed after the reset until the fabric's
-       resend arrives.
+       buffer are dropped. The counters, a framing-error count held at 65,535 included, and
+       the frame number return to 0. The core drops the received configuration, and the input
+       stays closed after the reset until the fabric's resend arrives.
      - Runs on. The frame in progress finishes with the threshold it started with, and
-       results go on. Status words are not sent while the fabric is in reset.
+       results go on. The counts are kept. Status words are not sent while the fabric is in
+       reset.
    * - Fabric
      - Registers keep their values and the bus works as usual. ``STATUS`` reads
        ``core_in_reset`` and ``config_pending`` at 1 during the reset. ``FRAMES`` and ``LAST``
        keep their old values until the core's first status word after the reset, which carries
        zero counts and a zero ``LAST``.
-     - ``CTRL`` and ``THRESH`` return to their defaults, ``FRAMES`` and ``LAST`` to 0. Data
-       phases wait until the release.
+     - ``CTRL`` and ``THRESH`` return to their defaults, ``CTRL.enable`` to 0, and ``FRAMES``
+       and ``LAST`` to 0. Data phases wait until the release.
    * - After the release
-     - The fabric resends ``CTRL`` and ``THRESH``, and the input opens when the word arrives.
-       The next result has frame number 0 and starts with a header.
-     - The fabric sends the defaults, which apply to frames by the rules of section
-       Configuration and status crossings. The core resends its counts.
+     - The fabric resends ``CTRL`` and ``THRESH``. The input opens when the word arrives if
+       ``CTRL.enable`` is 1, with no further write. The next result has frame number 0 and
+       starts with a header.
+     - The fabric sends the defaults, with enable 0, which apply to frames by the rules of
+       section Configuration and status crossings. The input then takes no new frame until
+       ``CTRL.enable`` is written 1. The core resends its counts.
    * - ``pt_out``
      - Not affected.
      - Not affected.
 
 When both resets are asserted together, both columns apply. After both have ended, the fabric
-sends its defaults and the input opens when they arrive, with ``FRAMES`` and ``LAST`` at 0. The
-two resets can be released in either order.
+sends its defaults, with enable 0, and ``FRAMES`` and ``LAST`` read 0. The input takes no frame
+until ``CTRL.enable`` is written 1. The two resets can be released in either order.
 
-After the end of a core reset, with the fabric out of reset and ``CTRL.enable`` at 1,
-``s_axis_tready`` rises within 8 ``clk`` cycles plus 4 ``hclk`` cycles after ``core_rst`` falls.
-When the fabric leaves reset later than the core, the same bound counts from the fall of
-``fab_rst``.
+After the end of a core reset alone, with ``CTRL.enable`` at 1, ``s_axis_tready`` rises within 8
+``clk`` cycles plus 4 ``hclk`` cycles after ``core_rst`` falls. A fabric reset, alone or with a
+core reset, sets ``CTRL.enable`` to 0. After the end of a read that returned
+``STATUS.config_pending`` at 0, issued after the resets have ended, the input then takes no
+first beat until the fabric writes ``CTRL.enable`` = 1. With the banks free, ``s_axis_tready``
+rises within 10 ``clk`` cycles plus 4 ``hclk`` cycles after the edge that ends that write, or
+within 8 ``clk`` cycles plus 4 ``hclk`` cycles after ``core_rst`` falls, whichever is later.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -790,7 +803,13 @@ Requests that meet
    * - ``fab_rst`` rises during the second cycle of an ERROR response
      - The response completes.
    * - ``rst_n`` and ``hresetn`` together
-     - Both domains reset. The release order is free.
+     - Both domains reset, and ``CTRL.enable`` is 0 afterwards. The release order is free.
+   * - First beat offered after ``hresetn``, before ``CTRL.enable`` is written 1
+     - Taken only while the core still holds an earlier word with enable at 1. No first beat is
+       taken after the end of a read that returned ``STATUS.config_pending`` at 0, issued after
+       the release, until the write.
+   * - Framing error while ``FRAMES[31:16]`` is 65,535
+     - The frame is dropped as in section Framing, and the count stays at 65,535.
    * - Equal R(t), equal scores, equal block sums
      - The smaller lag, the lower raster index, the lower block index.
 
@@ -805,3 +824,49 @@ synchronizers are not in any chain.
 
 The 24 chains run from ``scan_in[k]`` to ``scan_out[k]``. Their contents and lengths are given
 by the final netlist. In functional operation the value of ``scan_out`` is not specified.
+
+
+Change record
+-------------
+
+Change request CR-1 changes two points of release 1.2. The ports, clocks, port budgets, cycle
+counts, results and every other rule stay as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Item
+     - Release 1.2
+     - CR-1
+   * - ``CTRL`` reset value (section Register map)
+     - 0x0000_0001, enable at 1
+     - 0x0000_0000, enable at 0
+   * - Configuration word sent after a fabric reset (section Configuration)
+     - Enable 1, threshold 0x10
+     - Enable 0, threshold 0x10
+   * - Reset table, ``rst_n`` alone (section Resets)
+     - The input opens when the fabric's resend arrives.
+     - The input opens when the resend arrives if ``CTRL.enable`` is 1, with no further write.
+   * - Reset table, ``hresetn`` alone
+     - The defaults apply to the next frame, and the input stays open.
+     - The defaults, with enable 0, apply to the next frame, and the input takes no new frame
+       until ``CTRL.enable`` is written 1.
+   * - Reset table, both resets
+     - The input opens when the defaults arrive.
+     - The input takes no frame until ``CTRL.enable`` is written 1.
+   * - Bound on ``s_axis_tready`` after a reset (section Resets)
+     - 8 ``clk`` cycles plus 4 ``hclk`` cycles after ``core_rst`` falls, or after ``fab_rst``
+       falls if the fabric leaves reset later.
+     - The same after a core reset alone. After a fabric reset, 10 ``clk`` cycles plus 4
+       ``hclk`` cycles after the write of ``CTRL.enable`` = 1, or 8 ``clk`` cycles plus 4
+       ``hclk`` cycles after ``core_rst`` falls, whichever is later.
+   * - ``FRAMES[31:16]``, framing errors (section Register map)
+     - Modulo 65,536
+     - Up to 65,535, held until the next core reset
+   * - ``FRAMES[15:0]``, results
+     - Modulo 65,536, the frame number of the next result
+     - Unchanged
+   * - Requests that meet
+     -
+     - Rows for a first beat offered after ``hresetn`` and for a framing error at 65,535

@@ -67,7 +67,7 @@ reached only through their wrappers.
      - Result buffer of 9 beats, the output stream and the frame number.
    * - ``adr_ctrl``
      - Step sequencer, banks-free state, the threshold of the frame in progress, and the
-       result and framing-error counters.
+       result and framing-error counters. The framing-error counter holds at 65,535.
    * - ``adr_cdc``
      - Configuration crossing (fabric to core), status crossing (core to fabric) and the
        crossings of each reset into the other domain.
@@ -1202,3 +1202,17 @@ In ``func``, ``scan_in`` and ``scan_out`` carry no data. They keep a bound of on
 the first and from the last flip-flop of each chain, so that no chain end is left untimed.
 
 No path inside one clock is declared false or multicycle.
+
+
+Change record
+-------------
+
+Change request CR-1 resets ``CTRL.enable`` to 0 and holds the framing-error count of ``FRAMES``
+at 65,535 until the next core reset (Gonbad-ADR interface specification, section Change record).
+Release 1.2's RTL and testbench stay as they are in the tree; the change's RTL and testbench
+are patches on them, which make applies to a copy. In the change's RTL the reset value of the
+enable register in ``adr_ahb`` and the count condition of the error counter in ``adr_ctrl``
+change. The units, memories, floorplan, pins, clocks, power grid, scan and constraints stay as
+they are. The change's testbench covers it in its runs ``+test=enable_reset`` and
+``+test=error_count``. Release 1.3 makes the change in metal alone (section Change request CR-1
+in metal).

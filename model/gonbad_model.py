@@ -255,6 +255,62 @@ def block_beat(block, block_sum):
     return block | (block_sum << 8)
 
 
+# registers and resets, without the timing of the crossings
+
+CTRL_RESET = 0x0000_0000
+THRESH_RESET = 0x0000_0010
+COUNT_MODULO = 1 << 16
+ERROR_COUNT_MAX = 0xFFFF
+
+
+@dataclass
+class Registers:
+    enable: int = CTRL_RESET & 1
+    threshold: int = THRESH_RESET
+    core_word: tuple = None
+    results: int = 0
+    framing_errors: int = 0
+
+    def send(self):
+        self.core_word = (self.enable, self.threshold)
+
+    def fabric_reset(self):
+        self.enable = CTRL_RESET & 1
+        self.threshold = THRESH_RESET
+        self.send()
+
+    def core_reset(self):
+        self.results = 0
+        self.framing_errors = 0
+        self.send()
+
+    def both_resets(self):
+        self.core_reset()
+        self.fabric_reset()
+
+    def write_ctrl(self, value):
+        self.enable = value & 1
+        self.send()
+
+    def write_thresh(self, value):
+        self.threshold = value & 0xFF
+        self.send()
+
+    def input_open(self):
+        return self.core_word is not None and self.core_word[0] == 1
+
+    def result(self):
+        frame_number = self.results % COUNT_MODULO
+        self.results += 1
+        return frame_number
+
+    def framing_error(self):
+        self.framing_errors = min(self.framing_errors + 1, ERROR_COUNT_MAX)
+
+    def frames(self):
+        return (self.framing_errors << 16) | (self.results % COUNT_MODULO)
+
+
 # numpy paths for the wide sums
 
 def projections_fast(array):

@@ -265,6 +265,57 @@ def test_result_beats():
     assert result.beats[1:] == [k for k in range(8)]
 
 
+# registers and resets
+
+def check_enable_after_resets():
+    registers = model.Registers()
+    assert not registers.input_open()
+    registers.both_resets()
+    assert (registers.enable, registers.threshold) == (0, 0x10)
+    assert not registers.input_open()
+    registers.write_ctrl(0xFFFF_FFFF)
+    assert registers.input_open()
+    registers.write_thresh(0x1A5)
+    registers.core_reset()
+    assert registers.core_word == (1, 0xA5)
+    assert registers.input_open()
+    registers.fabric_reset()
+    assert registers.core_word == (0, 0x10)
+    assert not registers.input_open()
+    registers.write_ctrl(1)
+    registers.both_resets()
+    assert not registers.input_open()
+
+
+def check_error_count(registers):
+    for _ in range(model.ERROR_COUNT_MAX - 1):
+        registers.framing_error()
+    assert registers.frames() >> 16 == 0xFFFE
+    registers.framing_error()
+    assert registers.frames() >> 16 == 0xFFFF
+    registers.framing_error()
+    registers.framing_error()
+    assert registers.frames() >> 16 == 0xFFFF
+
+
+def test_enable_after_each_reset():
+    check_enable_after_resets()
+
+
+def test_error_count_stops_and_result_count_wraps():
+    registers = model.Registers()
+    registers.both_resets()
+    check_error_count(registers)
+    numbers = [registers.result() for _ in range(model.COUNT_MODULO + 2)]
+    assert numbers[:2] == [0, 1]
+    assert numbers[-3:] == [0xFFFF, 0, 1]
+    assert registers.frames() == 0xFFFF_0002
+    registers.fabric_reset()
+    assert registers.frames() == 0xFFFF_0002
+    registers.core_reset()
+    assert registers.frames() == 0
+
+
 # numpy path against plain integers
 
 @pytest.mark.parametrize("source", ["random", "corner_high_high", "corner_low_low", "tie_lanes"])
@@ -359,3 +410,18 @@ def test_equal_columns_check_catches_unequal_column():
     frame[20, 33] += 1
     with pytest.raises(AssertionError):
         case.check(frame, model.analyze(frame, case.threshold), [])
+
+
+def test_enable_check_catches_enabled_reset(monkeypatch):
+    monkeypatch.setattr(model, "CTRL_RESET", 1)
+    with pytest.raises(AssertionError):
+        check_enable_after_resets()
+
+
+def test_error_count_check_catches_wrapping_count(monkeypatch):
+    def wrapping(registers):
+        registers.framing_errors = (registers.framing_errors + 1) % model.COUNT_MODULO
+
+    monkeypatch.setattr(model.Registers, "framing_error", wrapping)
+    with pytest.raises(AssertionError):
+        check_error_count(model.Registers())
