@@ -1038,6 +1038,208 @@ standard-cell area. The figures of the final layout, with the utilization and th
 third's overflow before and after the islands, are in the runs (runs, spare cells).
 
 
+Change request CR-1 in metal
+----------------------------
+
+Release 1.2's base layers are taken as made. Release 1.3 carries change request CR-1 (section
+Change record) in the metal and via layers alone, by wiring up free spare cells of release
+1.2's islands: no cell is added, removed, moved or resized, and the clock tree and the M8 and
+M9 grid stay as they are.
+
+As the statement of work asks of a change made as an ECO, release 1.2's RTL, testbench and flow
+stay as they are, so that ``make flow-final`` still rebuilds its routed layout, byte for byte.
+The change's RTL and testbench are patches (``eco/cr1_rtl.patch``, ``eco/cr1_tb.patch``) that
+``make eco-sources`` applies to a copy, with its own run list. The change is a script on
+release 1.2's routed database (``make eco-final``), and it has its own sign-off configuration
+(``signoff/gonbad_adr_cr1.toml``) with the same limits, a ``[frozen]`` table and targets of its
+own.
+
+Logic
+~~~~~
+
+(a) ``CTRL.enable`` resets to 0. In release 1.2 the enable register's next state is 1 while the
+fabric reset register ``u_fab_rst_sync.rst`` is 1, and otherwise the written or held value. The
+new next state is that net ANDed with the reset's complement, which is the reset register's
+``QN``. While the reset is 0 both agree; while it is 1 the new one is 0. One ``AO21x1`` does it:
+``A1`` takes the old next-state net, ``A2`` the reset register's ``QN``, and ``B`` stays on the
+island's tie net. The configuration word that the fabric sends after its reset is taken from
+the enable register after the reset has cleared it, so it carries enable 0.
+
+A fabric reset alone does not reset the core, which keeps the configuration word that it last
+received until the fabric's resend arrives through the configuration crossing. With the banks
+free and an earlier word with enable 1, a first beat offered while ``hresetn`` is low, or in
+the crossing's latency after its release (about 15 to 19 ns), can still start a frame. The
+interface specification states this (section Requests that meet): no first beat is taken once a
+read of ``STATUS.config_pending`` issued after the release has returned 0, until
+``CTRL.enable`` is written 1. Clearing the core's copy on the fabric reset would need a change
+beyond the two points of CR-1; it is listed as open in the design review (finding EC-3).
+
+(b) ``FRAMES[31:16]`` saturates. The count ``u_ctrl.error_count`` is synthesized as a ripple
+increment: bit 0 takes the framing-error flag and its complement, bit 1 takes the flag through a
+local inverter of the flag's buffer tree, and bits 1 to 15 take a carry chain whose first gate
+is an ``AND3`` of count bits 0 and 1 and the flag (bit 1 through an inverter of it). Every
+carry of the count goes through one of those three places. Let ``not_full`` be NOT (count =
+65,535). The change ANDs bit 1's flag and the chain's first carry with ``not_full``, and gives
+bit 0's complement input the complement of bit 1's new flag. At 65,535 every carry is then 0,
+every bit keeps its value and the count holds; below 65,535 ``not_full`` is 1 and nothing
+changes. Bit 0's other flag input, the flag's long net from ``u_ingest.frame_error``, keeps its
+pin: it enters bit 0 only together with count bit 0 at 0, which it never is at 65,535. The core
+reset clears the count as before, since every bit's gate already ANDs it with the reset's
+complement.
+
+``not_full`` is built from the count registers' ``QN`` (the complement of each bit) and from the
+inverters of ``QN`` that the base already has (each bit itself). Bits 8 to 15 go in pairs into
+four ``NOR2x1`` on their complements and then into an ``AND4x1``; bits 0 to 3 into a second
+``AND4x1``; bits 4 and 5, and 6 and 7, into two ``AO21x1`` used as AND gates (``B`` tied low).
+A ``NAND2x1`` of the two ``AND4x1`` and a ``NAND2x1`` of the two ``AO21x1`` give two terms whose
+OR is ``not_full``. That OR is folded into the gates that use it: each is an ``OA21x2`` with
+the two terms on ``A1`` and ``A2`` and the flag or the first carry on ``B``. An ``INVx2`` gives
+the complement for bit 0.
+
+Spare cells and islands
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change script (``eco/cr1.tcl``) finds the registers and the gates above by query and fails
+unless it finds exactly what this section describes. (a) takes the free ``AO21x1`` nearest the
+enable and reset registers, in island i07_00. (b) takes the two islands nearest the mean centre
+of the sixteen count flip-flops, i08_00 (9.5 um from it) and i08_01 (21.5 um), as one group, so
+that the path from the count through ``not_full`` to the first carry crosses between them once:
+the near island takes the ``NOR2x1`` of bits 12 to 15, the ``AND4x1`` of bits 8 to 15, the
+``AO21x1`` of bits 4 and 5, both ``NAND2x1`` and the ``OA21x2`` of the first carry; the far one
+the ``NOR2x1`` of bits 8 to 11, the ``AND4x1`` of bits 0 to 3, the ``AO21x1`` of bits 6 and 7,
+and the ``OA21x2`` and ``INVx2`` of the flag of bits 0 and 1, whose paths have time to spare.
+Within an island the script takes the free spare of the kind nearest the cells that it
+connects to. Distances are Manhattan, from each spare's centre to the mean centre of the cells
+that it connects to, in the layout of ``make eco-final``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 36 36
+
+   * - Kind
+     - Count
+     - Islands
+     - Distance to the cells served
+   * - ``AO21x1``
+     - 3
+     - i07_00 (a), i08_00, i08_01
+     - 12.9, 12.9, 23.8 um
+   * - ``NOR2x1``
+     - 4
+     - i08_00 (2), i08_01 (2)
+     - 4.8, 5.4, 20.1, 20.8 um
+   * - ``AND4x1``
+     - 2
+     - i08_00, i08_01
+     - 11.2, 19.5 um
+   * - ``NAND2x1``
+     - 2
+     - i08_00 (2)
+     - 11.0, 11.3 um
+   * - ``OA21x2``
+     - 2
+     - i08_00, i08_01
+     - 17.9, 19.9 um
+   * - ``INVx2``
+     - 1
+     - i08_01
+     - 20.8 um
+
+Fourteen spares of three islands, all LVT. No spare flip-flop is used, so the 24 scan chains
+and the spares left out of them are unchanged. Each used spare follows the procedure of section
+Spare cells: its used inputs leave the tie net, the inputs that it does not use (``B`` of an
+``AO21x1`` used as an AND gate) stay on it, its dont_touch is cleared, and it is renamed from
+``spare_`` to ``eco_``, so that ``spare_i08_00_NOR2x1_0`` becomes ``eco_i08_00_NOR2x1_0``. The
+free spares, their ties and tie nets, and the other cells that release 1.2's database marks
+dont_touch keep the mark in the changed database. ``make spare-check`` expects the fourteen used
+spares by kind, and judges the bar of 25 um on the islands as built. After the change 150 of
+the 153 islands keep every kind. A flip-flop near the three islands is then up to 33.2 um from
+a free ``AO21x1``, 32.6 um from a free ``AND4x1`` or ``OA21x2`` and 32.0 um from a free
+``NOR2x1``: the bar no longer holds for free spares of those kinds there, and a second change
+near the count or the enable pays up to about 8 um more wire, about 6 ps at SS (subsection
+Distance).
+
+Nets
+~~~~
+
+Forty nets change: fourteen new ones (named ``eco_cr1_*``), and twenty-six of the base whose
+pins change:
+
+* the complements of count bits 8 to 15 (the ``QN`` nets) and count bits 0 to 7 (the inverter
+  outputs), each with one more load;
+* the fabric reset register's ``QN``, with one more load, and the enable's old next-state net,
+  which drives the ``AO21x1`` in place of the register's ``D``;
+* bit 1's local flag net, which drives an ``OA21x2`` in place of bit 1's gate; the inverter net
+  before it, which no longer reaches bit 0's gate; the chain's first carry, which drives an
+  ``OA21x2`` in place of its three loads;
+* the five tie nets of the three islands that lose pins.
+
+Timing
+~~~~~~
+
+The three islands lie within 25 um of the flip-flops that they serve, so the new wires are
+short: the forty nets have 595 um after the change, 375 um of it on the twenty-six base nets,
+which had 73 um before; the longest net has 27 um. At SS a wire of 20 um behind an LVT gate
+adds 15 to 20 ps (section Spare cells, Distance). The specification's limit is a setup and hold
+slack of 0 at every corner; the flow aims at +10 ps of setup at SS and +5 ps of hold at FF.
+
+* (a) runs on ``hclk`` at 400 MHz. The enable's next state had +991.6 ps of setup slack at SS in
+  release 1.2; the ``AO21x1`` and about 34 um more wire on its path take about 45 ps of it. The
+  new path from the fabric reset register through the ``AO21x1`` to the enable is short, so its
+  hold at FF is the check: two registers on ``hclk`` leaves 6 um apart, with an ``AO21x1`` and
+  about 20 um of wire between them, expected above +25 ps.
+* (b) runs on ``clk`` at 1.35 GHz. The worst path into the count in release 1.2 runs from the
+  flag register through the chain's first gate to bit 15, with +91.2 ps of setup slack at SS
+  (release 1.2's routed layout, report_checks). The ``OA21x2`` on the first carry, with about
+  35 um of wire out and back, adds about 50 ps, leaving about +40 ps. The new paths from the
+  count registers through ``not_full`` pass four gates and about 65 um of wire before the
+  chain's first carry, and the chain's gates after it, expected about +50 ps. At FF the new
+  paths pass at least four gates, and the scan hops between the count registers take one more
+  load on their nets; hold is expected above +15 ps.
+
+``make eco-slack`` times every changed net at SS and FF in both modes on the changed layout
+(``scripts/eco_slack.tcl``) and fails on a negative slack or on an untimed net other than a tie
+net; the sign-off times the whole block.
+
+Holding the other routes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router of this flow moves wires of other nets to make way, also where a net is marked
+dont_touch, so the change is routed in a session of its own. The edited layout is written as a
+DEF in which every net but the forty has its wires as ``FIXED``. The router keeps those as they
+are and routes the forty nets around them on M2 to M4, with pin access on M1. Antenna faults
+are mended with metal alone, so no diode is added. The routed wires of the forty nets are then
+spliced into the edited layout, and the splice fails if any other net's wires differ from the
+base, wire for wire. The flow's own finishing steps (fill, extraction, timing report, GDS) then
+run on the spliced layout.
+
+Layers
+~~~~~~
+
+The forty nets had their wires on M2 to M4 in the base, with their vias and pin access, and are
+routed there again, so the change adds and removes shapes on V1, M2, V2, M3, V3 and M4. The new
+vias to the cells' pins lie within the cells' own M1 pin shapes, so the M1 mask stays as it
+was, though the layout's M1 holds new via enclosures. A chip makes those six masks anew. M1, V4
+to V8 and M5 to M9 keep their masks, as do the base layers.
+
+Checks
+~~~~~~
+
+* The change's sign-off (``signoff/gonbad_adr_cr1.toml``) has a ``[frozen]`` table against
+  release 1.2's routed layout as ``make flow-final`` rebuilds it: base layers, pins, pin order,
+  outline, clock tree and ports unchanged, and no change on V4 to V8 and M5 to M9 (``[frozen]``
+  names what stays unchanged; the change's layers are left out). A renamed spare is the same cell
+  in the same place, so the base layers see no change, while the check's cell figures count
+  each renamed spare once as removed and once as added. Its own targets: no cell moved or
+  resized, at most 14 cells added and removed, at most 40 nets rerouted.
+* ``files.synth`` is the change's synthesized netlist. ``make eco-equiv`` proves it equal to the
+  change's RTL, and the changed netlist equal to it. ``make eco-equiv-fault`` compares release
+  1.2's netlist with the changed one register by register, and passes only if that proof
+  fails on the next states of exactly the enable and the sixteen count registers.
+* ``make spare-check`` expects the fourteen used spares by kind; ``make eco-slack`` as above.
+* ``make eco-record`` writes the changed nets' wire by layer and the GDS layers whose masks differ
+  from release 1.2's (``scripts/gds_layers.py``), and draws the changed nets.
+
 Layout results
 --------------
 
