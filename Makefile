@@ -1,12 +1,14 @@
 # gonbad_adr: every result is rebuilt from the committed files by these targets
 LANES ?= 8
 SIGNOFF_CONFIG = signoff/gonbad_adr.toml
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The design's files; DESIGN_JSON names another list, as the change in metal does for its copy
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean \
+.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff base-signoff ci clean \
   chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers \
   view-timing view-timing-fault \
-  power-table spare-check spare-check-fault spare-check-fault-input spare-check-fault-island
+  power-table spare-check spare-check-fault spare-check-fault-input spare-check-fault-island spare-check-fault-used
 
 all: views
 
@@ -14,6 +16,8 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+
+include eco/eco.mk
 
 # reference model and its cases
 model-test:
@@ -37,7 +41,9 @@ bench:
 BENCH_LANES ?= 5 11
 BENCH_LANES_DIR ?= build/bench_lanes
 BENCH_LANES_CASES ?= tests/cases
-BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+BENCH_INC = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['inc']))")
+LANES_TOP = $(filter %/gonbad_adr.sv,$(RTL_FILES))
 BENCH_LANES_TARGETS = $(addprefix bench-lanes-,$(BENCH_LANES))
 
 .PHONY: $(BENCH_LANES_TARGETS)
@@ -48,11 +54,11 @@ $(BENCH_LANES_TARGETS): bench-lanes-%:
 	case " 5 6 7 8 9 10 11 " in *" $* "*) ;; *) echo "LANES = $*: outside the accepted range 5 to 11"; exit 1;; esac
 	rm -rf $(BENCH_LANES_DIR)/$*
 	mkdir -p $(BENCH_LANES_DIR)/$*
-	sed 's/^  parameter int LANES = [0-9]*$$/  parameter int LANES = $*/' rtl/gonbad_adr.sv > $(BENCH_LANES_DIR)/$*/gonbad_adr.sv
+	sed 's/^  parameter int LANES = [0-9]*$$/  parameter int LANES = $*/' $(LANES_TOP) > $(BENCH_LANES_DIR)/$*/gonbad_adr.sv
 	grep -qx '  parameter int LANES = $*' $(BENCH_LANES_DIR)/$*/gonbad_adr.sv
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
-	  --x-initial unique --x-assign unique --top-module gonbad_adr_tb -Itb --Mdir $(BENCH_LANES_DIR)/$*/obj -o bench \
-	  rtl/sram/*.sv tb/cells/*.v $(filter-out rtl/gonbad_adr.sv,$(RTL_FILES)) $(BENCH_LANES_DIR)/$*/gonbad_adr.sv \
+	  --x-initial unique --x-assign unique --top-module gonbad_adr_tb $(addprefix -I,$(BENCH_INC)) --Mdir $(BENCH_LANES_DIR)/$*/obj -o bench \
+	  rtl/sram/*.sv tb/cells/*.v $(filter-out $(LANES_TOP),$(RTL_FILES)) $(BENCH_LANES_DIR)/$*/gonbad_adr.sv \
 	  $(BENCH_FILES) > $(BENCH_LANES_DIR)/$*/build.log 2>&1 || { tail -20 $(BENCH_LANES_DIR)/$*/build.log; exit 1; }
 	for run in workload cases; do \
 	  $(BENCH_LANES_DIR)/$*/obj/bench +verilator+seed+1 +test=$$run +seed=1 +cases=$(BENCH_LANES_CASES) \
@@ -233,7 +239,11 @@ SPARE_ISLANDS ?= $(shell sed -n 's/.*spare cells: \([0-9]*\) islands of [0-9]* c
 SPARE_CHAINS ?= $(firstword $(wildcard $(FINAL_DIR)/scan_chains.txt) $(FLOW_RESULTS)/scan_chains.txt)
 # bar of the plan, section "Spare cells", subsection "Distance"
 SPARE_MAX_DISTANCE = 25
+# spares used by a change in metal, as MASTER:COUNT; none on release 1.2's layout (eco/eco.mk
+# gives the change's list)
+SPARE_USED ?=
 SPARE_CHECK_ARGUMENTS = --chains $(SPARE_CHAINS) --flow-home $(FLOW_HOME) --prefix '$(SPARE_PREFIX)' \
+  --used-prefix '$(ECO_PREFIX)' $(addprefix --expect-used ,$(SPARE_USED)) \
   --cells '$(call SPARE_SETTING,SPARE_CELLS)' --tie-cell '$(call SPARE_SETTING,SPARE_TIE_CELL)' \
   --tie-fanout '$(call SPARE_SETTING,SPARE_TIE_FANOUT)' --min-islands '$(SPARE_ISLANDS)' \
   --max-distance $(SPARE_MAX_DISTANCE) --clock clk --clock hclk
@@ -244,12 +254,14 @@ spare-check:
 	  --netlist $(FINAL_DIR)/gonbad_adr.v > $(CHECKS_DIR)/spare_check.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/spare_check.txt; exit $$status
 
-# The same check on two broken copies of the final layout, each of which must fail for its own
-# reason: the A input of one NAND2 spare taken off its tie net in the DEF, and the first island
-# of the DEF removed from the DEF and the netlist.
+# The same check on two broken copies of the final layout and on a wrong list of used spares,
+# each of which must fail for its own reason: the A input of one free NAND2 spare taken off its
+# tie net in the DEF, the first island of the DEF removed from the DEF and the netlist, and one
+# more used spare of the first master of SPARE_USED (of the island mix where SPARE_USED is empty)
+# expected than the layout holds.
 SPARE_FAULT_DIR = $(CHECKS_DIR)/spare_fault
 
-spare-check-fault: spare-check-fault-input spare-check-fault-island
+spare-check-fault: spare-check-fault-input spare-check-fault-island spare-check-fault-used
 
 spare-check-fault-input:
 	mkdir -p $(SPARE_FAULT_DIR)/input
@@ -284,19 +296,39 @@ spare-check-fault-island:
 	    || { echo "spare-check-fault-island: the check did not fail for that reason"; exit 1; }; \
 	  echo "spare-check-fault-island: failed as expected"
 
+spare-check-fault-used:
+	mkdir -p $(SPARE_FAULT_DIR)/used
+	rm -f $(SPARE_FAULT_DIR)/used/spare_check.txt
+	set -- $(or $(SPARE_USED),$(firstword $(call SPARE_SETTING,SPARE_CELLS)):0); \
+	  master=$${1%:*}; count=$${1##*:}; shift; \
+	  reason="used spares $$master: $$count, $$((count + 1)) expected"; \
+	  $(MAKE) --no-print-directory spare-check CHECKS_DIR=$(SPARE_FAULT_DIR)/used \
+	    SPARE_USED="$$master:$$((count + 1)) $$*"; \
+	  status=$$?; \
+	  echo "fault: $$master:$$((count + 1)) expected instead of $$count, expected a failure and: $$reason"; \
+	  [ $$status -ne 0 ] && grep -qF "$$reason" $(SPARE_FAULT_DIR)/used/spare_check.txt \
+	    || { echo "spare-check-fault-used: the check did not fail for that reason"; exit 1; }; \
+	  echo "spare-check-fault-used: failed as expected"
+
 checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: views
+# Release 1.3 is the change in metal of eco/eco.mk: make signoff runs its sign-off and checks.
+# base-signoff does the same for release 1.2's design and layout.
+signoff: eco-signoff
+
+base-signoff: views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/gonbad_adr -j 4
 	$(MAKE) checks
 
 test: model-test cases-check lint bench
 
-ci: test bench-lanes mutants synth flow-final flow-check early equiv
+# Release 1.2's testbench and mutants are those of its release and stay unchanged; the change's
+# copy runs its own (eco-ci).
+ci: model-test cases-check lint synth flow-final flow-check early equiv eco-ci
 
 clean:
 	rm -rf build/*

@@ -1,11 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L SL R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_256x32} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file dirname [info script]]/platform_lefs.tcl
 read_def $::env(IMAGE_DEF)
 
 # With IMAGE_ONLY set, the picture shows the macros and the cells whose names match it, such as
@@ -19,10 +12,33 @@ if {[info exists ::env(IMAGE_ONLY)] && $::env(IMAGE_ONLY) ne ""} {
   }
 }
 
-# cells and macros without the grid and the signal wires
-save_image -width 1200 -display_option {Misc/Detailed\ view true} \
+# With IMAGE_NETS set (a file of net names, one a line), the picture shows the wires of those
+# nets alone over the cells, such as the nets of a metal-only change; the wires of the other nets
+# are taken out in this session alone. IMAGE_AREA (x1 y1 x2 y2 in um) draws a part of the die.
+set show_signal false
+if {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) ne ""} {
+  set channel [open $::env(IMAGE_NETS)]
+  set shown [dict create]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set shown $name 1
+  }
+  close $channel
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $shown [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set show_signal true
+}
+set area {}
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  set area [list -area $::env(IMAGE_AREA)]
+}
+
+# cells and macros without the grid, and without signal wires unless IMAGE_NETS names some
+save_image -width 1200 {*}$area -display_option {Misc/Detailed\ view true} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
+  -display_option [list Nets/Signal $show_signal] \
   -display_option {Nets/Clock false} \
   $::env(IMAGE_PNG)

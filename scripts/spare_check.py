@@ -1,5 +1,15 @@
 #!/usr/bin/env python3
-"""Spare cell islands of a final layout, checked in its DEF, netlist and scan chain list."""
+"""Spare cell islands of a final layout, checked in its DEF, netlist and scan chain list.
+
+On a layout after a change in metal, the spares that the change used carry their own prefix
+(--used-prefix) in place of the spare prefix and keep the rest of their name (island, kind,
+index). The islands as built (free and used spares) are checked for their mix, placement and
+netlist cells and against the distance bar; the free spares for their ties, open outputs, chains
+and clock nets; the used spares for their kind, island and chains, and their count by master
+against the list that the change states (--expect-used). The distance to the nearest free spare
+of each kind is reported as a figure without bar. This check does not compare the layout with
+the one before the change.
+"""
 
 import argparse
 import math
@@ -67,8 +77,52 @@ def spare_islands(layout, prefix, failures):
     return islands
 
 
+def expected_used(entries, mix):
+    """The change's used spares as {master: count}, from MASTER:COUNT entries."""
+    spare_masters = {master for master, count in mix.values()}
+    expected = {}
+    for entry in entries:
+        master, separator, count = entry.rpartition(":")
+        if not separator or not count.isdigit():
+            raise SpareError("used spares %r is not MASTER:COUNT" % entry)
+        if master not in spare_masters:
+            raise SpareError("used spares %r: %s is not a master of the island mix" % (entry, master))
+        if master in expected:
+            raise SpareError("used spares of %s listed twice" % master)
+        expected[master] = int(count)
+    return expected
+
+
+def built_islands(free, used, failures):
+    """Islands as built, free and used spares together; a used spare must name an island of free spares."""
+    built = defaultdict(list, {island: list(cells) for island, cells in free.items()})
+    for island, cells in sorted(used.items()):
+        if island not in free:
+            failures["used"].append("%s names island %s, which holds no free spare" % (cells[0][0], island))
+        built[island] += cells
+    return built
+
+
+def check_used(layout, used, mix, expected, failures):
+    """Used spares of a spare kind, counted by master against the change's list."""
+    found = Counter()
+    for island, cells in sorted(used.items()):
+        for name, kind, index in cells:
+            if kind not in mix:
+                failures["used"].append("%s is a %s, not a spare kind" % (name, layout.components[name].master))
+            found[layout.components[name].master] += 1
+    for master in sorted(set(found) | set(expected)):
+        if found[master] != expected.get(master, 0):
+            failures["used"].append("used spares %s: %d, %d expected" % (master, found[master],
+                                                                         expected.get(master, 0)))
+    return found
+
+
 def check_mix(layout, islands, mix, failures):
     for island, cells in sorted(islands.items()):
+        for (kind, index), count in sorted(Counter((kind, index) for name, kind, index in cells).items()):
+            if count > 1:
+                failures["mix"].append("island %s: %d cells are %s number %d" % (island, count, kind, index))
         found = Counter(kind for name, kind, index in cells)
         for kind in sorted(set(found) | set(mix)):
             count = mix[kind][1] if kind in mix else 0
@@ -103,11 +157,11 @@ def netlist_connectivity(netlist):
     return pins, members, masters
 
 
-def check_ties(source, connectivity, islands, masters, tie_cell, tie_fanout, failures):
-    """Inputs on tie nets of their own island, ties within their island, outputs open."""
+def check_ties(source, connectivity, free, island_of, masters, tie_cell, tie_fanout, failures):
+    """Free spares: inputs on tie nets of their own island, outputs open; ties load only inputs of
+    spares (free or used, island_of) of their island."""
     pins, members, cell_masters = connectivity
-    island_of = {name: island for island, cells in islands.items() for name, kind, index in cells}
-    for island, cells in sorted(islands.items()):
+    for island, cells in sorted(free.items()):
         for name, kind, index in cells:
             if name not in cell_masters:
                 failures["netlist"].append("%s: no cell %s" % (source, name))
@@ -198,13 +252,33 @@ def distances(layout, flops, spares):
     return nearest
 
 
+def farthest(layout, flops, islands, kind):
+    """Spares of one kind and, over the flip-flops, the largest and the median distance to the
+    nearest of them with the flip-flop at the largest, as (names, largest, median, flip-flop);
+    the distances are None where there is no spare of the kind or no flip-flop."""
+    names = [name for cells in islands.values() for name, cell_kind, index in cells if cell_kind == kind]
+    if not names or not flops:
+        return names, None, None, ""
+    nearest = distances(layout, flops, names)
+    worst = int(nearest.argmax())
+    return names, float(nearest[worst]), float(numpy.median(nearest)), flops[worst]
+
+
+def figure(value):
+    return "-" if value is None else "%.1f" % value
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="scan chain list of the flow run")
     parser.add_argument("--flow-home", required=True)
-    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--prefix", required=True, help="name prefix of a free spare")
+    parser.add_argument("--used-prefix", required=True, help="name prefix of a spare that a change used")
+    parser.add_argument("--expect-used", action="append", default=[], metavar="MASTER:COUNT",
+                        help="used spares of one master that the change states, once for each master; "
+                        "with none, no used spare may exist")
     parser.add_argument("--cells", required=True, help="masters of one island, the input ties aside")
     parser.add_argument("--tie-cell", required=True)
     parser.add_argument("--tie-fanout", required=True)
@@ -218,8 +292,11 @@ def main():
 
     failures = defaultdict(list)
     try:
-        if not arguments.prefix or not arguments.tie_cell:
-            raise SpareError("no spare prefix or no tie cell given")
+        if not arguments.prefix or not arguments.used_prefix or not arguments.tie_cell:
+            raise SpareError("no spare prefix, no used spare prefix or no tie cell given")
+        if arguments.prefix.startswith(arguments.used_prefix) or arguments.used_prefix.startswith(arguments.prefix):
+            raise SpareError("the spare prefix %s and the used spare prefix %s overlap" % (
+                arguments.prefix, arguments.used_prefix))
         if not arguments.tie_fanout.isdigit() or int(arguments.tie_fanout) < 1:
             raise SpareError("tie fanout %r is not a positive number" % arguments.tie_fanout)
         arguments.tie_fanout = int(arguments.tie_fanout)
@@ -229,6 +306,7 @@ def main():
         arguments.min_islands = int(arguments.min_islands)
         masters = read_lef(platform_lefs(arguments.flow_home))
         mix, inputs = expected_mix(arguments.cells.split(), arguments.tie_cell, arguments.tie_fanout, masters)
+        expected = expected_used(arguments.expect_used, mix)
         layout = read_def(arguments.def_file, masters)
         if not layout.components or not layout.nets:
             raise SpareError("%s has no COMPONENTS or no NETS" % arguments.def_file)
@@ -246,16 +324,21 @@ def main():
         print("SPARE CHECK FAIL: %s" % error)
         return 1
 
-    islands = spare_islands(layout, arguments.prefix, failures)
-    spares = [name for cells in islands.values() for name, kind, index in cells]
-    if not spares:
+    prefixes = (arguments.prefix, arguments.used_prefix)
+    free = spare_islands(layout, arguments.prefix, failures)
+    used = spare_islands(layout, arguments.used_prefix, failures)
+    islands = built_islands(free, used, failures)
+    island_of = {name: island for island, cells in islands.items() for name, kind, index in cells}
+    spares = sorted(island_of)
+    if not free:
         failures["islands"].append("no spare cell named %s... in the DEF" % arguments.prefix)
     if len(islands) < arguments.min_islands:
         failures["islands"].append("%d islands in the DEF, at least %d expected" % (len(islands), arguments.min_islands))
     check_mix(layout, islands, mix, failures)
+    used_masters = check_used(layout, used, mix, expected, failures)
 
-    # netlist against the DEF
-    netlist_spares = {name for name in netlist.instances if name.startswith(arguments.prefix)}
+    # netlist against the DEF, free and used spares
+    netlist_spares = {name for name in netlist.instances if name.startswith(prefixes)}
     for name in sorted(netlist_spares - set(layout.components)):
         failures["netlist"].append("netlist cell %s is not in the DEF" % name)
     for name in sorted(set(spares) - netlist_spares):
@@ -265,14 +348,15 @@ def main():
             failures["netlist"].append("cell %s is a %s in the netlist and a %s in the DEF" % (
                 name, netlist.instances[name]["master"], layout.components[name].master))
 
-    check_ties("DEF", def_connectivity(layout), islands, masters, arguments.tie_cell, arguments.tie_fanout, failures)
-    check_ties("netlist", netlist_connectivity(netlist), islands, masters, arguments.tie_cell,
+    check_ties("DEF", def_connectivity(layout), free, island_of, masters, arguments.tie_cell, arguments.tie_fanout,
+               failures)
+    check_ties("netlist", netlist_connectivity(netlist), free, island_of, masters, arguments.tie_cell,
                arguments.tie_fanout, failures)
 
-    # scan chains and clock trees
+    # scan chains (free and used spares) and clock trees (free spares)
     chain_members = {name for chain in chains for name, kind in chain[2]}
     for name in sorted(chain_members):
-        if name.startswith(arguments.prefix):
+        if name.startswith(prefixes):
             failures["scan"].append("%s is in a scan chain" % name)
     for port, (nets, sinks) in trees.items():
         for net in sorted(nets):
@@ -280,7 +364,7 @@ def main():
                 if component.startswith(arguments.prefix):
                     failures["clock"].append("%s/%s is on net %s of the %s tree" % (component, pin, net, port))
 
-    # placement
+    # placement of the islands as built
     for name in spares:
         component = layout.components[name]
         if component.status != "FIXED":
@@ -289,26 +373,26 @@ def main():
             failures["placement"].append("%s lies outside the die" % name)
 
     # distance from the flip-flops
-    spare_set = set(spares)
+    spare_set = set(island_of)
     flops = sorted(name for name, component in layout.components.items()
                    if FLOP.match(component.master) and name not in spare_set and component.status != "UNPLACED")
     if not flops:
         failures["distance"].append("the DEF has no placed flip-flop")
+    # The bar is judged on the islands as built; the distance to the nearest free spare is a figure.
     kinds = {}
+    free_kinds = {}
     for kind in sorted(mix):
-        names = [name for cells in islands.values() for name, cell_kind, index in cells if cell_kind == kind]
+        names, largest, median, flop = farthest(layout, flops, islands, kind)
         area = sum(masters[layout.components[name].master].width * masters[layout.components[name].master].height
                    for name in names)
-        if not names or not flops:
-            kinds[kind] = (len(names), area, None, None, "")
+        kinds[kind] = (len(names), area, largest, median, flop)
+        if largest is None:
             failures["distance"].append("no %s spare, or no flip-flop, to measure" % kind)
-            continue
-        nearest = distances(layout, flops, names)
-        worst = int(nearest.argmax())
-        kinds[kind] = (len(names), area, float(nearest[worst]), float(numpy.median(nearest)), flops[worst])
-        if nearest[worst] > arguments.max_distance:
+        elif largest > arguments.max_distance:
             failures["distance"].append("%s: %.1f um from flip-flop %s to the nearest one, bar %.1f um" % (
-                kind, nearest[worst], display(flops[worst]), arguments.max_distance))
+                kind, largest, display(flop), arguments.max_distance))
+        names, largest, median, flop = farthest(layout, flops, free, kind)
+        free_kinds[kind] = (len(names), largest, median, flop)
 
     # areas
     core = layout.core
@@ -337,19 +421,30 @@ def main():
         sum(count for master, count in mix.values()), inputs, mix[kind_of(arguments.tie_cell)][1],
         arguments.tie_cell, arguments.tie_fanout))
     print()
-    print("distance from each of the %d flip-flops to the nearest spare of a kind, Manhattan, bar %.1f um"
-          % (len(flops), arguments.max_distance))
+    print("islands as built (free and used spares): distance from each of the %d flip-flops to the nearest"
+          " spare of a kind, Manhattan, bar %.1f um" % (len(flops), arguments.max_distance))
     print("%-10s %-20s %6s %6s %9s %8s %8s  %s" % ("kind", "master", "island", "count", "area um2", "max um",
                                                   "median", "farthest flip-flop"))
     for kind, (count, area, largest, median, flop) in kinds.items():
         print("%-10s %-20s %6d %6d %9.2f %8s %8s  %s" % (
-            kind, mix[kind][0], mix[kind][1], count, area, "-" if largest is None else "%.1f" % largest,
-            "-" if median is None else "%.1f" % median, display(flop)))
+            kind, mix[kind][0], mix[kind][1], count, area, figure(largest), figure(median), display(flop)))
     print()
-    print("spare cells: %d in %d islands (at least %d expected), %s" % (
-        len(spares), len(islands), arguments.min_islands,
+    print("free spares left: distance from each flip-flop to the nearest free spare of a kind, Manhattan,"
+          " a figure without bar")
+    print("%-10s %6s %6s %8s %8s  %s" % ("kind", "used", "free", "max um", "median", "farthest flip-flop"))
+    for kind, (count, largest, median, flop) in free_kinds.items():
+        print("%-10s %6d %6d %8s %8s  %s" % (kind, used_masters[mix[kind][0]], count, figure(largest), figure(median),
+                                             display(flop)))
+    print()
+    print("used spares (%s...): %d, expected %d%s" % (
+        arguments.used_prefix, sum(used_masters.values()), sum(expected.values()),
+        "".join(", %s %d" % (master, count) for master, count in sorted(used_masters.items()))))
+    print("spare cells as built: %d (%d free, %d used) in %d islands (at least %d expected), %s" % (
+        len(spares), len(spares) - sum(used_masters.values()), sum(used_masters.values()), len(islands),
+        arguments.min_islands,
         ", ".join("%d of %d rows" % (shapes[rows], rows) for rows in sorted(shapes))))
-    print("spare area: %.1f um2, %.2f%% of the %.1f um2 of standard cells without spares (taps and fill aside)"
+    print("spare area as built: %.1f um2, %.2f%% of the %.1f um2 of standard cells without spares (taps and fill"
+          " aside)"
           % (spare_area, 100 * spare_area / logic_area if logic_area else 0.0, logic_area))
     print("utilisation (cells and memories / core): %.4f with the spares, %.4f without" % (
         (cell_area + memory_area) / core_area, (cell_area - spare_area + memory_area) / core_area))

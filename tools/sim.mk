@@ -4,7 +4,7 @@
 # must fail.
 patched_rtl = $(if $(1),$(filter-out %/$(notdir $(1)),$(RTL_FILES)) $(1),$(RTL_FILES))
 
-FOUR_STATE_DIR := build/checks/four_state
+FOUR_STATE_DIR ?= build/checks/four_state
 FOUR_STATE_SEEDS ?= 1 2 3
 FOUR_STATE_PATCH ?=
 FOUR_STATE_SOURCES = tb/cells/*.v rtl/sram/*.sv $(call patched_rtl,$(FOUR_STATE_PATCH)) scripts/four_state_tb.sv
@@ -13,11 +13,10 @@ POPPY_FOUR_STATE = poppy sim --timescale 1ns/1ps --threads 4 --top four_state_tb
 RANDOM_START_DIR ?= build/checks/random_start
 RANDOM_START_SEEDS ?= 1 2 3
 RANDOM_START_PATCH ?=
-RANDOM_START_SOURCES = tb/cells/*.v rtl/sram/*.sv $(call patched_rtl,$(RANDOM_START_PATCH)) \
-  tb/gonbad_adr_tb_pkg.sv tb/gonbad_adr_tb.sv
-POPPY_BENCH = poppy sim --timescale 1ns/1ps --threads 2 --top gonbad_adr_tb -Itb
+RANDOM_START_SOURCES = tb/cells/*.v rtl/sram/*.sv $(call patched_rtl,$(RANDOM_START_PATCH)) $(BENCH_FILES)
+POPPY_BENCH = poppy sim --timescale 1ns/1ps --threads 2 --top gonbad_adr_tb $(addprefix -I,$(BENCH_INC))
 # every run of design.json, its plusargs joined by commas
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 
 .PHONY: four-state random-start
 
