@@ -41,7 +41,7 @@ ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(EC
   SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SPARE_USED='$(ECO_SPARE_USED)'
 
 .PHONY: eco-sources eco-synth eco-lint eco-bench eco-bench-lanes eco-mutants flow-eco eco-final eco-views \
-  eco-equiv eco-equiv-fault eco-slack eco-checks eco-signoff eco-image eco-record eco-check-faults eco-ci
+  eco-equiv eco-equiv-fault eco-slack eco-checks eco-signoff eco-image eco-record eco-check-faults eco-lef-compare eco-ci
 
 # the change's copy of the RTL, testbench and run list
 eco-sources: $(ECO_DESIGN)
@@ -161,8 +161,9 @@ eco-slack:
 	python3 scripts/eco_slack.py --tie-prefix '$(SPARE_PREFIX)' $(foreach run,$(ECO_SLACK_RUNS),--run $(run)=$(ECO_CHECKS_DIR)/slack/$(run).txt)
 
 eco-checks: eco-equiv-fault eco-slack
-	$(MAKE) --no-print-directory eco-check-faults eco-record
+	$(MAKE) --no-print-directory eco-check-faults eco-record eco-lef-compare
 	$(ECO_MAKE) checks SOW_ROUTE_LOG=$(ECO_LOGS)/6_0_eco_route.log SOW_CONGESTION=$(ECO_REPORTS)/congestion.rpt \
+	  SOW_FLOW_INPUTS="rtl constraints flow tools design.json eco" \
 	  FOUR_STATE_DIR=$(ECO_CHECKS_DIR)/four_state EQUIV_NETLIST=$(ECO_FINAL_DIR)/gonbad_adr.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv
 
 # the whole sign-off of the change on its layout, then the own checks; SIGNOFF_FLAGS=--release
@@ -212,3 +213,8 @@ eco-check-faults:
 	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --may-differ M1 V1 M2 V2 M3 V3 \
 	  > $(ECO_FAULT_DIR)/gds_layers.txt; [ $$? -eq 2 ]
 	@echo "eco-check-faults: each check failed as expected"
+
+# the change's abstract against release 1.2's, rebuilt from the tree, as an integrator reads them
+eco-lef-compare:
+	test -f $(VIEWS_DIR)/gonbad_adr.lef || $(MAKE) --no-print-directory views-only
+	python3 scripts/lef_compare.py $(VIEWS_DIR)/gonbad_adr.lef $(ECO_VIEWS_DIR)/gonbad_adr.lef
