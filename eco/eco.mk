@@ -34,7 +34,7 @@ ECO_SPARE_USED = AO21x1_ASAP7_75t_L:3 NOR2x1_ASAP7_75t_L:4 AND4x1_ASAP7_75t_L:2 
   OA21x2_ASAP7_75t_L:2 INVx2_ASAP7_75t_L:1
 ECO_SESSION = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow SPARE_PREFIX='$(SPARE_PREFIX)' \
   ECO_PREFIX=$(ECO_PREFIX) ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_DRC=$(ECO_REPORTS)/eco_route_drc.rpt \
-  ECO_DONT_TOUCH=$(ECO_DONT_TOUCH)
+  ECO_DONT_TOUCH=$(ECO_DONT_TOUCH) ECO_CONGESTION=$(ECO_REPORTS)/congestion.rpt
 # every make call on the change's copy: its files, netlist and layout in place of release 1.2's
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) \
   FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \

@@ -17,7 +17,8 @@ switch $::env(ECO_STEP) {
   route {
     source $::env(FLOW_SCRIPTS)/route_layers.tcl
     set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS)
-    global_route
+    # the whole changed layout, its overflow reported as the flow's global route reports it
+    global_route -verbose -congestion_report_file $::env(ECO_CONGESTION)
     detailed_route -no_timing -bridge_antennas -output_drc $::env(ECO_DRC) -verbose 1
     detailed_route -check_only -output_drc $::env(ECO_DRC)
     set channel [open $::env(ECO_DRC)]
