@@ -5,7 +5,8 @@ eco-sources applies it to a copy (build/eco/src). Written with git diff from the
 - The testbench reads CTRL = 0 after start-up, writes CTRL.enable = 1 after each fabric reset
   before it feeds frames, and expects the saturating framing-error count.
 - Two more runs: enable_reset (the input closed after hresetn until CTRL.enable is written 1,
-  and the reset table's rows) and error_count (more than 65,536 framing errors).
+  the reset table's rows, and hresetn alone with the core idle and the banks free) and
+  error_count (more than 65,536 framing errors).
 
 diff --git a/design.json b/design.json
 index 932c89d..e8a670e 100644
@@ -216,7 +217,7 @@ index 84b6934..60e7c49 100644
      result_t expect_main;
      bit has_alt;
 diff --git a/tb/gonbad_adr_tb_tests.svh b/tb/gonbad_adr_tb_tests.svh
-index d453bec..e0a88b1 100644
+index d453bec..54a2af1 100644
 --- a/tb/gonbad_adr_tb_tests.svh
 +++ b/tb/gonbad_adr_tb_tests.svh
 @@ -118,7 +118,7 @@
@@ -374,7 +375,7 @@ index d453bec..e0a88b1 100644
      expect_frame(id_b, "frame B, hresetn during it");
      expect_frame(id_c, "frame C, threshold written right after hresetn");
  
-@@ -763,3 +768,135 @@
+@@ -763,3 +768,179 @@
      rst_n = 1'b1;
      expect_frame(id, "frame D, offered through a core reset");
    endtask
@@ -394,12 +395,51 @@ index d453bec..e0a88b1 100644
 +    enable_input(what);
 +  endtask
 +
++  // hresetn alone at its minimum length with the core idle, the banks free and the input open.
++  // After a read of STATUS.config_pending at 0, issued after the release, a frame offered through
++  // a window takes no first beat until CTRL.enable is written 1. With offer_in_reset the frame is
++  // offered from the fall of hresetn instead: its first beat may then be taken while the core
++  // still holds the word with enable at 1, and the frame runs to its end with its result before
++  // the next frame is offered through the window.
++  task automatic fabric_reset_idle(int index, bit offer_in_reset, string what);
++    int id;
++    longint fall;
++    string outcome;
++    wait_drained(FRAME_LIMIT, what);
++    wait_input_ready(1'b1, 300, what);
++    bus_expect(ADDR_CTRL, 32'h1, what);
++    @(negedge clk);
++    #(random_in_cycle());
++    if (s_axis_tready !== 1'b1) fail($sformatf("%s: the input is not open before hresetn", what));
++    id = -1;
++    if (offer_in_reset) id = new_job(index, int'(THRESH_RESET));
++    fall = clk_cycle;
++    pulse_fabric_reset(reset_minimum());
++    if (offer_in_reset && job_first_cycle[id] < 0 && s_axis_tvalid !== 1'b1) fail($sformatf("%s: no beat offered while hresetn was low", what));
++    if (offer_in_reset && job_first_cycle[id] >= 0) outcome = $sformatf("taken while hresetn was low, at clk cycle %0d after its fall", job_first_cycle[id] - fall);
++    ctrl_value = CTRL_RESET;
++    thresh_value = THRESH_RESET;
++    settle(what, 1'b1);
++    if (offer_in_reset) begin
++      if (outcome == "" && job_first_cycle[id] >= 0) outcome = "taken after the release, before STATUS.config_pending read 0";
++      if (outcome == "") outcome = "not taken";
++      $display("%s: the first beat offered while hresetn was low was %s", what, outcome);
++    end
++    if (offer_in_reset && job_first_cycle[id] >= 0) begin
++      expect_frame(id, {what, ", frame started around hresetn"});
++      id = -1;
++    end
++    if (id < 0) id = new_job(index, int'(THRESH_RESET));
++    offer_while_disabled(clk_cycle, what);
++    expect_frame(id, {what, ", frame after CTRL.enable written 1"});
++  endtask
++
 +  task automatic test_enable_reset();
 +    int index [6];
 +    int ids [6];
 +    int beat;
 +    longint start;
-+    watchdog = 100000.0 + 6 * 80000.0;
++    watchdog = 100000.0 + 10 * 80000.0;
 +    start_resets(1'b0);
 +    source_valid_percent = 100;
 +    sink_ready_percent = rng_test.range(30, 100);
@@ -458,6 +498,11 @@ index d453bec..e0a88b1 100644
 +    errors_settled("rest of frame F");
 +    ids[0] = new_job(index[0], int'(THRESH_RESET));
 +    expect_frame(ids[0], "frame A again after both resets");
++
++    // hresetn alone with the core idle, the frame offered after the read of STATUS, then from
++    // the fall of hresetn
++    fabric_reset_idle(index[1], 1'b0, "hresetn alone with the banks free");
++    fabric_reset_idle(index[2], 1'b1, "hresetn alone with the banks free, frame offered from its fall");
 +  endtask
 +
 +  // FRAMES[31:16] stops at 65,535 while FRAMES[15:0] goes on counting results

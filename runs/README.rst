@@ -34,7 +34,8 @@ The records:
 * ``early.rst``: the sign-off command's early checks on the placed DEF.
 * ``gatesim.rst``: the bench on the synthesized netlist and on the RTL from random starts, and
   the reach of the reset sweeps across the crossings.
-* ``mutants.rst``: coverage, mutants and the survivors.
+* ``mutants.rst``: coverage, mutants and the survivors, and the testbench of change request
+  CR-1 against release 1.2's RTL.
 * ``route.rst``: the clock tree, routing and the two final layouts.
 * ``hold.rst``: the hold buffers by endpoint class, at 11 lanes and at 8.
 * ``closure.rst``: the closure runs at 8 lanes: paths, clock tree, hold buffers, channels and

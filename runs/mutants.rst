@@ -106,3 +106,139 @@ draw depends on the RTL, so it differs from release 1.0's. Its four survivors:
 Release 1.0's survivor ``adr_clkgate.sv:8`` (``SE`` of lane 2's clock gate stuck at 1) was not
 drawn this time. None of the four lies in the new gates. The testbench is locked, so no test
 was added for them; they stay listed under LW-3.
+
+Change request CR-1
+-------------------
+
+Change request CR-1 resets ``CTRL.enable`` to 0 and holds the framing-error count of
+``FRAMES[31:16]`` at 65,535 until the next core reset (Gonbad-ADR interface specification,
+section Change record). The RTL of change request CR-1 is release 1.2's RTL with
+``eco/cr1_rtl.patch``, two changed lines: the reset value of ``ctrl_enable`` in ``adr_ahb.sv``
+and the count condition ``error_count != 16'hffff`` in ``adr_ctrl.sv``; its testbench is release
+1.2's with ``eco/cr1_tb.patch``. ``make eco-sources`` applies both to a copy (build/eco/src), and
+the change's sign-off configuration ``signoff/gonbad_adr_cr1.toml`` runs its bench. The runs
+below were made on the same RTL and testbench before they were moved into the patches.
+
+Testbench
+~~~~~~~~~
+
+The bench of release 1.2 failed each run tried on this RTL (workload, ahb, framing, stall,
+stream_reset and domain_reset) at its start ("start: s_axis_tready is not 1 within 200
+cycles"), because it expected the input to open after the resets without a write.
+Every run now reads ``CTRL`` at 0 after the start, checks that the input stays closed for 40
+cycles, and writes ``CTRL.enable`` = 1, with the input open within 10 ``clk`` and 4 ``hclk``
+cycles of the write. Each later fabric reset in a run that feeds frames is followed by the same
+write. The bench's expected ``FRAMES`` holds its error count at 65,535.
+
+Two runs were added:
+
+* ``+test=enable_reset``: a frame is offered from the release of both resets at the start and
+  must not be taken before the write of 1. After ``STATUS`` reads 0 the bench waits 3,000
+  ``clk`` cycles before the write (the bound of release 1.2 was 8 ``clk`` plus 4 ``hclk``
+  cycles, about 22 ``clk`` cycles), and with seed 71 the frame was offered for 3,086 cycles.
+  ``rst_n`` alone in mid-frame lets the rest of the frame and the next frame go in without a
+  write. ``hresetn`` alone in mid-frame lets that frame finish, and the next is held for the
+  window until the write. Both resets in mid-frame hold the rest of the frame until the write,
+  and the next result has frame number 0.
+* ``+test=error_count``: one result, then 65,534 one-beat frames with ``tlast`` on beat 0, then
+  one, then one more, then 2 to 300 more and a frame with a late ``tlast``: 65,760 framing
+  errors with seed 81. ``FRAMES`` is read over AHB-Lite after each group, once the status bound
+  of 8 ``hclk`` and 4 ``clk`` cycles has passed since the last beat, and must read 0xfffe_0001,
+  then 0xffff_0001 from 65,535 errors on. Two more results give 0xffff_0002 and 0xffff_0003.
+  ``hresetn`` alone brings the same count back, and ``rst_n`` alone clears both counts, after
+  which one error and one result give 0x0001_0001.
+
+The crossing sweeps of ``+test=domain_reset`` now check that the input stays closed after each
+reset at the minimum length that leaves ``CTRL.enable`` at 0 (every fabric reset, and the core
+resets of the configuration sweep, which follow a write of 0), in every cycle of the transfer,
+and write ``CTRL.enable`` = 1 before the next point. With ``hresetn`` alone the input is held open
+only until ``hresetn`` rises, because the defaults then close it. Before CR-1 it was held open
+through the status check after the release.
+
+Not shown: ``FRAMES[15:0]`` wrapping past 65,535 in the bench. That needs 65,536 good frames of
+about 44,000 cycles each, some 2.9 x 10^9 cycles or about four and a half hours at the bench's
+speed on this RTL. The bench checks the frame number of every header modulo 65,536 and shows the
+result count going on after the error count has stopped. The reference model's test
+``test_error_count_stops_and_result_count_wraps`` shows the wrap. The bound for a write of
+``CTRL.enable`` = 1 that ends while the core is in reset after a fabric reset (8 ``clk`` plus 4
+``hclk`` cycles after ``core_rst`` falls) is not exercised by the new runs.
+
+Release 1.2's RTL
+~~~~~~~~~~~~~~~~~
+
+The two new runs were built against copies of release 1.2's two files and failed::
+
+    mkdir -p build/h_tb/r12/rtl
+    git show eb5db14:rtl/adr_ahb.sv > build/h_tb/r12/rtl/adr_ahb.sv
+    git show eb5db14:rtl/adr_ctrl.sv > build/h_tb/r12/rtl/adr_ctrl.sv
+    verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+      --x-initial unique --x-assign unique --top-module gonbad_adr_tb -Itb --Mdir build/h_tb/r12/obj \
+      -o bench FILES rtl/sram/*.sv tb/cells/*.v tb/gonbad_adr_tb_pkg.sv tb/gonbad_adr_tb.sv
+    build/h_tb/r12/obj/bench +verilator+seed+1 +test=enable_reset +seed=71 +period_ns=0.7407
+    build/h_tb/r12/obj/bench +verilator+seed+1 +test=error_count +seed=81 +period_ns=0.7407
+
+FILES stands for the RTL files of ``design.json`` with the two copies in place of
+``rtl/adr_ahb.sv`` and ``rtl/adr_ctrl.sv``. The first lines of each failure:
+
+``+test=enable_reset`` (15 errors)::
+
+    BENCH FAIL at 59.392 ns: start: register 004 reads 00000001, expected 00000000
+    BENCH FAIL at 82.622 ns: s_axis_tready high while CTRL.enable is 0
+    BENCH FAIL at 2304.881 ns: frame A after the start: 2999 beats taken with CTRL.enable at 0
+    BENCH FAIL at 2319.392 ns: frame A after the start: a beat was taken 3086 cycles after the reset
+    BENCH FAIL at 103266.872 ns: frame E after hresetn alone: 2999 beats taken with CTRL.enable at 0
+    BENCH FAIL at 137939.744 ns: rest of frame F after both resets: 1363 beats taken with CTRL.enable at 0
+
+``+test=error_count`` (stopped after 20 errors)::
+
+    BENCH FAIL at 51.127 ns: start: register 004 reads 00000001, expected 00000000
+    BENCH FAIL at 73.730 ns: s_axis_tready high while CTRL.enable is 0
+    BENCH FAIL at 81461.127 ns: 65,536 framing errors: register 010 reads 00000001, expected ffff0001
+    BENCH FAIL at 89196.127 ns: framing errors past 65,536: register 010 reads 00e00001, expected ffff0001
+
+The other ten runs were not run on release 1.2's RTL. They read ``CTRL`` after the start in the
+same way and would fail there.
+
+``+test=enable_reset`` ends with ``hresetn`` alone at its minimum length, the core idle and the
+banks free: after ``STATUS`` reads 0, a frame offered for 3,000 ``clk`` cycles waits for
+``CTRL.enable`` = 1 and gives its result; one offered from the fall of ``hresetn`` was taken while
+it was low (seeds 2 to 5, 71) and ran to its result. On release 1.2's RTL this bench (rtl/, tb/ and
+design.json in build/h_tb2/r12_src, eco/cr1_tb.patch alone by ``patch -p1 --fuzz=0``, built and run
+as above) failed: "hresetn alone with the banks free: 2999 beats taken with CTRL.enable at 0".
+
+A hand-made mutant of the new count condition (``16'hfffe`` for ``16'hffff``), built in the same
+way in build/h_tb/mut_fffe, failed ``+test=error_count`` at "65,535 framing errors: register 010
+reads fffe0001, expected ffff0001" and passed ``+test=framing``.
+
+Figures
+~~~~~~~
+
+Run on 2026-12-26 on the RTL of change request CR-1 with the bench above, before the last case
+of ``+test=enable_reset`` (hresetn alone with the banks free) was added, with the configuration
+of that time (the change's copy now runs ``make eco-mutants``)::
+
+    signoff run signoff/gonbad_adr.toml --only coverage,mutants --out build/h_tb/mutants -j 4
+
+==============================  ====================  =========
+Figure                          CR-1                  Bar
+==============================  ====================  =========
+Lines                           99.84% (1,276/1,278)  90%
+Branches                        99.43% (520/523)      90%
+Mutants over all modules        28 of 30              26
+Mutants in control logic        18 of 20              14
+==============================  ====================  =========
+
+Coverage passed in 143 s and mutants in 635 s. Coverage misses the same three points as
+before (adr_score.sv:109 first arm, adr_diff.sv:36 ``else``, adr_score_mul.sv:104 to 105). The
+survivors are release 1.1's four (adr_score.sv:306, adr_ingest.sv:377, adr_corrseq.sv:252,
+adr_diff.sv:285), still listed under LW-3. The draw put no mutant on either changed line.
+
+``make bench`` (build/signoff_bench) passed lock, design and bench with all 12 runs, 18.3 s of
+simulation in all against the sign-off command's 40 s, and a frame of 44,027 cycles; with the
+last case added, ``make eco-bench`` passed them in 28.4 s.
+``make bench-lanes`` (build/bench_lanes) passed its workload and cases at 5 lanes (68,501
+cycles) and 11 lanes (35,869 cycles). ``make lint``, ``make model-test`` (70 tests) and
+``make cases-check`` passed. The two new runs and ``ahb``, ``framing``, ``stream_reset`` and
+``domain_reset`` also passed with seeds 2 to 7, and all 12 runs passed from random starts with
+``+verilator+rand+reset+2 +minimum_reset`` and seeds 1 to 3. Not run on this RTL: the
+gate-level check and the whole sign-off.
