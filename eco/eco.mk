@@ -63,15 +63,11 @@ $(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
 	  design['bench']['inc'] = [root + name for name in design['bench']['inc']]; \
 	  json.dump(design, open(sys.argv[1], 'w'), indent=2)" $(ECO_DESIGN) $(ECO_SRC)
 
-# the change's RTL, synthesized as tools/synth.mk does release 1.2's
-eco-synth: $(ECO_SYNTH_DIR)/gonbad_adr.v
-
-$(ECO_SYNTH_DIR)/gonbad_adr.v: $(ECO_DESIGN) tools/synth.tcl constraints/func.sdc
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)
-	gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR) $(LANES) \
-	  $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+# the change's RTL, synthesized as tools/synth.mk does release 1.2's; the sources are listed by
+# the make call that runs once the copy exists
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  SYNTH_SOURCES='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.sv))'
 
 eco-lint: eco-sources
 	$(ECO_MAKE) lint
