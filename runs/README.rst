@@ -46,6 +46,10 @@ The records:
   work's report.
 * ``spares.rst``: the spare cells of release 1.2, by kind and island, with the figures before
   and after them and the picture ``spares.png``.
+* ``eco.rst``: change request CR-1 made in metal on release 1.2's layout (release 1.3): the
+  spares used, the changed nets with their wire by layer, the change's frozen check, the
+  equivalence proofs, the slack of every changed path, the masks that differ, and the picture
+  ``eco_nets.png``.
 * ``signoff.rst``: the whole sign-off runs: the release runs, run 4 and run 3, the closing runs
   of releases 1.2 and 1.1, run 2, the closing run of release 1.0, and run 1 on layout A with its
   failures and fixes.
