@@ -310,7 +310,11 @@ spare-check-fault-used:
 	    || { echo "spare-check-fault-used: the check did not fail for that reason"; exit 1; }; \
 	  echo "spare-check-fault-used: failed as expected"
 
-checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check
+# the equivalence check of the layout's netlist; the change in metal proves its netlist in two
+# steps (eco-equiv)
+CHECKS_EQUIV ?= equiv
+
+checks: four-state $(CHECKS_EQUIV) chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars

@@ -160,7 +160,7 @@ eco-checks: eco-equiv-fault eco-slack
 	$(MAKE) --no-print-directory eco-check-faults eco-record eco-lef-compare
 	$(ECO_MAKE) checks SOW_ROUTE_LOG=$(ECO_LOGS)/6_0_eco_route.log SOW_CONGESTION=$(ECO_REPORTS)/congestion.rpt \
 	  SOW_FLOW_INPUTS="rtl constraints flow tools design.json eco" \
-	  FOUR_STATE_DIR=$(ECO_CHECKS_DIR)/four_state EQUIV_NETLIST=$(ECO_FINAL_DIR)/gonbad_adr.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv
+	  FOUR_STATE_DIR=$(ECO_CHECKS_DIR)/four_state CHECKS_EQUIV=eco-equiv
 
 # the whole sign-off of the change on its layout, then the own checks; SIGNOFF_FLAGS=--release
 # applies the release bars
