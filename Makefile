@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/equiv.mk
 
 include eco/eco.mk
+include tools/spares.mk
 
 # reference model and its cases
 model-test:
