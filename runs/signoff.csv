@@ -14,3 +14,18 @@ gonbad_adr,setup_slack_ns,0.019622
 gonbad_adr,synth_cells,78416
 gonbad_adr,timed_endpoints,74788
 gonbad_adr,wire_length_um,1.06991e+06
+gonbad_adr_cr1,bench_frame_cycles,44027
+gonbad_adr_cr1,cell_area_um2,14862.7
+gonbad_adr_cr1,cell_power_mw,36.6736
+gonbad_adr_cr1,core_area_um2,67624.5
+gonbad_adr_cr1,die_area_um2,69296.3
+gonbad_adr_cr1,excepted_endpoints,254
+gonbad_adr_cr1,exceptions,17
+gonbad_adr_cr1,hold_slack_ns,0.007154
+gonbad_adr_cr1,max_delays_ns,5.7407
+gonbad_adr_cr1,period_ns,0.7407
+gonbad_adr_cr1,power_mw,178.117
+gonbad_adr_cr1,setup_slack_ns,0.019622
+gonbad_adr_cr1,synth_cells,78551
+gonbad_adr_cr1,timed_endpoints,74788
+gonbad_adr_cr1,wire_length_um,1.07043e+06

@@ -1,6 +1,73 @@
 Whole sign-off runs
 ===================
 
+Release 1.3
+-----------
+
+Run 5, the closing run of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran every check of the change's configuration on release 1.3's layout
+(change request CR-1 made in metal on release 1.2's layout, ``make eco-final``; the change's
+copy of the RTL and testbench; views of commit cdf0bdb), from the repository at a58d848, with
+``--record``, which added release 1.3's figures to ``runs/signoff.csv`` under the
+configuration's name ``gonbad_adr_cr1``::
+
+    signoff run signoff/gonbad_adr_cr1.toml --record --out build/signoff/gonbad_adr_cr1 -j 4
+
+The run took 91 minutes on 4 cores, with a CI run and the change's own checks beside it for
+about half of that time; the machine's memory in use, sampled every 10 s, peaked at 31.5 GB, the
+largest process at 16.0 GB. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr_cr1: 31 passed; not applicable: antenna, levels, record
+
+The checks, in the order they ended (times left out)::
+
+    PASS  lock         1 of 1 items passed
+    PASS  rebuilt      10 of 10 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed
+    PASS  frozen       16 of 16 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed
+    PASS  faults       3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Its figures: ``bench_frame_cycles`` 44,027, ``synth_cells`` 78,551 (the change's synthesized
+netlist), die 69,296.3 um², cell area 14,862.7 um², wire 1,070,430 um, ``power_mw`` 178.117,
+``cell_power_mw`` 36.674, setup slack +19.6 ps and hold slack +7.2 ps (the worst of every mode
+and corner, as in run 4), 74,788 timed endpoints, 17 exceptions. ``frozen`` passed its 16 items
+(base layers, pins, pin order, outline, clock tree, ports, and V4 to V8 and M5 to M9 unchanged),
+with cells_added 14, cells_removed 14 (the renamed spares), cells_resized 0, cells_moved 0 and
+nets_rerouted 40, which the change's goals allow. The bench ran its 12 runs (16 items), faults
+caught all three planted faults with the change's copy rebuilt from each faulted RTL, and
+mutants and coverage passed on the change's RTL.
+
 Release 1.2
 -----------
 
