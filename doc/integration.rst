@@ -9,12 +9,15 @@ classification engine on the east, and the 256-bit bus between the two passes th
 behaviour at the ports and registers is defined in the Gonbad-ADR interface specification. These
 notes give what the chip needs to place, connect, clock, time, test and power the block.
 
-The figures in these notes are those of the final layout of release 1.2 at ``LANES`` = 8, the
-flow at commit d9c47d9, and of the views built from it (commit e093001), unless a section names
-another layout. Each section names the command or the whole sign-off run that measured its
-figures, on the flow's final layout folder (``build/flow/final``) and the committed views. The
-run record Hand-off views and the statement of work's report gives the commands that measured
-the figures of release 1.0.
+Release 1.3 is release 1.2's layout changed in metal alone for change request CR-1 (section
+Release 1.3: change request CR-1). Its base layers, cells, pins, outline, clock tree and power
+grid are release 1.2's, so the figures of these notes that come from release 1.2's final
+layout at ``LANES`` = 8 (flow at commit d9c47d9, views of commit e093001) hold for release 1.3
+unless a section gives release 1.3's own. Each section names the command or the whole sign-off
+run that measured its figures. Release 1.2's layout is in ``build/flow/final`` (``make
+flow-final``), release 1.3's in ``build/eco/final`` (``make eco-final``), and the committed views
+are release 1.3's. The run record Hand-off views and the statement of work's report gives the
+commands that measured the figures of release 1.0.
 
 
 Views
@@ -57,9 +60,9 @@ Views
      - ``gonbad_adr_shift_slow.sdc``, ``gonbad_adr_shift_typical.sdc``, ``gonbad_adr_shift_fast.sdc``
      - Constraints of mode ``shift`` at SS, TT and FF.
 
-``make views`` builds all of them in ``build/views/`` from the final layout of the flow, and
-``make views-only FINAL_DIR=DIR VIEWS_DIR=DIR`` builds them from a given layout folder without
-running the flow. The LEF, Liberty and SDC views are kept in the repository under ``views/``
+``make eco-views`` builds all of them in ``build/eco/views/`` from release 1.3's layout, ``make
+views`` those of release 1.2 in ``build/views/``, and ``make views-only FINAL_DIR=DIR
+VIEWS_DIR=DIR`` builds them from a given layout folder without running the flow. The LEF, Liberty and SDC views are kept in the repository under ``views/``
 (``make views-copy``), each with a first line that names its generator. The sizes and SHA-256
 checksums of the large views are listed in ``checksums.txt`` beside them.
 
@@ -681,9 +684,10 @@ frame can be accepted and processed, and the input then waits for the output.
 Configuration
 -------------
 
-After both resets have ended, the fabric holds its defaults (``CTRL.enable`` = 1,
-``THRESH`` = 0x10) and sends them to the core. The input opens when they arrive, without any
-register access.
+After both resets have ended, the fabric holds its defaults (``CTRL.enable`` = 0,
+``THRESH`` = 0x10) and sends them to the core. The input takes no frame until software writes
+``CTRL.enable`` = 1 (release 1.3; release 1.2 reset the enable to 1 and opened the input without
+any register access).
 
 To set the threshold or the enable:
 
@@ -692,8 +696,22 @@ To set the threshold or the enable:
 #. Frames that start after that read use the new value.
 
 A write of ``CTRL.enable`` = 0 lets the frame in progress finish and stops the input before the
-next frame. After a fabric reset alone, ``CTRL`` and ``THRESH`` are back at their defaults and
-must be written again if other values are wanted.
+next frame. After a fabric reset alone, ``CTRL`` and ``THRESH`` are back at their defaults, with
+the enable at 0: software writes ``CTRL.enable`` = 1 again, and ``THRESH`` if another value is
+wanted, before the next frame. After a core reset alone no write is needed: the fabric resends
+the values that it holds, and the input opens when they arrive if the enable is 1.
+
+A fabric reset alone does not reset the core, which keeps the configuration word it last
+received until the fabric's resend arrives. With the banks free and the enable written 1 before,
+a first beat offered while ``hresetn`` is low, or within about 15 to 19 ns after its release,
+can still start a frame, which then runs to its end. No first beat is taken after a read of
+``STATUS`` that returns ``config_pending`` at 0, issued after the release, until ``CTRL.enable``
+is written 1. A chip that must take no frame across a fabric reset holds the stream's
+``tvalid`` low from before ``hresetn`` falls until that read.
+
+``FRAMES[31:16]`` counts framing errors up to 65,535 and holds that value until the next core
+reset (release 1.3; release 1.2 counted modulo 65,536). ``FRAMES[15:0]`` counts results modulo
+65,536, the frame number of the next result.
 
 ``FRAMES`` and ``LAST`` are updated by the core through a crossing, one register at a time as
 seen by the bus. To read a matching pair, read ``FRAMES``, ``LAST`` and ``FRAMES`` again, and
@@ -796,10 +814,42 @@ adds at SS, 60 to 83 ps at 25 um and 31 to 48 ps at 11 um for a two-input gate w
 is given by kind in the plan (section Spare cells). A path with less slack than that needs a
 change in the base layers.
 
-The spares are in no scan chain and on no clock net, and their outputs drive nothing, so the
-function, the timing views and the scan chains are those of the design without them. The
+The free spares are in no scan chain and on no clock net, and their outputs drive nothing, so
+the function, the timing views and the scan chains are those of the design without them. The
 hand-off netlist contains them, and an equivalence check of the chip sees them as cells without
 a load. ``make spare-check`` checks them on the final layout.
+
+Release 1.3 uses 14 of them (section Release 1.3: change request CR-1) and leaves 3,046 free.
+Near the three islands that it takes, a flip-flop is now up to 33.2 um from a free ``AO21x1``,
+32.6 um from a free ``AND4x1`` or ``OA21x2`` and 32.0 um from a free ``NOR2x1``; every other
+kind is within 22.4 um of every flip-flop.
+
+
+Release 1.3: change request CR-1
+--------------------------------
+
+Change request CR-1 changes two points of the function (Gonbad-ADR interface specification,
+section Change record), and release 1.3 makes them in the metal and via layers of release 1.2:
+
+* ``CTRL.enable`` resets to 0. After ``hresetn``, alone or with ``rst_n``, software writes
+  ``CTRL.enable`` = 1 before the input takes a frame (section Configuration).
+* ``FRAMES[31:16]`` counts framing errors up to 65,535 and holds there until the next core reset;
+  ``FRAMES[15:0]`` still counts results modulo 65,536.
+
+The layout is release 1.2's with 14 spare cells of the islands i07_00, i08_00 and i08_01 wired
+into the netlist and renamed ``eco_...``, and 40 nets routed again on M2 to M4, all of them
+within 30 um of the islands (plan, section Change request CR-1 in metal; runs, change in
+metal). No cell was added, removed, moved or resized, and the pins, outline, clock tree and power
+grid are release 1.2's. The masks that differ from release 1.2's are V1, M2, V2, M3, V3 and M4;
+every other mask, M1 and the base layers included, is the same. A chip that already holds
+release 1.2 takes release 1.3 by making those six masks anew.
+
+For the chip, the abstract is the same as release 1.2's (the pins are written in another order;
+``make eco-lef-compare``). The Liberty and SDC views are rebuilt from the changed layout; the
+ports' timing is that of release 1.2 within the tolerances of the views (section Timing with the
+SDC views). The hand-off netlist holds the 14 used spares as logic and the change's gates by
+their ``eco_`` names, and it is proved equal to the change's RTL (``make eco-equiv``). The 24
+scan chains are unchanged.
 
 
 Power

@@ -1029,8 +1029,9 @@ the same kind near the same flip-flop may have to go to the next island, up to 4
 ``make spare-check`` checks the final DEF and netlist: the count of each kind in each island,
 every spare input on a tie net, no spare output connected, no spare in a chain or on a clock
 net, and for each kind the largest distance from a flip-flop to its nearest spare against the
-bar. On a layout after a change, the used spares carry the prefix ``eco_`` and the change's own
-sign-off states the counts that it expects.
+bar. On a layout after a change, the used spares carry the prefix ``eco_``, and the change states
+the counts that it expects by kind (``ECO_SPARE_USED`` in ``eco/eco.mk``), which the check
+compares.
 
 The statement of work's starting utilization of 56% applies to the design's cells at the
 floorplan, which the outline is derived from. The islands come after it and add 2.1% to the

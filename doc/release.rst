@@ -2,6 +2,201 @@
 Gonbad-ADR release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with change request CR-1 made in its metal and via layers
+alone, by wiring up 14 of its spare cells. Release 1.2's base layers are taken as made: no cell
+is added, removed, moved or resized, and the pins, outline (die 311.472 x 222.480 um), clock
+tree and power grid are release 1.2's. The function changes in two points (Gonbad-ADR interface
+specification, section Change record): ``CTRL.enable`` resets to 0, and the framing-error count
+``FRAMES[31:16]`` holds at 65,535. The clocks, port budgets, cycle counts, results and every
+target of the statement of work are those of release 1.2. The release commit, from which the
+release run below was made, is 4702345. Its layout is made by ``make eco-final`` with the flow at 3ef6546 (release 1.2's flow
+at d9c47d9 for the base), and its views in ``views/`` are those of commit cdf0bdb.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* Change request CR-1 (specification, reference model and testbench first): the interface
+  specification's register map, configuration word, reset table, input bound and a change
+  record; the model's registers; the testbench writes ``CTRL.enable`` = 1 after each fabric
+  reset before it feeds frames and has two more runs, ``enable_reset`` and ``error_count``
+  (more than 65,536 framing errors), which fail on release 1.2's RTL (runs/mutants.rst).
+* As the statement of work asks of a change made as an ECO, release 1.2's RTL, testbench and
+  flow stay as they are, and ``make flow-final`` rebuilds release 1.2's layout byte for byte.
+  The change's RTL and testbench are patches in ``eco/`` that ``make eco-sources`` applies to a
+  copy; the change has its own sign-off configuration, ``signoff/gonbad_adr_cr1.toml``, with the
+  same limits, a ``[frozen]`` table against release 1.2's layout and targets of its own.
+* The change in metal (``make eco-final``; plan, section Change request CR-1 in metal): one
+  ``AO21x1`` of island i07_00 gives the enable its new reset; thirteen spares of islands i08_00
+  and i08_01 build NOT (count = 65,535) and gate the count's carries with it. Forty nets are
+  routed again on M2 to M4 in a session in which every other net's wires are held as fixed, and
+  a splice checks that no other net moved. The masks that differ from release 1.2's are V1, M2,
+  V2, M3, V3 and M4. The plan's section was reviewed before the change was made final (design
+  review EC-1 to EC-10).
+* Proofs: ``make eco-equiv`` (the change's synthesized netlist against its RTL, and the changed
+  netlist against that netlist) and ``make eco-equiv-fault`` (release 1.2's netlist against the
+  changed one, which must differ in exactly the enable and the sixteen count registers).
+* ``make eco-slack`` times every changed net at SS and FF in both modes; ``make spare-check``
+  expects the used spares by kind; ``make eco-lef-compare`` compares the abstract with release
+  1.2's; ``make eco-record`` writes the changed nets' wire by layer and the GDS layers that
+  differ; ``make eco-check-faults`` shows those checks failing on bad inputs.
+* Findings of the review of release 1.2: the clock tree's growth (RS-1) and the legaliser's
+  displacement around the islands (RS-2) are measured and recorded in runs/spares.rst.
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Setup slack, func, SS / TT / FF
+     - +19.6 / +123.1 / +173.1 ps
+     - Whole sign-off run 5
+   * - Hold slack, func, SS / TT / FF
+     - +18.3 / +12.8 / +7.2 ps
+     - Whole sign-off run 5
+   * - Setup slack, shift, SS / TT / FF
+     - +2,236 / +2,316 / +2,326 ps
+     - Whole sign-off run 5
+   * - Slack through the changed nets, setup at SS / hold at FF
+     - +38.5 ps (release 1.2: +91.2 ps on that endpoint) / +20.0 ps
+     - ``make eco-slack``
+   * - ``cell_power_mw`` (goal at most 39.0) and ``power_mw``
+     - 36.674 mW and 178.117 mW
+     - Whole sign-off run 5
+   * - Cells of the change's synthesized netlist
+     - 78,551 (the proof's reference; the layout's cells are release 1.2's)
+     - Whole sign-off run 5
+   * - Standard cells in the layout
+     - 95,857, of them 3,060 spare cells (14 used, 3,046 free), 8.3% SLVT, 3,005 hold buffers
+     - ``make layout-figures``, ``make spare-check``, ``make hold-buffers`` on release 1.3
+   * - The change: cells added, removed, resized, moved; nets rerouted
+     - 14, 14 (the renamed spares), 0, 0; 40
+     - Whole sign-off run 5, frozen
+   * - Masks that differ from release 1.2's
+     - V1, M2, V2, M3, V3, M4
+     - ``make eco-record``
+   * - Mean register clock arrival at SS, port skew (func, shift), clock-pin slew
+     - 328.5 ps, 18.7 ps and 25.7 ps, 25.0 ps
+     - Whole sign-off run 5
+   * - Frame cycles
+     - 44,027
+     - Whole sign-off run 5
+   * - Static drop, VDD / VSS
+     - 1.68% / 1.94%
+     - Whole sign-off run 5
+
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The small views are those of ``views/`` (SHA-256 of the files, ``sha256sum``); the large ones
+are those that ``make eco-views`` built from release 1.3's layout before run 5
+(``checksums.txt``). The GDS records the date it was written, so each build of it has another
+checksum. The abstract is release 1.2's with its pins written in another order (``make
+eco-lef-compare``: 851 pins and 15 obstruction shapes, the same). The Liberty views agree with
+flat timing of the changed layout within the checks' bars (faster by at most 0.09 ps at SS and
+0.00 ps at TT and FF; slower by at most 0.99, 0.58 and 0.61 ps), and the SDC views reproduce the
+block's constraints on all 132 group sides at SS, TT and FF within 0.00 ps (``make eco-checks``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``gonbad_adr.gds``
+     - 203,990,132
+     - ``d7d216197cd17c490f2c910f0fd77debcd7507b5196d8f67ffe03a1672608971``
+   * - ``gonbad_adr.v``
+     - 17,576,224
+     - ``109e86074f78158d5b362e9f3792d02558accacd0206149231f875f21107c96f``
+   * - ``gonbad_adr_slow.spef`` and ``gonbad_adr_fast.spef``
+     - 155,445,848
+     - ``e4664e4d793a7007beffb4750d432f0eb0d75351ee563375578ed7aefa7beaed``
+   * - ``gonbad_adr.lef``
+     - 135,474
+     - ``cad2f6aeb95997ec2146a35b1a50996281ad16905600dab51e3c0885ce4d54a0``
+   * - ``gonbad_adr_slow.lib`` (SS)
+     - 2,504,360
+     - ``21ffc0ada23279e1e094cb752add904e5521d7e0aff3863251dc645e52021f2e``
+   * - ``gonbad_adr_typical.lib`` (TT)
+     - 2,474,413
+     - ``14c23706040920cceb66f042124d3dc9aa659518c105c99827f52bfcf3a10419``
+   * - ``gonbad_adr_fast.lib`` (FF)
+     - 2,430,004
+     - ``a4aa8b7f01734bc364612395d6606e03c7565ecb5dd49432ca34a04de1c24012``
+   * - ``gonbad_adr_func_slow.sdc``
+     - 242,566
+     - ``eb08f6297f3279b80ebc528be9a95ce6ee77f2741e845389adb30eff42c3270d``
+   * - ``gonbad_adr_func_typical.sdc``
+     - 242,760
+     - ``b422148350f76ef0ba8e6109b6d83d8f120e7ae39ffd973df05dfe47dc3fa5af``
+   * - ``gonbad_adr_func_fast.sdc``
+     - 242,758
+     - ``98daa6c40cbace0a001e2ec0bc87c737f035e36658afa7c02ffa026f1af71884``
+   * - ``gonbad_adr_shift_slow.sdc``
+     - 249,480
+     - ``d9481ffd1da57021c4c7ad465ad9281be735a70b4932c49aa78cef2002085471``
+   * - ``gonbad_adr_shift_typical.sdc``
+     - 249,483
+     - ``8aac8b644b9207db2826105aea9bdd7658872a83d3463d70c7fb39239d5b0aa1``
+   * - ``gonbad_adr_shift_fast.sdc``
+     - 249,480
+     - ``cd84f3eb66445e8f8fd233ec223b3032eea992ac17f5ed9179e631fbea9e1a3d``
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole sign-off run 5 with ``--record`` on release 1.3's layout, with the change's configuration
+``signoff/gonbad_adr_cr1.toml``, ended in ``SIGNOFF PASS gonbad_adr_cr1: 31 passed; not
+applicable: antenna, levels, record``, the ``frozen`` check now among those passed. The change's
+own checks passed on the same layout (``make eco-checks``): both proofs EQUIVALENT, the proof
+against release 1.2's netlist failing on exactly the 17 changed registers, the slack through the
+changed nets, the checks' faults, the change's record, the abstract against release 1.2's,
+four-state simulation, chain flush (24 chains), layout figures, the statement of work's report
+(doc/report.rst rewritten from the changed layout), the Liberty checks at SS, TT and FF, the SDC
+views' timing, the hold buffers by class and the spare check with the 14 used spares. The release run from a clean checkout of the release commit is not yet recorded here.
+
+Listed misses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. Design review finding EC-3 is open: after ``hresetn`` alone, with
+the enable written 1 before and the banks free, a frame can start until the fabric's resend of
+the configuration reaches the core (about 15 to 19 ns after the release); the interface
+specification states it, the testbench shows a first beat offered at the fall of ``hresetn``
+taken within two ``clk`` cycles, and removing the window needs a change request of its own. The
+direct proof of the changed netlist against the change's RTL gave no answer; the proof goes
+through the change's synthesized netlist. The testbench does not show ``FRAMES[15:0]`` wrapping
+past 65,535 results (some 2.9 x 10^9 cycles); the model's test does. No new case was generated
+into ``tests/cases/``: CR-1 changes no frame's result, and the cases hold frames. As at release
+1.2, four mutants survive the testbench (LW-3), PR1-R4 stays open, SC-3 is not changed and RV-3
+is open.
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Free spares after the change: near islands i07_00, i08_00 and i08_01 a flip-flop is up to
+  33.2 um from a free ``AO21x1``, 32.6 um from a free ``AND4x1`` or ``OA21x2`` and 32.0 um from
+  a free ``NOR2x1``, over the bar of 25 um that the base layers meet.
+* The change's route passed the router's own rule check with no violation. The sign-off's DRC
+  ran on 148 of the die's 736 windows, which the tool draws; whether they cover the three
+  windows of the change is not reported.
+* The change's global route, with every other net's wires held, reports the overflow of the 40
+  nets' routes; the rest of the layout's routing is release 1.2's.
+* The clock tree is release 1.2's (finding RS-1): its larger kind comes from the sites that the
+  islands take at the tree step, and the change that a next base would carry, islands placed
+  after the tree step, was not tried. The legaliser's displacement around the islands cost the
+  worst setup path of the repaired placement 8.4 ps (RS-2).
+* The weaknesses of release 1.2 below stand, but for the clock tree's cause and the legaliser's
+  displacement, now measured.
+
 Release 1.2
 -----------
 
