@@ -92,9 +92,8 @@ to GDS, checks the floorplan and scan rules, runs the early sign-off on the plac
 proves the routed netlist equal to the RTL; then, on the change's copy (`make eco-ci`), it lints
 the RTL, runs the testbench and short runs of it at 5 and 11 lanes, coverage and mutants through
 the sign-off command, makes the change in metal, proves it (`eco-equiv`, `eco-equiv-fault`),
-times the changed nets and shows the change's checks failing on bad inputs. It passed in 32
-minutes in a fresh clone with an empty home folder at commit a58d848 (the change's flow and
-checks before three later fixes to the make files).
+times the changed nets and shows the change's checks failing on bad inputs. It passed in 28
+minutes in a fresh clone with an empty home folder at the release commit 4702345.
 
 `make signoff` builds release 1.3 from the committed files (synthesis and layout of release 1.2,
 the change's copy, synthesis and change in metal, the views), runs the change's whole sign-off
