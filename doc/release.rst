@@ -162,7 +162,13 @@ against release 1.2's netlist failing on exactly the 17 changed registers, the s
 changed nets, the checks' faults, the change's record, the abstract against release 1.2's,
 four-state simulation, chain flush (24 chains), layout figures, the statement of work's report
 (doc/report.rst rewritten from the changed layout), the Liberty checks at SS, TT and FF, the SDC
-views' timing, the hold buffers by class and the spare check with the 14 used spares. The release run from a clean checkout of the release commit is not yet recorded here.
+views' timing, the hold buffers by class and the spare check with the 14 used spares. The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 4702345 with an empty ``build/``, rebuilt release 1.2's layout and release 1.3's
+layout byte for byte and passed 31 checks with the release bars, the record check's 17 figures
+equal to run 5's, but ended in ``SIGNOFF FAIL`` on ``faults``, which could not copy the project
+because the machine's disk was full. With the disk freed, ``faults`` alone passed 3 of 3 in the
+same clone. The release run is being made again; until it ends in SIGNOFF PASS, release 1.3 has
+no passing release run (run record Whole sign-off runs, section Release 1.3).
 
 Listed misses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

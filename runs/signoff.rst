@@ -4,6 +4,35 @@ Whole sign-off runs
 Release 1.3
 -----------
 
+Release run of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of release 1.3 was made from commit 4702345 by the Makefile's own sign-off
+target, in a clean clone of the repository next to this one whose ``build/`` was a link to an
+empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It synthesized release 1.2's RTL, ran the layout flow to GDS, whose DEF and netlist were byte for
+byte release 1.2's, made the change's copy, its synthesis and the change in metal, whose DEF and
+netlist were byte for byte run 5's, built the views and ran the sign-off command with the
+release bars. Its verdict line::
+
+    SIGNOFF FAIL gonbad_adr_cr1 (not signed off): 31 passed; failed: faults; not applicable: antenna, levels
+
+Every check but ``faults`` passed, ``frozen`` and ``rebuilt`` (10 views) among them, and the
+record check found all 17 figures equal to runs/signoff.csv. ``faults`` could not run: the
+machine's disk was full when the check copied the project for each planted fault ("No space
+left on device"), after the other folders of this machine had grown during the day. The target
+stopped there, before the project's own checks. The sign-off took 86 minutes; the machine's
+memory in use peaked at 24.7 GB, the largest process at 15.9 GB.
+
+With the disk freed, ``signoff run signoff/gonbad_adr_cr1.toml --only faults`` in the same clone
+passed its 3 items (each planted fault fails the bench, with the change's copy rebuilt from the
+faulted RTL), and ``make eco-checks`` there ran the project's own checks (result below). The
+release run is being made again from a new clean clone of 4702345; until its result is recorded
+here, release 1.3 has no release run that ended in SIGNOFF PASS.
+
 Run 5, the closing run of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -27,8 +27,11 @@ pins, outline, clock tree and power grid are unchanged; the masks that differ ar
 M3, V3 and M4. Whole sign-off run 5 on that layout, with the change's configuration
 `signoff/gonbad_adr_cr1.toml`, ended in `SIGNOFF PASS gonbad_adr_cr1: 31 passed; not
 applicable: antenna, levels, record` (runs/signoff.rst). The release commit is 4702345: `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with an empty `build/` is the
-release run; its result is not yet recorded here.
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with an empty `build/` rebuilt
+both layouts byte for byte and passed 31 checks with the release bars, but ended in `SIGNOFF
+FAIL` on `faults`, which could not copy the project because the machine's disk was full; with
+the disk freed, `faults` alone passed 3 of 3 in the same clone, and the release run is being
+made again (runs/signoff.rst, Release run of release 1.3).
 What changed since release 1.2:
 
 - Change request CR-1 in the specification, the reference model and the testbench (two more
