@@ -29,7 +29,15 @@ memory in use peaked at 24.7 GB, the largest process at 15.9 GB.
 
 With the disk freed, ``signoff run signoff/gonbad_adr_cr1.toml --only faults`` in the same clone
 passed its 3 items (each planted fault fails the bench, with the change's copy rebuilt from the
-faulted RTL), and ``make eco-checks`` there ran the project's own checks (result below). The
+faulted RTL), and ``make eco-checks`` there passed the project's own checks in 29 minutes: both
+proofs EQUIVALENT, the proof against release 1.2's netlist failing on exactly the 17 changed
+registers, the slack through the changed nets, the checks' faults, the change's record, the
+abstract the same as release 1.2's, four-state simulation, chain flush (24 chains), layout
+figures, the statement of work's report, the Liberty checks at SS, TT and FF (faster by at most
+0.09, 0.00 and 0.00 ps, slower by at most 0.99, 0.58 and 0.61 ps), the SDC views' timing (132
+group sides within 0.00 ps), the hold buffers by class and the spare check. The report rewrote
+doc/report.rst with one line changed: it names 0d4515c as the last commit that changed the flow's
+inputs, where the file of 4702345 names 3ef6546; commit 2fd3102 carries the rewritten file. The
 release run is being made again from a new clean clone of 4702345; until its result is recorded
 here, release 1.3 has no release run that ended in SIGNOFF PASS.
 
