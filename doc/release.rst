@@ -167,8 +167,10 @@ commit 4702345 with an empty ``build/``, rebuilt release 1.2's layout and releas
 layout byte for byte and passed 31 checks with the release bars, the record check's 17 figures
 equal to run 5's, but ended in ``SIGNOFF FAIL`` on ``faults``, which could not copy the project
 because the machine's disk was full. With the disk freed, ``faults`` alone passed 3 of 3 in the
-same clone. The release run is being made again; until it ends in SIGNOFF PASS, release 1.3 has
-no passing release run (run record Whole sign-off runs, section Release 1.3).
+same clone. The release run made again from a new clean clone of 4702345 rebuilt both layouts
+byte for byte and ended in ``SIGNOFF PASS gonbad_adr_cr1: 32 passed; not applicable: antenna,
+levels``, the sign-off taking 80 minutes and the machine's memory in use peaking at 26.0 GB (run
+record Whole sign-off runs, section Release 1.3).
 
 Listed misses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,9 +37,20 @@ figures, the statement of work's report, the Liberty checks at SS, TT and FF (fa
 0.09, 0.00 and 0.00 ps, slower by at most 0.99, 0.58 and 0.61 ps), the SDC views' timing (132
 group sides within 0.00 ps), the hold buffers by class and the spare check. The report rewrote
 doc/report.rst with one line changed: it names 0d4515c as the last commit that changed the flow's
-inputs, where the file of 4702345 names 3ef6546; commit 2fd3102 carries the rewritten file. The
-release run is being made again from a new clean clone of 4702345; until its result is recorded
-here, release 1.3 has no release run that ended in SIGNOFF PASS.
+inputs, where the file of 4702345 names 3ef6546; commit 2fd3102 carries the rewritten file. 
+
+The release run was then made again, the same way, from a new clean clone of 4702345 next to
+this one with an empty ``build/``. It rebuilt release 1.2's and release 1.3's DEF and netlist
+byte for byte (the first release run's and run 5's), built the views in 8 minutes from the
+start, and the sign-off command, 80 minutes, ended in::
+
+    SIGNOFF PASS gonbad_adr_cr1: 32 passed; not applicable: antenna, levels
+
+with ``frozen`` (16 items), ``rebuilt`` (10 views), ``faults`` (3 planted faults caught) and
+``record`` (17 figures equal to runs/signoff.csv) among the checks passed. The machine's memory
+in use peaked at 26.0 GB, the largest process at 15.0 GB, with the first clone's own checks
+beside it for its first half hour. The target then ran the project's own checks (``make eco-checks``); their result is
+recorded below when they end.
 
 Run 5, the closing run of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
