@@ -169,8 +169,9 @@ equal to run 5's, but ended in ``SIGNOFF FAIL`` on ``faults``, which could not c
 because the machine's disk was full. With the disk freed, ``faults`` alone passed 3 of 3 in the
 same clone. The release run made again from a new clean clone of 4702345 rebuilt both layouts
 byte for byte and ended in ``SIGNOFF PASS gonbad_adr_cr1: 32 passed; not applicable: antenna,
-levels``, the sign-off taking 80 minutes and the machine's memory in use peaking at 26.0 GB (run
-record Whole sign-off runs, section Release 1.3).
+levels``, the sign-off taking 80 minutes and the machine's memory in use peaking at 26.0 GB, and
+the project's own checks passed; the whole target took 1 hour 55 minutes (run record Whole
+sign-off runs, section Release 1.3).
 
 Listed misses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,8 +49,14 @@ start, and the sign-off command, 80 minutes, ended in::
 with ``frozen`` (16 items), ``rebuilt`` (10 views), ``faults`` (3 planted faults caught) and
 ``record`` (17 figures equal to runs/signoff.csv) among the checks passed. The machine's memory
 in use peaked at 26.0 GB, the largest process at 15.0 GB, with the first clone's own checks
-beside it for its first half hour. The target then ran the project's own checks (``make eco-checks``); their result is
-recorded below when they end.
+beside it for its first half hour. The target then ran the project's own checks (``make eco-checks``), which passed: both
+proofs EQUIVALENT, the proof against release 1.2's netlist failing on exactly the 17 changed
+registers, the slack through the changed nets, the checks' faults, the change's record, the
+abstract the same as release 1.2's, four-state simulation, chain flush, layout figures, the
+statement of work's report, the Liberty checks at SS, TT and FF, the SDC views' timing (132
+group sides within 0.00 ps), the hold buffers by class and the spare check. The report rewrote
+doc/report.rst with the one line that names the last commit of the flow's inputs (0d4515c, as
+commit 2fd3102 has it). The whole target took 1 hour 55 minutes.
 
 Run 5, the closing run of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,9 +29,9 @@ M3, V3 and M4. Whole sign-off run 5 on that layout, with the change's configurat
 applicable: antenna, levels, record` (runs/signoff.rst). The release commit is 4702345: `make
 signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with an empty `build/` rebuilt
 release 1.2's and release 1.3's layouts byte for byte and ended in `SIGNOFF PASS gonbad_adr_cr1:
-32 passed; not applicable: antenna, levels` (the second release run; the first had failed only
-on `faults`, which could not copy the project on a full disk; runs/signoff.rst, Release run of
-release 1.3).
+32 passed; not applicable: antenna, levels`, with every own check passing, in 1 hour 55 minutes
+on this machine (the second release run; the first had failed only on `faults`, which could not
+copy the project on a full disk; runs/signoff.rst, Release run of release 1.3).
 What changed since release 1.2:
 
 - Change request CR-1 in the specification, the reference model and the testbench (two more
