@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/gonbad_adr.toml
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff base-signoff ci clean \
+.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean \
   chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers \
   view-timing view-timing-fault \
   power-table spare-check spare-check-fault spare-check-fault-input spare-check-fault-island spare-check-fault-used
@@ -17,7 +17,6 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-include eco/eco.mk
 include tools/spares.mk
 
 # reference model and its cases
@@ -240,9 +239,10 @@ SPARE_ISLANDS ?= $(shell sed -n 's/.*spare cells: \([0-9]*\) islands of [0-9]* c
 SPARE_CHAINS ?= $(firstword $(wildcard $(FINAL_DIR)/scan_chains.txt) $(FLOW_RESULTS)/scan_chains.txt)
 # bar of the plan, section "Spare cells", subsection "Distance"
 SPARE_MAX_DISTANCE = 25
-# spares used by a change in metal, as MASTER:COUNT; none on release 1.2's layout (eco/eco.mk
-# gives the change's list)
+# spares used by a change in metal, as MASTER:COUNT, and the prefix that such a change gives them;
+# none on a layout of the flow
 SPARE_USED ?=
+ECO_PREFIX ?= eco_
 SPARE_CHECK_ARGUMENTS = --chains $(SPARE_CHAINS) --flow-home $(FLOW_HOME) --prefix '$(SPARE_PREFIX)' \
   --used-prefix '$(ECO_PREFIX)' $(addprefix --expect-used ,$(SPARE_USED)) \
   --cells '$(call SPARE_SETTING,SPARE_CELLS)' --tie-cell '$(call SPARE_SETTING,SPARE_TIE_CELL)' \
@@ -311,29 +311,19 @@ spare-check-fault-used:
 	    || { echo "spare-check-fault-used: the check did not fail for that reason"; exit 1; }; \
 	  echo "spare-check-fault-used: failed as expected"
 
-# the equivalence check of the layout's netlist; the change in metal proves its netlist in two
-# steps (eco-equiv)
-CHECKS_EQUIV ?= equiv
-
-checks: four-state $(CHECKS_EQUIV) chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check
+checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars
 SIGNOFF_FLAGS ?=
 
-# Release 1.3 is the change in metal of eco/eco.mk: make signoff runs its sign-off and checks.
-# base-signoff does the same for release 1.2's design and layout.
-signoff: eco-signoff
-
-base-signoff: views
+signoff: views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/gonbad_adr -j 4
 	$(MAKE) checks
 
 test: model-test cases-check lint bench
 
-# Release 1.2's testbench and mutants are those of its release and stay unchanged; the change's
-# copy runs its own (eco-ci).
-ci: model-test cases-check lint synth flow-final flow-check early equiv eco-ci
+ci: model-test cases-check lint bench bench-lanes mutants synth flow-final flow-check early equiv
 
 clean:
 	rm -rf build/*

@@ -78,7 +78,9 @@
       "+test=framing +seed=31",
       "+test=stall +seed=41",
       "+test=stream_reset +seed=51",
-      "+test=domain_reset +seed=61"
+      "+test=domain_reset +seed=61",
+      "+test=enable_reset +seed=71",
+      "+test=error_count +seed=81"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,7 +75,7 @@ module adr_ahb (
   // registers
   always_ff @(posedge hclk) begin
     if (rst) begin
-      ctrl_enable <= 1'b1;
+      ctrl_enable <= 1'b0;
     end else if (write_en && word == WORD_CTRL) begin
       ctrl_enable <= ahb_hwdata[0];
     end

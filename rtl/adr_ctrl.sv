@@ -94,11 +94,11 @@ module adr_ctrl (
     end
   end
 
-  // status
+  // status: the framing-error count saturates at 65,535 until the next core reset
   always_ff @(posedge clk) begin
     if (rst) begin
       error_count <= 16'd0;
-    end else if (frame_error) begin
+    end else if (frame_error && error_count != 16'hffff) begin
       error_count <= error_count + 16'd1;
     end
   end

@@ -1,5 +1,5 @@
-# Release 1.2's design: its RTL, testbench and routed layout (make flow-final). Release 1.3 is its
-# change in metal for change request CR-1, signed off by signoff/gonbad_adr_cr1.toml.
+# The block at 1.35 GHz: the RTL and testbench of the tree, with change request CR-1 in them, and
+# the routed layout of make flow-final.
 include = ["signoff/gonbad_adr.limits.toml", "signoff/power_sources.toml", "signoff/gonbad_adr_common.toml"]
 design = "design.json"
 patience = 3

@@ -1,5 +1,4 @@
-# Gonbad-ADR: the sign-off settings that release 1.2's design (signoff/gonbad_adr.toml) and
-# its change in metal for change request CR-1 (signoff/gonbad_adr_cr1.toml) share: modes,
+# Gonbad-ADR: the sign-off settings that every configuration of the block shares: modes,
 # memories, scan, the cells and ports that the checks allow, and the crossings.
 
 [[mode]]

@@ -324,6 +324,9 @@ module gonbad_adr_tb;
   bit frame_open = 1'b0;
   bit input_held_open = 1'b0;
   bit input_held_closed = 1'b0;
+  bit input_held_reported = 1'b0;
+  longint beats_accepted = 0;
+  longint last_accept_cycle = -1;
   realtime result_valid_time = 0.0;
   int result_valid_rises = 0;
 
@@ -353,6 +356,7 @@ module gonbad_adr_tb;
     job.beats = beats;
     job.tlast_beat = tlast_beat;
     job.error_beat = error_beat;
+    job.every_last = 1'b0;
     job.result = result;
     job.has_alt = 1'b0;
     job.expect_main = '0;
@@ -365,6 +369,14 @@ module gonbad_adr_tb;
     job_count++;
     source_queue.push_back(job);
     return job.id;
+  endfunction
+
+  // one-beat frames, each with tlast on its only beat and so one framing error
+  function automatic int new_error_burst(int index, int count);
+    int id;
+    id = new_job(index, 0, count, -1, -1, 1'b0);
+    source_queue[source_queue.size() - 1].every_last = 1'b1;
+    return id;
   endfunction
 
   function automatic void allow_alternative_pending(int id, int threshold);
@@ -413,8 +425,10 @@ module gonbad_adr_tb;
         pending.push_back(entry);
       end
     end
-    if (source_beat == job.error_beat || (source_cut && source_beat == job.tlast_beat)) framing_errors++;
-    frame_open = source_beat != job.tlast_beat;
+    beats_accepted++;
+    last_accept_cycle = clk_cycle;
+    if (source_beat == job.error_beat || job.every_last || (source_cut && source_beat == job.tlast_beat)) framing_errors++;
+    frame_open = !job.every_last && source_beat != job.tlast_beat;
     source_beat++;
     if (source_beat == job.beats) begin
       job_last_cycle[job.id] = clk_cycle;
@@ -521,8 +535,16 @@ module gonbad_adr_tb;
         end
       end
       if (frame_open && !reset_near && s_axis_tready !== 1'b1) fail("s_axis_tready low while a frame or a discard is in progress");
-      if (input_held_open && s_axis_tready !== 1'b1) fail("s_axis_tready low while the input must stay open");
-      if (input_held_closed && s_axis_tready !== 1'b0) fail("s_axis_tready high while CTRL.enable is 0");
+      // one report for each hold
+      if (!input_held_open && !input_held_closed) input_held_reported = 1'b0;
+      if (input_held_open && s_axis_tready !== 1'b1 && !input_held_reported) begin
+        input_held_reported = 1'b1;
+        fail("s_axis_tready low while the input must stay open");
+      end
+      if (input_held_closed && s_axis_tready !== 1'b0 && !input_held_reported) begin
+        input_held_reported = 1'b1;
+        fail("s_axis_tready high while CTRL.enable is 0");
+      end
       if (m_axis_tvalid === 1'b1 && !m_previous_valid) begin
         result_valid_time = $realtime - clk_period;
         result_valid_rises++;
@@ -557,7 +579,7 @@ module gonbad_adr_tb;
       if (source_queue.size() != 0 && !(source_beat == 0 && source_hold) && rng_source.percent(source_valid_percent)) begin
         s_axis_tvalid = 1'b1;
         s_axis_tdata = beat_data(source_queue[0], source_beat);
-        s_axis_tlast = source_beat == source_queue[0].tlast_beat;
+        s_axis_tlast = source_queue[0].every_last || source_beat == source_queue[0].tlast_beat;
       end else begin
         s_axis_tvalid = 1'b0;
         s_axis_tdata = rng_source.word128();
@@ -806,6 +828,27 @@ module gonbad_adr_tb;
     wait_config_done("enable write");
   endtask
 
+  // CTRL.enable written 1 opens a free input within 10 clk and 4 hclk cycles of the write
+  task automatic enable_input(string what);
+    realtime write_time;
+    bus_write(ADDR_CTRL, 32'h1);
+    ctrl_value = 32'h1;
+    write_time = bus_done_time;
+    while (s_axis_tready !== 1'b1 && $realtime < write_time + 11 * clk_period + 4 * hclk_period) @(posedge clk);
+    if (s_axis_tready !== 1'b1) fail($sformatf("%s: the input does not open within 10 clk and 4 hclk cycles of CTRL.enable written to 1", what));
+    wait_config_done(what);
+  endtask
+
+  // input closed for a number of cycles, with no beat taken of any that is offered
+  task automatic hold_closed(int cycles, string what);
+    longint beats_before;
+    beats_before = beats_accepted;
+    input_held_closed = 1'b1;
+    repeat (cycles) @(posedge clk);
+    input_held_closed = 1'b0;
+    if (beats_accepted != beats_before) fail($sformatf("%s: %0d beats taken with CTRL.enable at 0", what, beats_accepted - beats_before));
+  endtask
+
   // FRAMES and LAST polled to their new words, each read old or new when strict
   logic [31:0] frames_known = '0;
   logic [31:0] last_known = '0;
@@ -827,8 +870,11 @@ module gonbad_adr_tb;
     last_known = last_new;
   endtask
 
+  // the error count stops at its top, the result count wraps
   function automatic logic [31:0] frames_word();
-    return {16'(framing_errors), 16'(results_since_reset)};
+    int counted;
+    counted = framing_errors > ERROR_COUNT_MAX ? ERROR_COUNT_MAX : framing_errors;
+    return {16'(counted), 16'(results_since_reset)};
   endfunction
 
   // waits with limits in clk cycles
@@ -902,7 +948,7 @@ module gonbad_adr_tb;
   endtask
 
   // both resets from the start, from any state
-  task automatic start_up(bit minimum);
+  task automatic start_resets(bit minimum);
     realtime core_length;
     realtime fabric_length;
     #0.1;
@@ -923,12 +969,26 @@ module gonbad_adr_tb;
     join
     ctrl_value = CTRL_RESET;
     thresh_value = THRESH_RESET;
+  endtask
+
+  // defaults after the start, then enable written 1 unless the test does it
+  task automatic start_checks(bit enable);
     settle("start", 1'b1);
+    bus_expect(ADDR_CTRL, CTRL_RESET, "start");
+    bus_expect(ADDR_THRESH, THRESH_RESET, "start");
     bus_expect(ADDR_FRAMES, 32'h0, "start");
     bus_expect(ADDR_LAST, 32'h0, "start");
     frames_known = 32'h0;
     last_known = 32'h0;
-    wait_input_ready(1'b1, 200, "start");
+    if (enable) begin
+      hold_closed(40, "start");
+      enable_input("start");
+    end
+  endtask
+
+  task automatic start_up(bit minimum, bit enable = 1'b1);
+    start_resets(minimum);
+    start_checks(enable);
   endtask
 
   function automatic int pick_case(bit textured, int avoid = -1);
@@ -1003,6 +1063,8 @@ module gonbad_adr_tb;
         "stall": test_stall();
         "stream_reset": test_stream_reset();
         "domain_reset": test_domain_reset();
+        "enable_reset": test_enable_reset();
+        "error_count": test_error_count();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end

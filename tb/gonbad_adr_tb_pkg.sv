@@ -13,10 +13,13 @@ package gonbad_adr_tb_pkg;
   localparam logic [11:0] ADDR_LAST = 12'h014;
 
   localparam logic [31:0] ID_VALUE = 32'h4741_4452;
-  localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0000;
   localparam logic [31:0] THRESH_RESET = 32'h0000_0010;
   localparam logic [31:0] CTRL_MASK = 32'h0000_0001;
   localparam logic [31:0] THRESH_MASK = 32'h0000_00FF;
+
+  // FRAMES[31:16] holds at this count until the next core reset
+  localparam int ERROR_COUNT_MAX = 65535;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
@@ -58,6 +61,7 @@ package gonbad_adr_tb_pkg;
     int beats;
     int tlast_beat;
     int error_beat;
+    bit every_last;
     bit result;
     result_t expect_main;
     bit has_alt;
