@@ -1,6 +1,6 @@
 # gonbad_adr: every result is rebuilt from the committed files by these targets
 LANES ?= 8
-SIGNOFF_CONFIG = signoff/gonbad_adr.toml
+SIGNOFF_CONFIG = signoff/gonbad_adr_1500.toml
 # The design's files; DESIGN_JSON names another list, as the change in metal does for its copy
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
@@ -221,7 +221,7 @@ hold-buffers:
 
 # power by class and unit, from the power check of a sign-off run on the layout in FINAL_DIR
 POWER_SIGNOFF ?= build/signoff/gonbad_adr
-POWER_LIMITS ?= signoff/gonbad_adr.limits.toml
+POWER_LIMITS ?= signoff/gonbad_adr_1500.limits.toml
 POWER_RST ?= $(CHECKS_DIR)/power_table.rst
 
 power-table:

@@ -1,5 +1,6 @@
-# core clock
-create_clock -name clk -period 740.7 [get_ports clk]
+# core clock: 1.5 GHz, the speed grade of release 2.0 (release 1.3 and earlier: 740.7 ps)
+set core_period 666.7
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -61,12 +62,12 @@ set_output_delay {*}$fabric -min 0 $bus_out
 # resets
 # rst_n is asserted at any time and released through the core reset synchroniser. Its assertion must
 # reach the synchroniser within one core period, which the minimum reset length counts on.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # no hold check on the asynchronous core reset
 set_false_path -hold -from [get_ports rst_n]
 # hresetn is asserted at any time and released through the fabric reset synchroniser. It gets the same
 # bound as rst_n, one core period, so that both minimum reset lengths rest on the same figure.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports hresetn]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports hresetn]
 # no hold check on the asynchronous fabric reset
 set_false_path -hold -from [get_ports hresetn]
 
@@ -76,20 +77,20 @@ set_false_path -hold -from [get_ports hresetn]
 # of each chain, so that no chain end is left untimed; before that the ports reach nothing.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
     # bound on the scan inputs, idle in this mode
-    set_max_delay -ignore_clock_latency 740.7 -from [get_ports {scan_in[*]}]
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_in[*]}]
     # no hold check on the idle scan inputs
     set_false_path -hold -from [get_ports {scan_in[*]}]
     # bound on the scan outputs, which nobody reads in this mode
-    set_max_delay -ignore_clock_latency 740.7 -to [get_ports {scan_out[*]}]
+    set_max_delay -ignore_clock_latency $core_period -to [get_ports {scan_out[*]}]
 }
 
 # clock crossings
 # clk and hclk are asynchronous. Every path from clk to hclk ends at the first flip-flop of a synchroniser or
 # at the capture of a word held stable while its request crosses (at least two hclk periods), so one core
 # period bounds it and keeps each held word ahead of its request.
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
 # The same holds from hclk to clk, where the capture comes at least two core periods after the request.
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
 # no hold check between asynchronous clocks, clk to hclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # no hold check between asynchronous clocks, hclk to clk

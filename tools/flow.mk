@@ -125,7 +125,7 @@ flow-figures:
 	  --report $(FLOW_REPORTS)/congestion.rpt --png $(FLOW_REPORTS)/5_1_grt_congestion.png
 
 flow-early:
-	signoff run signoff/gonbad_adr.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff_early
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
