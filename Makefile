@@ -203,6 +203,56 @@ pin-table:
 	python3 scripts/pin_table.py --lef views/gonbad_adr.lef --source views/gonbad_adr.lef > $(CHECKS_DIR)/pins.rst
 	mv $(CHECKS_DIR)/pins.rst doc/pins.rst
 
+# Release 2.0 replaces release 1.3 in place: the same outline and every pin in the same place.
+# views/release_1.3_pins.txt is the pin list of release 1.3's abstract (macro, size, origin, and
+# each pin's direction, use, layers and rectangles). pin-list writes it again from
+# views/gonbad_adr.lef, for the record, and only while that file is still release 1.3's, as at the
+# release commit; pin-check compares the abstract in VIEWS_DIR with it.
+PIN_LIST = views/release_1.3_pins.txt
+PIN_LIST_RELEASE = 4702345
+
+.PHONY: pin-list pin-check pin-check-fault
+
+pin-list:
+	git show $(PIN_LIST_RELEASE):views/gonbad_adr.lef | cmp -s - views/gonbad_adr.lef \
+	  || { echo "views/gonbad_adr.lef is not release 1.3's abstract of commit $(PIN_LIST_RELEASE)"; exit 1; }
+	python3 scripts/pin_list.py write --lef views/gonbad_adr.lef --output $(PIN_LIST) \
+	  --source "release 1.3's abstract as at release commit $(PIN_LIST_RELEASE), by make pin-list"
+
+pin-check:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/pin_list.py compare --lef $(VIEWS_DIR)/gonbad_adr.lef --list $(PIN_LIST) \
+	  --output $(CHECKS_DIR)/pin_list.txt > $(CHECKS_DIR)/pin_check.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/pin_check.txt; exit $$status
+
+# The same check on a copy of the abstract in which the rectangle of one pin on a vertical layer
+# is moved along its edge by one track of that layer, the x pitch of the platform's tracks. It
+# must fail on that pin alone, as moved by that pitch.
+PIN_CHECK_FAULT_PIN ?= clk
+PIN_CHECK_FAULT_LAYER ?= M5
+PIN_CHECK_FAULT_DIR = $(CHECKS_DIR)/pin_check_fault
+
+pin-check-fault:
+	mkdir -p $(PIN_CHECK_FAULT_DIR)
+	pitch=$$(awk -v layer=$(PIN_CHECK_FAULT_LAYER) '$$1 == "make_tracks" && $$2 == layer \
+	  { for (i = 3; i < NF; i++) if ($$i == "-x_pitch") print $$(i + 1) + 0; exit }' \
+	  $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl); \
+	  test -n "$$pitch" || { echo "no x pitch of $(PIN_CHECK_FAULT_LAYER) in the platform's tracks"; exit 1; }; \
+	  awk -v pin='$(PIN_CHECK_FAULT_PIN)' -v layer=$(PIN_CHECK_FAULT_LAYER) -v step=$$pitch \
+	    '$$1 == "PIN" { inside = $$2 == pin } $$1 == "END" && $$2 == pin { inside = 0 } \
+	    inside && $$1 == "LAYER" { right = $$2 == layer } \
+	    inside && $$1 == "RECT" { if (!right) exit 2; $$2 = sprintf("%.3f", $$2 + step); $$4 = sprintf("%.3f", $$4 + step); count++ } \
+	    { print } END { exit count != 1 }' $(VIEWS_DIR)/gonbad_adr.lef > $(PIN_CHECK_FAULT_DIR)/gonbad_adr.lef \
+	    || { echo "pin $(PIN_CHECK_FAULT_PIN) has not one rectangle, on $(PIN_CHECK_FAULT_LAYER), in the abstract"; exit 1; }; \
+	  reason="pin $(PIN_CHECK_FAULT_PIN) moved by x $$pitch y 0:"; \
+	  python3 scripts/pin_list.py compare --lef $(PIN_CHECK_FAULT_DIR)/gonbad_adr.lef --list $(PIN_LIST) \
+	    > $(PIN_CHECK_FAULT_DIR).txt; \
+	  status=$$?; cat $(PIN_CHECK_FAULT_DIR).txt; \
+	  echo "fault: pin $(PIN_CHECK_FAULT_PIN) moved by one $(PIN_CHECK_FAULT_LAYER) track, expected exit 1, one difference and: $$reason"; \
+	  [ $$status -eq 1 ] && grep -qF "$$reason" $(PIN_CHECK_FAULT_DIR).txt && grep -q '; 1 difference$$' $(PIN_CHECK_FAULT_DIR).txt \
+	    || { echo "pin-check-fault: the check did not fail for that reason"; exit 1; }; \
+	  echo "pin-check-fault: failed as expected"
+
 # committed copies of the small hand-off views
 VIEW_FILES = gonbad_adr.lef $(foreach corner,slow typical fast,gonbad_adr_$(corner).lib \
   gonbad_adr_func_$(corner).sdc gonbad_adr_shift_$(corner).sdc)
@@ -311,7 +361,7 @@ spare-check-fault-used:
 	    || { echo "spare-check-fault-used: the check did not fail for that reason"; exit 1; }; \
 	  echo "spare-check-fault-used: failed as expected"
 
-checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check
+checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check pin-check
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars
