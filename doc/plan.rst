@@ -14,8 +14,9 @@ The block ``gonbad_adr`` is one flat hard macro in ASAP7 with 19 SRAM macros. Th
 work sizes it at about 82,000 cells, and synthesis at 8 lanes gives 82,450 cells. The layout
 figures in this plan, from the routed layout of section Layout results with its 113,431 standard
 cells, come from layouts made at 11 lanes and have not been repeated at 8. The core clock
-``clk`` runs at 1.35 GHz (740.7 ps) and the fabric clock ``hclk`` at 400 MHz, asynchronous to
-it. The behaviour at the ports and registers, with the arithmetic of each step, is defined in
+``clk`` runs at 1.5 GHz (666.7 ps) from release 2.0 on, and ran at 1.35 GHz (740.7 ps) in
+releases 1.0 to 1.3 (section Speed grade 1.5 GHz); the fabric clock ``hclk`` runs at 400 MHz,
+asynchronous to it. The behaviour at the ports and registers, with the arithmetic of each step, is defined in
 the Gonbad-ADR interface specification. This plan describes how the block is built.
 
 Parameter ``LANES`` sets the number of correlator lanes. It is 8, the lane count whose synthesis
@@ -1240,6 +1241,240 @@ Checks
 * ``make spare-check`` expects the fourteen used spares by kind; ``make eco-slack`` as above.
 * ``make eco-record`` writes the changed nets' wire by layer and the GDS layers whose masks differ
   from release 1.2's (``scripts/gds_layers.py``), and draws the changed nets.
+
+Speed grade 1.5 GHz
+-------------------
+
+Release 2.0 is the block closed again with its core clock at 1.5 GHz (666.7 ps) at SS, 0.63 V,
+100 C with OCV, as a drop-in replacement for release 1.3: the same outline (die 311.472 x 222.480
+um), the same pins in the same places, the same register map and function (release 1.3's, change
+request CR-1 included), the fabric clock at 400 MHz and scan shift at 200 MHz on 24 balanced
+chains, hold at every corner. The port budgets stay in picoseconds (frame stream 333 ps in and
+out, pass-through 407 ps, result stream 296 ps, AHB-Lite 1.25 and 1.1 ns): the neighbours' launch
+and wire delays do not shrink with this block's clock. Its limits are the speed grade's limits
+(``signoff/gonbad_adr_1500.limits.toml``, configuration ``signoff/gonbad_adr_1500.toml``), which
+differ from the 1.35 GHz block's only in the period, the SRAM power estimates scaled with the
+clock (4.444 mW a frame bank, 1.667 mW the template bank and each period buffer) and the
+standard cells' power bar, 43.3 mW (39.0 mW scaled with the clock: the energy per cycle may not
+grow). The targets of release 2.0 are those of the statement of work at that clock, with the
+margins that releases 1.0 to 1.3 kept: setup at least +10 ps at SS in functional mode, hold at
+least +5 ps at every corner.
+
+The constraints carry the period as one variable, ``core_period``, which also sets the
+one-period bounds on the resets, the idle scan ports and the clock crossings (section
+Constraints).
+
+Release 1.3 at 666.7 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layout (``make eco-final`` at its release commit 4702345), re-timed with the
+functional constraints at 666.7 ps on the flow's extraction, gives the classes below at SS
+(``scripts/speed_paths.tcl``, every endpoint's worst path down to +150 ps, and
+``scripts/speed_classes.py``, which classes each path by the units of its start and end and
+fails on a path that fits no class). Hold and scan shift do not depend on the core period; they
+are given from the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ps)
+     - Total negative slack (ps)
+     - Worst path
+   * - Column projection
+     - 313
+     - -59.2
+     - -7,276.2
+     - bank read register to ``u_colproj.quad_sum``
+   * - Lane accumulators
+     - 246
+     - -58.0
+     - -4,753.7
+     - ``inc_f`` to ``sum_f`` in lane 1
+   * - Period estimator
+     - 388
+     - -56.8
+     - -11,104.5
+     - period buffer read to the deviation register
+   * - Bank read to network to lanes
+     - 419
+     - -56.5
+     - -9,016.7
+     - ``u_network.lane_pix`` to ``prod_tf`` in lane 6
+   * - Template operand fan-out
+     - 69
+     - -52.9
+     - -1,717.7
+     - ``u_network.lane_tmpl`` to the lanes' products
+   * - Difference unit
+     - 377
+     - -50.7
+     - -4,927.0
+     - ``quad_sum`` to ``block_ring``
+   * - Frame input (row sums behind the input ports)
+     - 356
+     - -48.0
+     - -4,495.8
+     - ``s_axis_tvalid`` and ``s_axis_tdata`` to ``u_ingest``
+   * - Score unit
+     - 61
+     - -41.5
+     - -843.7
+     - multiplier stages in ``u_score``
+   * - Control
+     - 2
+     - -34.8
+     - -66.4
+     - ``u_ingest.frame_error`` to ``u_ctrl.error_count``
+   * - Fabric crossing
+     - 7
+     - -3.6
+     - -15.4
+     - core reset register to ``u_cdc.cfg_thresh`` (one-period bound)
+   * - Pass-through
+     - 0
+     - +9.6
+     - 0
+     - stage 1 to stage 2
+   * - Result stream
+     - 0
+     - +66.1
+     - 0
+     -
+   * - Lane sums to the score unit
+     - 0
+     - over +150
+     - 0
+     -
+   * - Scan shift (setup at SS)
+     - 0
+     - +2,249.0
+     - 0
+     -
+   * - Hold at FF (functional, shift)
+     - 0
+     - +7.3, +10.1
+     - 0
+     - at TT +13.0, at SS +21.1 (functional)
+
+Release 1.3's cells were sized and its repairs stopped at 740.7 ps and the flow's margin, so
+nearly every class stands 40 to 60 ps short: the paths were built for the slower clock, not
+blocked by their structure. The first fix is therefore the flow itself: synthesis reads the
+constraints and maps for the clock, and placement, the tree step and the repairs aim at 666.7
+ps. The flow run on release 1.3's RTL with the constraints at 666.7 ps (clean build, 4 threads)
+left 29 endpoints failing, worst -21.3 ps: the frame input 16 (-21.3 ps, every one from
+``s_axis_tdata`` to ``u_ingest.sum1_quad``), lane accumulators 4 (-19.5 ps, ``acc_f`` to
+``sum_f``), difference unit 8 (-17.0 ps, the block ring) and score unit 1 (-2.6 ps); the rest met
+with at least +1.3 ps.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+Frame input. The four-pixel row sums stood between the input ports and their registers: the
+frame stream's input delay of 333 ps, counted from the registers' mean clock arrival, leaves
+666.7 - 333 - 25 = 308.7 ps (382.7 at 1.35 GHz) for the buffer at the north pin, the wire to
+the ingest unit, three levels of 8- to 10-bit adders and the enable. No sizing or Vt makes up
+the 74 ps that the faster clock takes away. Fix in the RTL: the sums start from the beat as
+registered for the bank write (``bank_wr_data``, which every accepted beat loads), one cycle
+after the port. A stage ``sum0`` carries the beat's valid, first, last, end and row flags beside
+it. Cost: one cycle per frame (the frame's end reaches the sequencer one cycle later), 12
+flip-flops, no change in function. The adder tree now runs from a register to a register, and
+the only logic between the frame ports and a register is the write enable.
+
+Control. The framing-error pulse is registered in the ingest unit at the north and counted in
+the sequencer at the south; the path crossed the block and the 16-bit compare of the saturating
+count (change request CR-1) in one cycle. Fix in the RTL: the sequencer registers the pulse
+first (``error_seen``), and the count and the status event follow it one cycle later together,
+so that the status word sent with the event holds the new count, as before. Cost: one
+flip-flop, one cycle of status latency, which software cannot see (the status word crosses to
+the fabric clock through the handshake, tens of core cycles).
+
+Lane accumulators. Each lane's accumulators keep their one-cycle recurrence
+(``acc <= first ? inc : acc + inc``), as the statement of work asks: an 18-bit and a 27-bit
+adder with a select, whose structure synthesis chooses for the clock. No multicycle or false
+path is declared on them or anywhere inside one clock. The misses of the rebuilt flow were on
+the copy of the sum into ``sum_f`` at the lane's last cycle, which the score unit reads: a
+register pulled towards the score unit by its load. With the other fixes in, the flow's
+placement keeps it near the lane (next section). Should it not, the next fix is to load
+``sum_f`` from the registered accumulator one cycle later, with the score unit's valid
+delayed to match.
+
+Difference unit, score unit, column projection, period estimator, bank read to network to
+lanes, template operand fan-out. Their structure meets 666.7 ps once synthesized and repaired
+for it; their misses in the rebuilt flow of release 1.3's RTL were within 17 ps and moved from
+run to run with the placement. No RTL change; the repairs may use SLVT up to the cap
+(section Threshold voltage).
+
+Pass-through. The bus keeps exactly two register stages: stage 1 at the west pins and stage 2
+at the east pins (section Pass-through corridor). The hop from stage 1 to stage 2 crosses the
+die, about 300 um, in one cycle on M4 and M6 with its repeaters in the corridor's rows. At SS
+the wire and its repeaters take most of the cycle: at 666.7 ps release 1.3's hop had +9.6 ps,
+with the west branch clocking stage 1 25 ps early (section Core clock). The ports keep their
+budgets: ``pt_in`` to stage 1 and stage 2 to ``pt_out`` have 666.7 - 407 - 25 = 234.7 ps each
+for a port buffer and the register. No change to the bus; the rebuilt flow repairs the hop for
+666.7 ps.
+
+Result stream, fabric crossing, scan shift. The result stream's registers drive the south pins
+directly and kept +66.1 ps. The crossing's one-period bounds shrink with the period, and its
+one miss (-3.6 ps, the core reset register to the held configuration word) is a repair within
+the flow. Scan shift keeps its 5 ns period and the chains of release 1.3.
+
+Hold at FF. Hold does not depend on the period. The new registers are flip-flops of the core
+clock like their neighbours, in scan chains, and get hold repair at every corner with the flow's
+margin of 5 ps (``HOLD_SLACK_MARGIN``).
+
+Clock gating. The new ``sum0`` flags hold between beats: they load on the beat's write enable,
+in the ingest unit, whose clock gate follows ``accept_en`` and the unit's busy level (section
+Clock gates); the busy level now includes ``sum0_valid``, so the gate stays open until the last
+sum has left. ``error_seen`` holds nothing (it loads every cycle) and stands in the sequencer,
+which is clocked freely, as before.
+
+Budget at 1.5 GHz
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Goal
+     - Release 2.0 (estimate or first layout)
+   * - Frame cycles at 8 lanes
+     - at most 46,192
+     - 44,028 (one more than release 1.3's 44,027; locked testbench, workload run)
+   * - Cells of the synthesized netlist
+     - about 82,000
+     - 80,860 (release 1.3's change: 78,551)
+   * - Standard cells' power at TT on the workload
+     - at most 43.3 mW
+     - release 1.3's 36.67 mW scaled with the clock gives 40.7 mW, before the larger cells
+       of the faster repair
+   * - Static IR drop
+     - within 3% per rail
+     - release 1.3's 1.68% (VDD) and 1.94% (VSS) at 178.1 mW, about 11% more current at
+       1.5 GHz: about 1.9% and 2.2%
+   * - SLVT share
+     - at most 25%
+     - release 1.3 8.3%; the first layout at 666.7 ps 10.9%
+
+Checks that prove the changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The locked testbench passes unchanged on the changed RTL (``make bench``: 16 of 16 items, and
+  ``make bench-lanes`` at 5 and 11 lanes); its error-count run shows the count and the status
+  word after the delayed pulse.
+- Coverage and mutants on the changed RTL (``make mutants``), and the three planted faults of
+  the sign-off, whose lines the changes do not move, are caught again in the whole run.
+- Equivalence of the routed netlist with the RTL (``make equiv``) and the sign-off's ``equiv``
+  and ``rtl`` checks.
+- Timing by class before and after (``scripts/speed_paths.tcl``, ``scripts/speed_classes.py``),
+  placed timing at SS within 5% of the period before the tree, and the whole sign-off with the
+  speed grade's configuration.
+- The abstract's pins against release 1.3's pin list (``make pin-check``, part of ``make
+  signoff``, and ``make pin-check-fault``).
+
 
 Layout results
 --------------

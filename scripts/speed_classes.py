@@ -19,8 +19,9 @@ CLASSES = [
     ("fabric crossing", lambda s, e, a, b: "u_cdc" in (s, e)),
     ("pass-through", lambda s, e, a, b: {"u_passthru", "pt_port"} & {s, e}),
     ("result stream", lambda s, e, a, b: {"u_result", "result_port"} & {s, e}),
-    ("frame input", lambda s, e, a, b: "frame_port" in (s, e) or e == "u_ingest"),
-    ("column projection", lambda s, e, a, b: e == "u_colproj"),
+    ("frame input", lambda s, e, a, b: "frame_port" in (s, e) or e == "u_ingest"
+        or s == "u_ingest" and e in ("u_bank", "u_tbank")),
+    ("column projection", lambda s, e, a, b: "u_colproj" in (s, e)),
     ("period estimator", lambda s, e, a, b: {"u_period", "u_pbuf_row", "u_pbuf_col"} & {s, e}),
     ("difference unit", lambda s, e, a, b: "u_diff" in (s, e)),
     ("lane accumulators", lambda s, e, a, b: s == "u_lane" and e == "u_lane"),
@@ -64,7 +65,8 @@ def classify(start, end):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("paths", help="list of scripts/speed_paths.tcl")
-    parser.add_argument("--bar", type=float, default=0.0, help="count paths with slack below this (ps)")
+    parser.add_argument("--bar", type=float, default=0.0,
+                        help="count the paths with slack below this (ps) and sum their slack")
     parser.add_argument("--groups", type=int, default=3, help="register groups shown a class")
     args = parser.parse_args()
     rows = []
@@ -84,22 +86,25 @@ def main():
         sys.exit("%s: no '# worst' line: the list is not complete" % args.paths)
     classes = collections.OrderedDict()
     for slack, start, end in rows:
-        if slack >= args.bar:
-            continue
         entry = classes.setdefault(classify(start, end), {"count": 0, "worst": None, "tns": 0.0,
                                                           "starts": collections.Counter(), "ends": collections.Counter(), "path": None})
-        entry["count"] += 1
-        entry["tns"] += min(slack, 0.0)
         if entry["worst"] is None or slack < entry["worst"]:
             entry["worst"] = slack
             entry["path"] = (start, end)
+        if slack >= args.bar:
+            continue
+        entry["count"] += 1
+        entry["tns"] += slack
         entry["starts"][group(start)] += 1
         entry["ends"][group(end)] += 1
     print("%s (%s)" % (args.paths, worst_line[2:].strip()))
+    print("endpoints below %.1f ps (count, total), worst slack of every listed path" % args.bar)
     print("%-32s %8s %10s %12s" % ("class", "count", "worst ps", "TNS ps"))
     for name, entry in sorted(classes.items(), key=lambda item: item[1]["worst"]):
         print("%-32s %8d %10.1f %12.1f" % (name, entry["count"], entry["worst"], entry["tns"]))
     for name, entry in sorted(classes.items(), key=lambda item: item[1]["worst"]):
+        if not entry["count"]:
+            continue
         print("\n%s: worst path %s -> %s" % (name, *entry["path"]))
         print("  starts: " + "; ".join("%s %d" % item for item in entry["starts"].most_common(args.groups)))
         print("  ends:   " + "; ".join("%s %d" % item for item in entry["ends"].most_common(args.groups)))

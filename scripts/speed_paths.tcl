@@ -10,7 +10,8 @@ set delay $::env(SPEED_DELAY)
 if {$delay ni {max min}} {
   error "speed_paths: SPEED_DELAY must be max or min, not $delay"
 }
-set bar [expr {$::env(SPEED_SLACK_MAX) * 1e-12}]
+# the bar in the user unit of time, ps, as the command takes it
+set bar $::env(SPEED_SLACK_MAX)
 set ends [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 \
   -slack_max $bar -sort_by_slack]
 
