@@ -128,6 +128,33 @@ module adr_ingest (
   end
 
   // row sums
+  // The sums start from the beat as registered for the bank write, one cycle after the port, so
+  // that no adder stands between the frame stream's input delay and a register (plan, section
+  // Speed grade 1.5 GHz, frame input).
+  logic       sum0_valid;
+  logic       sum0_first;
+  logic       sum0_last;
+  logic       sum0_end;
+  logic [7:0] sum0_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum0_valid <= 1'b0;
+      sum0_end <= 1'b0;
+    end else begin
+      sum0_valid <= write_beat;
+      sum0_end <= good_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_beat) begin
+      sum0_first <= (beat[3:0] == 4'd0);
+      sum0_last <= (beat[3:0] == 4'd15);
+      sum0_row <= row;
+    end
+  end
+
   logic       sum1_valid;
   logic       sum1_first;
   logic       sum1_last;
@@ -140,21 +167,21 @@ module adr_ingest (
       sum1_valid <= 1'b0;
       sum1_end <= 1'b0;
     end else begin
-      sum1_valid <= write_beat;
-      sum1_end <= good_end;
+      sum1_valid <= sum0_valid;
+      sum1_end <= sum0_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_beat) begin
-      sum1_first <= (beat[3:0] == 4'd0);
-      sum1_last <= (beat[3:0] == 4'd15);
-      sum1_row <= row;
+    if (sum0_valid) begin
+      sum1_first <= sum0_first;
+      sum1_last <= sum0_last;
+      sum1_row <= sum0_row;
       for (int g = 0; g < 4; g++) begin
-        sum1_quad[g] <= 10'(s_axis_tdata[32*g +: 8])
-                      + 10'(s_axis_tdata[32*g + 8 +: 8])
-                      + 10'(s_axis_tdata[32*g + 16 +: 8])
-                      + 10'(s_axis_tdata[32*g + 24 +: 8]);
+        sum1_quad[g] <= 10'(bank_wr_data[32*g +: 8])
+                      + 10'(bank_wr_data[32*g + 8 +: 8])
+                      + 10'(bank_wr_data[32*g + 16 +: 8])
+                      + 10'(bank_wr_data[32*g + 24 +: 8]);
       end
     end
   end
@@ -375,7 +402,7 @@ module adr_ingest (
   end
 
   assign busy = (state != IDLE) | tready_q | frame_start | frame_error | frame_done
-              | sum1_valid | sum2_valid | pbuf_row_wr_en | sum3_end | sum4_end
+              | sum0_valid | sum1_valid | sum2_valid | pbuf_row_wr_en | sum3_end | sum4_end
               | draining | tbank_wr_en | sq1_valid | sq2_valid | tmpl_complete | mul_run | dt_load;
 
   // assertions hold from the first reset on
