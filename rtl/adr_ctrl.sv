@@ -33,6 +33,7 @@ module adr_ctrl (
   logic        banks_free;
   logic        load_pending;
   logic [15:0] error_count;
+  logic        error_seen;
   logic [31:0] last_result;
 
   // input side: a frame holds the banks from its first beat until its result is loaded
@@ -94,11 +95,22 @@ module adr_ctrl (
     end
   end
 
-  // status: the framing-error count saturates at 65,535 until the next core reset
+  // status: the framing-error count saturates at 65,535 until the next core reset. The error pulse
+  // comes from the frame input across the block and is registered here first; the count and the
+  // status event follow it one cycle later together, so that the status word sent with the event
+  // holds the new count (plan, section Speed grade 1.5 GHz, control).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_seen <= 1'b0;
+    end else begin
+      error_seen <= frame_error;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       error_count <= 16'd0;
-    end else if (frame_error && error_count != 16'hffff) begin
+    end else if (error_seen && error_count != 16'hffff) begin
       error_count <= error_count + 16'd1;
     end
   end
@@ -111,7 +123,7 @@ module adr_ctrl (
     end
   end
 
-  assign status_event = result_load | frame_error;
+  assign status_event = result_load | error_seen;
   assign status_word = {last_result, error_count, frame_number};
 
   // assertions hold from the first reset on
