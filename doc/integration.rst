@@ -180,7 +180,8 @@ enters the west edge, so that the bus continues straight across the block.
 Clocks
 ------
 
-``clk`` is the core clock at 1.35 GHz and ``hclk`` the fabric clock at 400 MHz. The two are
+``clk`` is the core clock at 1.5 GHz (666.7 ps; 1.35 GHz up to release 1.3) and ``hclk`` the
+fabric clock at 400 MHz. The two are
 asynchronous in functional operation, and the block makes all crossings between them itself.
 The frame stream, the result stream and the pass-through bus are on ``clk``, the AHB-Lite slave
 is on ``hclk``. In scan shift both clock pins take the tester clock at 200 MHz, in phase.
@@ -658,8 +659,8 @@ Resets
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are active low,
 asserted asynchronously, and released inside the block through a synchronizer. Each must be held
-low for at least 8 ``clk`` cycles plus 4 ``hclk`` cycles, with both clocks running: 15.9 ns in
-functional operation and 60 ns in scan shift. The two can be asserted and released in any
+low for at least 8 ``clk`` cycles plus 4 ``hclk`` cycles, with both clocks running: 15.4 ns
+(15.9 ns at 1.35 GHz) in functional operation and 60 ns in scan shift. The two can be asserted and released in any
 order.
 
 A core reset alone drops the frame in progress and any result not yet sent, while the fabric

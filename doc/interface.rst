@@ -28,7 +28,8 @@ Ports
      - in
      - 1
      -
-     - Core clock. 740.7 ps in functional operation, 5.0 ns in scan shift.
+     - Core clock. 666.7 ps (1.5 GHz) in functional operation, 5.0 ns in scan shift. Releases
+       1.0 to 1.3 ran at 740.7 ps.
    * - ``rst_n``
      - in
      - 1
@@ -716,7 +717,8 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Each of ``rst_n`` and ``hresetn`` must be held low for at least 8 ``clk`` cycles plus 4 ``hclk``
-cycles, added: 15.9 ns in functional operation and 60 ns in scan shift. Both clocks must run
+cycles, added: 15.4 ns in functional operation at 1.5 GHz (15.9 ns at 1.35 GHz) and 60 ns in
+scan shift. Both clocks must run
 throughout. A shorter reset is outside this specification.
 
 The length is derived from the worst-case progress of the reset through both domains. A signal
@@ -870,3 +872,12 @@ counts, results and every other rule stay as they were.
    * - Requests that meet
      -
      - Rows for a first beat offered after ``hresetn`` and for a framing error at 65,535
+
+Release 2.0, the speed grade of 1.5 GHz, changes no port, register, rule or result of this
+specification: only the core clock, now 666.7 ps in functional operation, and with it the times
+in ns that count ``clk`` cycles, such as the minimum reset length. Inside the block two steps
+take one ``clk`` cycle more, which no rule above states in cycles: the end of a frame's input,
+and so its result, comes one cycle later (44,028 cycles a frame in the testbench's workload
+against 44,027), and after a framing error the count and the status word that carries it are
+sent one cycle later. The bounds in cycles of sections Configuration and Status hold as they
+stand.

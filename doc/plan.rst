@@ -1271,7 +1271,8 @@ Release 1.3's routed layout (``make eco-final`` at its release commit 4702345), 
 functional constraints at 666.7 ps on the flow's extraction, gives the classes below at SS
 (``scripts/speed_paths.tcl``, every endpoint's worst path down to +150 ps, and
 ``scripts/speed_classes.py``, which classes each path by the units of its start and end and
-fails on a path that fits no class). Hold and scan shift do not depend on the core period; they
+fails on a path that fits no class; a path whose launch and capture clocks differ is a fabric
+crossing). Hold and scan shift do not depend on the core period; they
 are given from the same layout.
 
 .. list-table::
@@ -1324,15 +1325,16 @@ are given from the same layout.
      - -843.7
      - multiplier stages in ``u_score``
    * - Control
-     - 2
+     - 9
      - -34.8
-     - -66.4
-     - ``u_ingest.frame_error`` to ``u_ctrl.error_count``
-   * - Fabric crossing
-     - 7
-     - -3.6
-     - -15.4
-     - core reset register to ``u_cdc.cfg_thresh`` (one-period bound)
+     - -81.8
+     - ``u_ingest.frame_error`` to ``u_ctrl.error_count``; also the core reset register to
+       the captured configuration word ``u_cdc.cfg_thresh`` (-3.6 ps), a path inside ``clk``
+   * - Fabric crossing (launch and capture clocks differ)
+     - 0
+     - over +150
+     - 0
+     -
    * - Pass-through
      - 0
      - +9.6
@@ -1381,7 +1383,12 @@ registered for the bank write (``bank_wr_data``, which every accepted beat loads
 after the port. A stage ``sum0`` carries the beat's valid, first, last, end and row flags beside
 it. Cost: one cycle per frame (the frame's end reaches the sequencer one cycle later), 12
 flip-flops, no change in function. The adder tree now runs from a register to a register, and
-the only logic between the frame ports and a register is the write enable.
+the ports' other loads stay as they were: the bank write register, the template buffer (which
+takes two beats of each template row from the port) and the framing state take the beat or its
+valid through their load enables, at +21.2 ps on the first layout at 666.7 ps (design review
+SG-5). Of the 12 new flip-flops, 10 repeat what ``bank_wr_addr`` and ``bank_wr_en`` hold; they
+are kept as flags beside the sums, at the cost of those 10 flip-flops and one more load each on
+the write enable.
 
 Control. The framing-error pulse is registered in the ingest unit at the north and counted in
 the sequencer at the south; the path crossed the block and the 16-bit compare of the saturating
@@ -1413,13 +1420,18 @@ die, about 300 um, in one cycle on M4 and M6 with its repeaters in the corridor'
 the wire and its repeaters take most of the cycle: at 666.7 ps release 1.3's hop had +9.6 ps,
 with the west branch clocking stage 1 25 ps early (section Core clock). The ports keep their
 budgets: ``pt_in`` to stage 1 and stage 2 to ``pt_out`` have 666.7 - 407 - 25 = 234.7 ps each
-for a port buffer and the register. No change to the bus; the rebuilt flow repairs the hop for
+for a port buffer and the register, and ``pt_in`` 25 ps less, 209.7 ps, with stage 1's clock at
+the tree's aim. The tree does not hit its aims exactly: on the first layout at 666.7 ps stage 1
+was 6.9 ps ahead of the registers' mean arrival and stage 2 11.7 ps behind it, since the trim
+step sets its buffers on estimates (design review SG-4); the arrivals of the final layout are
+given with its timing by class (runs, speed grade). No change to the bus; the rebuilt flow repairs the hop for
 666.7 ps.
 
 Result stream, fabric crossing, scan shift. The result stream's registers drive the south pins
-directly and kept +66.1 ps. The crossing's one-period bounds shrink with the period, and its
-one miss (-3.6 ps, the core reset register to the held configuration word) is a repair within
-the flow. Scan shift keeps its 5 ns period and the chains of release 1.3.
+directly and kept +66.1 ps. The crossing's one-period bounds shrink with the period; no path
+between the clocks came within +150 ps. Scan shift keeps its 5 ns period and its 24 balanced
+chains; the flow stitches them again, with the 13 new scan flip-flops, so the chains are not
+release 1.3's (design review SG-6).
 
 Hold at FF. Hold does not depend on the period. The new registers are flip-flops of the core
 clock like their neighbours, in scan chains, and get hold repair at every corner with the flow's
@@ -1555,7 +1567,7 @@ Modes and corners
      - Clocks
      - Settings
    * - ``func``
-     - ``clk`` 740.7 ps, ``hclk`` 2.5 ns, asynchronous
+     - ``clk`` 666.7 ps (740.7 ps up to release 1.3), ``hclk`` 2.5 ns, asynchronous
      - ``scan_en`` held at 0 by case analysis.
    * - ``shift``
      - ``clk`` and ``hclk`` both 5.0 ns, in phase from the tester
@@ -1595,18 +1607,18 @@ time or setup time, the logic, and the wire to the pin.
    * - ``s_axis_*``
      - ``clk``
      - 333 / 333 ps
-     - 740.7 - 333 - 25 = 382.7 ps
-     - 382.7 ps
+     - 666.7 - 333 - 25 = 308.7 ps
+     - 308.7 ps
    * - ``m_axis_*``
      - ``clk``
      - 296 / 296 ps
-     - 740.7 - 296 - 25 = 419.7 ps
-     - 419.7 ps
+     - 666.7 - 296 - 25 = 345.7 ps
+     - 345.7 ps
    * - ``pt_*``
      - ``clk``
      - 407 / 407 ps
-     - 740.7 - 407 - 25 = 308.7 ps
-     - 308.7 ps
+     - 666.7 - 407 - 25 = 234.7 ps
+     - 234.7 ps
    * - ``ahb_*``
      - ``hclk``
      - 1,250 / 1,100 ps
@@ -1618,20 +1630,21 @@ time or setup time, the logic, and the wire to the pin.
      - 2,975 ps on ``clk``, 2,925 ps on ``hclk``
      - the same
 
-The pass-through budget of 308.7 ps on each side is why its two registers stand next to their
-pins. The stream ports are registered next to their pins for the same reason, and the ports'
+The pass-through budget of 234.7 ps on each side (308.7 ps at 1.35 GHz) is why its two
+registers stand next to their pins; stage 1, clocked early (section Core clock), leaves its
+input side less by that aim. The stream ports are registered next to their pins for the same reason, and the ports'
 only logic after the register is the reset gate of ``s_axis_tready`` and ``m_axis_tvalid``.
 
 Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In ``func`` each path between ``clk`` and ``hclk`` has a maximum delay of 740.7 ps without clock
-latency, and no hold check. Each such path ends at the first flip-flop of a synchronizer or at
+In ``func`` each path between ``clk`` and ``hclk`` has a maximum delay of one core period
+(``core_period``, 666.7 ps; 740.7 ps up to release 1.3) without clock latency, and no hold check. Each such path ends at the first flip-flop of a synchronizer or at
 the capture of a held word. A held word is captured at least two destination cycles after its
 request reaches the synchronizer. One core period on each crossing path, the request
 included, keeps the word settled before it is captured.
 
-``rst_n`` and ``hresetn`` get the same bound of 740.7 ps in ``func`` from the pin, with no hold
+``rst_n`` and ``hresetn`` get the same bound of one core period in ``func`` from the pin, with no hold
 check. The derivation of the minimum reset length relies on the assertion reaching the
 synchronizer within one cycle. In ``shift`` the tester holds both resets high and the bound is
 one tester period.

@@ -2,7 +2,8 @@
 """Group the paths of scripts/speed_paths.tcl by the endpoint classes of the plan (section Speed
 grade 1.5 GHz): for each class the count of endpoints, the worst slack and the total negative
 slack, and the register groups (names without bit and instance indices) that its worst paths start
-and end at. A path whose units fit no class is counted under 'other' and named, and the script then
+and end at. A path whose launch and capture clocks differ is a fabric crossing. A path whose units
+fit no class is counted under 'other' and named, and the script then
 exits 1, so that no failing path goes unclassed."""
 import argparse
 import collections
@@ -16,7 +17,7 @@ CONTROL = {"u_ctrl", "u_corrseq", "u_ahb", "u_core_rst_sync", "u_fab_rst_sync", 
            "ahb_port", "reset_port"}
 CLASSES = [
     ("scan ports", lambda s, e, a, b: "scan_port" in (s, e)),
-    ("fabric crossing", lambda s, e, a, b: "u_cdc" in (s, e)),
+    ("fabric crossing", lambda s, e, a, b: a[1] != b[1]),
     ("pass-through", lambda s, e, a, b: {"u_passthru", "pt_port"} & {s, e}),
     ("result stream", lambda s, e, a, b: {"u_result", "result_port"} & {s, e}),
     ("frame input", lambda s, e, a, b: "frame_port" in (s, e) or e == "u_ingest"
@@ -27,11 +28,11 @@ CLASSES = [
     ("lane accumulators", lambda s, e, a, b: s == "u_lane" and e == "u_lane"),
     ("lane sums to the score unit", lambda s, e, a, b: s == "u_lane" and e == "u_score"),
     ("score unit", lambda s, e, a, b: e == "u_score"),
-    ("template operand fan-out", lambda s, e, a, b: (s == "u_tbank" or "lane_tmpl" in a)
+    ("template operand fan-out", lambda s, e, a, b: (s == "u_tbank" or "lane_tmpl" in a[0])
         and e in ("u_lane", "u_network", "u_tbank")),
     ("bank read to network to lanes", lambda s, e, a, b: s in ("u_bank", "u_network")
         and e in ("u_network", "u_lane", "u_bank")),
-    ("control", lambda s, e, a, b: s in CONTROL or e in CONTROL),
+    ("control", lambda s, e, a, b: s in CONTROL or e in CONTROL or "u_cdc" in (s, e)),
 ]
 
 
@@ -55,7 +56,8 @@ def group(pin):
 
 
 def classify(start, end):
-    s, e = unit(start), unit(end)
+    """start and end are (pin, clock) pairs"""
+    s, e = unit(start[0]), unit(end[0])
     for name, rule in CLASSES:
         if rule(s, e, start, end):
             return name
@@ -79,9 +81,9 @@ def main():
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
-            if len(fields) != 3:
+            if len(fields) != 5:
                 sys.exit("%s:%d: unparsed line: %s" % (args.paths, number, line.rstrip()))
-            rows.append((float(fields[0]), fields[1], fields[2]))
+            rows.append((float(fields[0]), (fields[1], fields[3]), (fields[2], fields[4])))
     if worst_line is None:
         sys.exit("%s: no '# worst' line: the list is not complete" % args.paths)
     classes = collections.OrderedDict()
@@ -95,8 +97,8 @@ def main():
             continue
         entry["count"] += 1
         entry["tns"] += slack
-        entry["starts"][group(start)] += 1
-        entry["ends"][group(end)] += 1
+        entry["starts"][group(start[0])] += 1
+        entry["ends"][group(end[0])] += 1
     print("%s (%s)" % (args.paths, worst_line[2:].strip()))
     print("endpoints below %.1f ps (count, total), worst slack of every listed path" % args.bar)
     print("%-32s %8s %10s %12s" % ("class", "count", "worst ps", "TNS ps"))
@@ -105,7 +107,7 @@ def main():
     for name, entry in sorted(classes.items(), key=lambda item: item[1]["worst"]):
         if not entry["count"]:
             continue
-        print("\n%s: worst path %s -> %s" % (name, *entry["path"]))
+        print("\n%s: worst path %s -> %s" % (name, entry["path"][0][0], entry["path"][1][0]))
         print("  starts: " + "; ".join("%s %d" % item for item in entry["starts"].most_common(args.groups)))
         print("  ends:   " + "; ".join("%s %d" % item for item in entry["ends"].most_common(args.groups)))
     if any(name.startswith("other") for name in classes):
