@@ -5,7 +5,8 @@ SIGNOFF_CONFIG = signoff/gonbad_adr_1500.toml
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean \
+.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean speed-timing \
+  speed-timing-fault \
   chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers \
   view-timing view-timing-fault \
   power-table spare-check spare-check-fault spare-check-fault-input spare-check-fault-island spare-check-fault-used
@@ -197,6 +198,38 @@ view-timing-fault:
 	  --mode func --corner TT --out $(VIEW_TIMING_FAULT_DIR) > $(VIEW_TIMING_FAULT_DIR).txt; \
 	  status=$$?; cat $(VIEW_TIMING_FAULT_DIR).txt; exit $$status
 
+# Timing by class (plan, section Speed grade 1.5 GHz): every endpoint's worst path down to a bar
+# on the final layout, at SS for setup in func and at FF for hold in func and shift, grouped by
+# scripts/speed_classes.py, which fails on a path that fits no class.
+SPEED_DIR = $(CHECKS_DIR)/speed
+SPEED_RUNS = func:SS:max:150 func:FF:min:20 shift:FF:min:20
+
+speed-timing:
+	mkdir -p $(SPEED_DIR)
+	for run in $(SPEED_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); name=$$1_$$2_$$3; \
+	  FLOW_HOME=$(FLOW_HOME) LAYOUT_CORNER=$$2 LAYOUT_DEF=$(abspath $(FINAL_DIR))/gonbad_adr.def \
+	    LAYOUT_SPEF=$(abspath $(FINAL_DIR))/gonbad_adr.spef LAYOUT_PARASITICS=spef \
+	    LAYOUT_SDC=$(CURDIR)/constraints/$$1.sdc LAYOUT_WORK=$(abspath $(SPEED_DIR)) SPEED_DELAY=$$3 \
+	    SPEED_SLACK_MAX=$$4 LAYOUT_OUT=$(abspath $(SPEED_DIR))/$$name.txt \
+	    openroad -exit -no_init -threads 3 scripts/speed_paths.tcl > $(SPEED_DIR)/$$name.log 2>&1 \
+	    || { tail -5 $(SPEED_DIR)/$$name.log; exit 1; }; \
+	  python3 scripts/speed_classes.py $(SPEED_DIR)/$$name.txt > $(SPEED_DIR)/$$name.classes.txt; \
+	  status=$$?; cat $(SPEED_DIR)/$$name.classes.txt; [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# The classes of the setup list with one path added whose units fit no class: it must fail.
+speed-timing-fault:
+	mkdir -p $(SPEED_DIR)
+	sed '/^# worst/i -1.0 u_nowhere.from_reg/QN u_nowhere.to_reg/D clk clk' $(SPEED_DIR)/func_SS_max.txt \
+	  > $(SPEED_DIR)/fault.txt
+	python3 scripts/speed_classes.py $(SPEED_DIR)/fault.txt > $(SPEED_DIR)/fault.classes.txt 2>&1; \
+	  status=$$?; grep -F 'other (u_nowhere to u_nowhere)' $(SPEED_DIR)/fault.classes.txt; \
+	  echo "fault: a path from u_nowhere to u_nowhere added, expected exit 1 and that path under other"; \
+	  [ $$status -eq 1 ] && grep -qF 'other (u_nowhere to u_nowhere)' $(SPEED_DIR)/fault.classes.txt \
+	    || { echo "speed-timing-fault: the classes did not fail for that reason"; exit 1; }; \
+	  echo "speed-timing-fault: failed as expected"
+
 # pin table of the integration notes, from the committed abstract
 pin-table:
 	mkdir -p $(CHECKS_DIR)
@@ -361,7 +394,8 @@ spare-check-fault-used:
 	    || { echo "spare-check-fault-used: the check did not fail for that reason"; exit 1; }; \
 	  echo "spare-check-fault-used: failed as expected"
 
-checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check pin-check
+checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check pin-check \
+  speed-timing
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars
