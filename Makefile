@@ -314,10 +314,10 @@ power-table:
 	  status=$$?; cat $(CHECKS_DIR)/power_table.txt; exit $$status
 
 # spare cell islands of the final layout against the settings of flow/config.mk, which the
-# platform's make reads. The island count is that of the flow run's global placement log.
+# platform's make reads. The island count is that of the flow run's clock tree step log.
 SPARE_SETTING = $(shell $(MAKE) --no-print-directory -s -f flow/config.mk --eval 'value: ; @echo $$($(1))' value)
 SPARE_PREFIX = $(call SPARE_SETTING,SPARE_PREFIX)
-SPARE_LOG ?= $(FLOW_WORK)/logs/asap7/gonbad_adr/base/3_3_place_gp.log
+SPARE_LOG ?= $(FLOW_WORK)/logs/asap7/gonbad_adr/base/4_1_cts.log
 SPARE_ISLANDS ?= $(shell sed -n 's/.*spare cells: \([0-9]*\) islands of [0-9]* cells.*/\1/p' $(SPARE_LOG) | tail -n 1)
 SPARE_CHAINS ?= $(firstword $(wildcard $(FINAL_DIR)/scan_chains.txt) $(FLOW_RESULTS)/scan_chains.txt)
 # bar of the plan, section "Spare cells", subsection "Distance"

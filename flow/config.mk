@@ -56,7 +56,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 
-# spare cells (flow/spare_cells.tcl, run by the global placement hook)
+# spare cells (flow/spare_cells.tcl, run by the tree step's hook after the tree)
 export SPARE_PREFIX = spare_
 SPARE_LVT = SDFHx1 INVx2 INVx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AO21x1 OA21x2 XOR2x1 XNOR2x1 AO22x1 \
   AND4x1 TIEHIx1
@@ -65,8 +65,14 @@ export SPARE_CELLS = $(foreach cell,$(SPARE_LVT),$(cell)_ASAP7_75t_L) $(foreach 
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_FANOUT = 12
 export SPARE_PITCH = 22
+# A grid point has an island where a place free of fixed objects lies within SPARE_SEARCH um.
 export SPARE_SEARCH = 11
 export SPARE_ROWS = 2 5
+# The island is packed in the rows of one of the shapes of SPARE_ROWS where such a free place lies
+# within SPARE_PACK um of its grid point, and otherwise placed cell by cell, each cell in the free
+# stretch nearest the point. A packed island farther from its point leaves less of the 3 um that
+# the plan's distance bar allows beyond the grid pitch (section Spare cells, Distance).
+export SPARE_PACK = 2
 # the port strips of the pass-through bus are full of port buffers
 export SPARE_KEEP_OUT = pt_ports_in pt_ports_out
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

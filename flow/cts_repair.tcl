@@ -7,6 +7,9 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
+
+# islands of spare cells, into the row space that the placement leaves
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 check_placement -verbose
 
 set ::clock_report_name 4_cts_timing.rpt

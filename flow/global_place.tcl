@@ -44,6 +44,5 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 942 "port strips: $strip_cells cells of the pass-through bus"
 
-source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 estimate_parasitics -placement
