@@ -17,6 +17,9 @@ CONTROL = {"u_ctrl", "u_corrseq", "u_ahb", "u_core_rst_sync", "u_fab_rst_sync", 
            "ahb_port", "reset_port"}
 CLASSES = [
     ("scan ports", lambda s, e, a, b: "scan_port" in (s, e)),
+    # chain hops between units: a path into a scan flip-flop's scan input or a lockup latch
+    ("scan hops", lambda s, e, a, b: b[0].endswith("/SI") or s.startswith("scan_lockup")
+        or e.startswith("scan_lockup")),
     ("fabric crossing", lambda s, e, a, b: a[1] != b[1]),
     ("pass-through", lambda s, e, a, b: {"u_passthru", "pt_port"} & {s, e}),
     ("result stream", lambda s, e, a, b: {"u_result", "result_port"} & {s, e}),
