@@ -6,7 +6,7 @@ DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 .PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean speed-timing \
-  speed-timing-fault \
+  speed-timing-fault clock-tree-cells \
   chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers \
   view-timing view-timing-fault \
   power-table spare-check spare-check-fault spare-check-fault-input spare-check-fault-island spare-check-fault-used
@@ -18,7 +18,6 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-include tools/spares.mk
 
 # reference model and its cases
 model-test:
@@ -230,6 +229,21 @@ speed-timing-fault:
 	    || { echo "speed-timing-fault: the classes did not fail for that reason"; exit 1; }; \
 	  echo "speed-timing-fault: failed as expected"
 
+# Clock tree of the final layout by buffer master: the cells that the tree builder made
+# (scripts/clock_tree_cells.tcl), counted by master. The tree's power, skew, insertion delay and
+# port skew are the sign-off's (clocks and power checks).
+TREE_CELLS = $(CHECKS_DIR)/clock_tree_cells
+
+clock-tree-cells:
+	mkdir -p $(CHECKS_DIR)
+	TREE_DATABASE=$(FINAL_DIR)/gonbad_adr.odb TREE_OUT=$(TREE_CELLS).tsv TREE_SPARE_PREFIX='$(SPARE_PREFIX)' \
+	  $(LAYOUT_EXE) -exit -no_init -threads 1 scripts/clock_tree_cells.tcl > $(TREE_CELLS).log 2>&1 \
+	  || { tail -3 $(TREE_CELLS).log; exit 1; }
+	awk -F '\t' '$$1 == "cell" { count[$$3]++; total++ } END { if (!total) exit 1; \
+	  for (master in count) printf "%-28s %5d\n", master, count[master]; printf "%-28s %5d\n", "all", total }' \
+	  $(TREE_CELLS).tsv | sort > $(TREE_CELLS).txt || { echo "no tree cell in $(TREE_CELLS).tsv"; exit 1; }
+	cat $(TREE_CELLS).txt
+
 # pin table of the integration notes, from the committed abstract
 pin-table:
 	mkdir -p $(CHECKS_DIR)
@@ -395,7 +409,7 @@ spare-check-fault-used:
 	  echo "spare-check-fault-used: failed as expected"
 
 checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check pin-check \
-  speed-timing
+  speed-timing clock-tree-cells
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars

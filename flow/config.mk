@@ -68,10 +68,11 @@ export SPARE_PITCH = 22
 # A grid point has an island where a place free of fixed objects lies within SPARE_SEARCH um.
 export SPARE_SEARCH = 11
 export SPARE_ROWS = 2 5
-# The island is packed in the rows of one of the shapes of SPARE_ROWS where such a free place lies
-# within SPARE_PACK um of its grid point, and otherwise placed cell by cell, each cell in the free
-# stretch nearest the point. A packed island farther from its point leaves less of the 3 um that
-# the plan's distance bar allows beyond the grid pitch (section Spare cells, Distance).
+# The island is packed in the rows of one of the shapes of SPARE_ROWS where row space free of
+# every cell lies for it within SPARE_PACK um of its grid point, and otherwise placed cell by cell,
+# each cell in the free stretch nearest the point. A packed island farther from its point leaves
+# less of the 3 um that the plan's distance bar allows beyond the grid pitch (section Spare
+# cells, Distance).
 export SPARE_PACK = 2
 # the port strips of the pass-through bus are full of port buffers
 export SPARE_KEEP_OUT = pt_ports_in pt_ports_out

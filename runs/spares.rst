@@ -8,6 +8,12 @@ checked on the final layout by ``make spare-check``. The figures below are those
 of ``make flow-clean flow-final`` at that commit with ``FLOW_THREADS=6``, the final layout of
 release 1.2.
 
+From release 2.0 on the flow places the islands after the tree step (plan, section Spare cells,
+Islands and grid), so the measures of this record, which remove islands from release 1.2's
+placement, no longer apply to the tree's flow: ``make spare-tree`` and ``make spare-legalise``
+(``tools/spares.mk`` and their scripts) left the tree with it and are run from release 1.3's
+release commit 4702345. The tree of release 2.0 is recorded in runs, speed grade 1.5 GHz.
+
 Islands
 -------
 

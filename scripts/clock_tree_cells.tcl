@@ -1,4 +1,4 @@
-# Cells of the clock trees of a layout database, one line each, for scripts/clock_tree_growth.py
+# Cells of the clock trees of a layout database, one line each, for make clock-tree-cells
 # Reads TREE_DATABASE and writes TREE_OUT, tab-separated:
 #   cell   name master x y level tree owner loads sinks span_um hpwl_um load_x load_y
 #   island name x_min y_min x_max y_max
