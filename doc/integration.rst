@@ -9,14 +9,14 @@ classification engine on the east, and the 256-bit bus between the two passes th
 behaviour at the ports and registers is defined in the Gonbad-ADR interface specification. These
 notes give what the chip needs to place, connect, clock, time, test and power the block.
 
-Release 1.3 is release 1.2's layout changed in metal alone for change request CR-1 (section
-Release 1.3: change request CR-1). Its base layers, cells, pins, outline, clock tree and power
-grid are release 1.2's, so the figures of these notes that come from release 1.2's final
-layout at ``LANES`` = 8 (flow at commit d9c47d9, views of commit e093001) hold for release 1.3
-unless a section gives release 1.3's own. Each section names the command or the whole sign-off
-run that measured its figures. Release 1.2's layout is in ``build/flow/final`` (``make
-flow-final``), release 1.3's in ``build/eco/final`` (``make eco-final``), and the committed views
-are release 1.3's. The run record Hand-off views and the statement of work's report gives the
+Release 2.0 is the block closed again at a core clock of 1.5 GHz, as a drop-in replacement for
+release 1.3 (section Release 2.0: the speed grade of 1.5 GHz): the same outline, pins, register
+map, function, fabric clock and scan. Its layout is new (``make flow-final``, in
+``build/flow/final``), and the committed views are release 2.0's. Each section names the command
+or the whole sign-off run that measured its figures; a figure named as release 1.2's or 1.3's
+comes from that release's layout (release 1.3 is release 1.2's layout changed in metal alone for
+change request CR-1, section Release 1.3: change request CR-1) and was not measured again on
+release 2.0's, unless the section of release 2.0 gives its own. The run record Hand-off views and the statement of work's report gives the
 commands that measured the figures of release 1.0.
 
 
@@ -851,6 +851,36 @@ ports' timing is that of release 1.2 within the tolerances of the views (section
 SDC views). The hand-off netlist holds the 14 used spares as logic and the change's gates by
 their ``eco_`` names, and it is proved equal to the change's RTL (``make eco-equiv``). The 24
 scan chains are unchanged.
+
+
+Release 2.0: the speed grade of 1.5 GHz
+---------------------------------------
+
+Release 2.0 replaces release 1.3 in place. What changes for the chip:
+
+* The core clock ``clk`` runs at 1.5 GHz (666.7 ps) in functional operation, with the same
+  uncertainty (25 ps setup, 8 ps hold) and the same 5% OCV; the chip's clock to the block must be
+  defined at that period. The port budgets stay in picoseconds (frame stream 333 ps, pass-through
+  407 ps, result stream 296 ps, AHB-Lite 1.25 and 1.1 ns), so the block's own share of each port
+  path shrinks by 74 ps (plan, section Port budgets).
+* The views are rebuilt from release 2.0's layout: the Liberty models at SS, TT and FF and the SDC
+  of each mode at each corner (section Timing with the SDC views), with the checksums of the
+  release notes. The minimum reset length is 15.4 ns at 1.5 GHz (section Resets).
+* Power and IR drop at 1.5 GHz: the standard cells take 41.05 mW at TT on the testbench's
+  workload (sign-off ``power_mw`` 198.3 mW, which counts the SRAMs twice: their views' own power
+  and the speed grade's estimates scaled with the clock, 4.444 mW a frame bank and 1.667 mW the
+  template bank and each period buffer). With the bump model of section Power the block drops
+  1.83% on VDD and 2.14% on VSS (whole sign-off run 6), so the chip's own drop at the bumps over
+  the block must stay within 0.86% (6.0 mV).
+* Latency: a frame's result comes one core cycle later (44,028 cycles a frame in the testbench's
+  workload against 44,027), and the status word after a framing error one core cycle later; no
+  bound of the interface specification changes (its section Change record).
+
+What does not change: the outline (die 311.472 x 222.480 um), every pin in its place (``make
+pin-check`` against release 1.3's pin list), the register map, the function (release 1.3's, with
+change request CR-1), the fabric clock at 400 MHz, and scan shift at 200 MHz on 24 balanced
+chains (stitched again by the flow, so the chains' contents differ; the hand-off netlist gives
+them). The layout is a new one: every mask differs from release 1.3's.
 
 
 Power

@@ -970,6 +970,16 @@ regions, next to the stage flip-flops that they serve. The port strips at the co
 ends hold the bus's port buffers and get no island. Cells that global placement has put on an
 island are moved off it by the detailed placement.
 
+From release 2.0 on, the islands are placed after the clock-tree step, in the tree step's hook
+after the tree's repair and detailed placement, into the row space that the placement leaves:
+no placed cell moves (design review RS-1, whose measures showed that islands placed before the
+tree made the tree builder build a larger tree). The grid and the kinds stay as above. An island
+is packed in the rows of one of its two shapes where such a place lies within 2 um of its grid
+point (``SPARE_PACK``); otherwise its cells go one by one into the nearest free stretches of the
+rows. On the release 2.0 layout (flow at commit ff22eac) the 153 islands came out as 40 packed
+in two rows, 5 in five rows and 108 placed cell by cell; the largest distance from a grid point
+to its island's centre was 12.3 um, and to a spare cell 16.6 um.
+
 The central third of the outline, where the bank data, the lanes, the score unit and the
 pass-through bus meet, is covered by the same grid as the rest: five columns of islands. No
 point is left out there to spare routing tracks, because a change is most likely where most of
@@ -1452,24 +1462,22 @@ Budget at 1.5 GHz
 
    * - Figure
      - Goal
-     - Release 2.0 (estimate or first layout)
+     - Release 2.0 (whole sign-off run 6 unless named)
    * - Frame cycles at 8 lanes
      - at most 46,192
      - 44,028 (one more than release 1.3's 44,027; locked testbench, workload run)
    * - Cells of the synthesized netlist
      - about 82,000
-     - 80,860 (release 1.3's change: 78,551)
+     - 80,841 (release 1.3's change: 78,551)
    * - Standard cells' power at TT on the workload
      - at most 43.3 mW
-     - release 1.3's 36.67 mW scaled with the clock gives 40.7 mW, before the larger cells
-       of the faster repair
+     - 41.05 mW (release 1.3's 36.67 mW scaled with the clock would give 40.7 mW)
    * - Static IR drop
      - within 3% per rail
-     - release 1.3's 1.68% (VDD) and 1.94% (VSS) at 178.1 mW, about 11% more current at
-       1.5 GHz: about 1.9% and 2.2%
+     - 1.83% (VDD) and 2.14% (VSS) at 198.3 mW (release 1.3: 1.68% and 1.94% at 178.1 mW)
    * - SLVT share
      - at most 25%
-     - release 1.3 8.3%; the first layout at 666.7 ps 10.9%
+     - 10.7% (``make layout-figures``; release 1.3 8.3%)
 
 Checks that prove the changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
