@@ -1426,9 +1426,13 @@ run to run with the placement. No RTL change; the repairs may use SLVT up to the
 
 Pass-through. The bus keeps exactly two register stages: stage 1 at the west pins and stage 2
 at the east pins (section Pass-through corridor). The hop from stage 1 to stage 2 crosses the
-die, about 300 um, in one cycle on M4 and M6 with its repeaters in the corridor's rows. At SS
-the wire and its repeaters take most of the cycle: at 666.7 ps release 1.3's hop had +9.6 ps,
-with the west branch clocking stage 1 25 ps early (section Core clock). The ports keep their
+die, about 300 um, in one cycle on M4 and M6 with its repeaters in the corridor's rows, with the
+west branch clocking stage 1 early (section Core clock). At 666.7 ps release 1.3's hop kept
++66.1 ps and its input side, ``pt_in`` to stage 1, +9.6 ps. On release 2.0's layout the hop's
+worst path takes 508.8 ps at SS from stage 1's clock pin to stage 2's input: 81.4 ps of
+clock-to-output and 427.4 ps of wire through five inverting repeaters, for +127.7 ps of slack,
+while ``pt_in`` to stage 1 has +11.8 ps (flow's extraction, ``report_checks`` from stage 1 to
+stage 2, and ``make speed-timing``). The ports keep their
 budgets: ``pt_in`` to stage 1 and stage 2 to ``pt_out`` have 666.7 - 407 - 25 = 234.7 ps each
 for a port buffer and the register, and ``pt_in`` 25 ps less, 209.7 ps, with stage 1's clock at
 the tree's aim. The tree does not hit its aims exactly: on the first layout at 666.7 ps stage 1

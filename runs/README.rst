@@ -17,6 +17,9 @@ closure 0   acae4f8      GDS              +6.0    0       +7.2    0         0   
 closure 7   6d2c788      GDS              +24.5   0       +7.2    0         0    14,843
 power P8    ea22c3f      GDS              +15.4   0       +8.0    0         0    14,544
 spares      d9c47d9      GDS              +19.6   0       +7.2    0         0    14,863
+speed A     3c210fe      GDS              -21.3   -289.6  n/a     n/a       n/a  n/a
+speed B     5c4d76c      GDS              +15.2   0       +7.8    n/a       n/a  n/a
+speed C     ff22eac      GDS              +11.8   0       +7.8    n/a       0    15,071
 ==========  ===========  ===============  ======  ======  ======  ========  ===  ==========
 
 Hold was not repaired or judged before the clock tree. Layout A's figures are the sign-off
@@ -26,8 +29,15 @@ the sign-off command's: trial 0, the first 8-lane layout, from its slack check, 
 the final layout, from whole sign-off run 2, whose DRC count is the router's and the deck's.
 The power row is release 1.1's final layout (whole sign-off run 3) and the spares row release
 1.2's (run 4), each with the router's DRC count.
+The speed rows are the 1.5 GHz speed grade (``speed.rst``), their WNS, TNS and hold at FF from
+``scripts/speed_paths.tcl`` on the flow's extraction: A the flow rebuilt on release 1.3's RTL,
+B the first layout with the changed RTL (the RTL of 5c4d76c), C release 2.0's layout, whose
+sign-off figures (whole sign-off run 6) are +15.7 ps and +7.7 ps, with run 6's cell area and the
+router's DRC count.
 The records:
 
+* ``speed.rst``: the 1.5 GHz speed grade: timing by class before and after, worst paths, the
+  clock tree against releases 1.1 and 1.3, pictures.
 * ``area.rst``: cells and area by unit, LANES, the outline.
 * ``placement.rst``: placed timing, region densities, global-route overflow, the runs that set
   the floorplan.

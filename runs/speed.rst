@@ -158,8 +158,10 @@ Ports on the flow's extraction (``make port-slack``), setup at SS: frame stream 
 
 Pass-through stages. The sign-off's port skew on ``clk`` is 28.7 ps at SS (bar 33.3 ps), set by
 stage 2 (``pt_out[226]`` clocked at 369.7 ps against the port registers' mean of 341.0 ps); the
-hop between the stages met with the class's worst of +11.8 ps and ``pt_in`` with +15.7 ps or
-more at sign-off (design review SG-4).
+class's worst, +11.8 ps on the flow's extraction, is ``pt_in[114]`` to stage 1, and the hop from
+stage 1 to stage 2 has +127.7 ps (its worst path: 81.4 ps clock-to-output and 427.4 ps of wire
+through five repeaters, 508.8 ps from stage 1's clock pin to stage 2's input at SS); at sign-off
+every path has at least +15.7 ps (design review SG-4).
 
 Clock tree
 ----------
