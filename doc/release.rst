@@ -2,6 +2,201 @@
 Gonbad-ADR release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the block closed again at a core clock of 1.5 GHz (666.7 ps) at SS, 0.63 V, 100 C
+with OCV, as a drop-in replacement for release 1.3: the same outline (die 311.472 x 222.480 um),
+the same pins in the same places, the same register map and function (release 1.3's, change
+request CR-1 included), the fabric clock at 400 MHz and scan shift at 200 MHz on 24 balanced
+chains, hold at every corner. Its limits are the speed grade's, ``signoff/gonbad_adr_1500.limits.toml``
+(the 1.35 GHz limits but for the period, the SRAM estimates scaled with the clock and the
+standard cells' power bar of 43.3 mW), in the configuration ``signoff/gonbad_adr_1500.toml``.
+The release commit is f95b7f6; its layout is ``make flow-final`` at that commit (the flow of
+ff22eac, on 6 threads), and its views in ``views/`` are those of commit 8169a59.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The tree holds release 1.3's function: change request CR-1's RTL and testbench patches are
+  applied in ``rtl/``, ``tb/`` and ``design.json`` as they were (commit 5cf48a5), so that
+  ``tb/`` equals the locked testbench of the speed grade. The change's patch and metal-change
+  machinery (``eco/``, ``signoff/gonbad_adr_cr1.toml``) left the tree; release 1.3 is rebuilt
+  from its release commit 4702345.
+* The constraints carry the core period as one variable, ``core_period``, at 666.7 ps; the
+  configuration ``signoff/gonbad_adr_1500.toml`` includes the speed grade's limits; the run list
+  gives the bench and the power workload the same period (design review SG-1).
+* Release 1.3's layout re-timed at 666.7 ps and the flow rebuilt on its RTL were measured by
+  class (plan, section Speed grade 1.5 GHz; runs, speed grade 1.5 GHz). The plan's section was
+  reviewed before the RTL changed (design review SG-1 to SG-7).
+* Two RTL changes, each named by the path that it closes: the frame input's row sums start from
+  the registered bank-write beat one cycle after the port (commit 0f117d8; one cycle more a
+  frame, 12 flip-flops), and the sequencer registers the framing-error pulse before its count
+  and status event (commit 5c4d76c; one flip-flop). Every other class closed by synthesis and
+  repair at 666.7 ps. No multicycle or false path was added.
+* The spare-cell islands are placed after the clock-tree step, in the row space that the
+  placement leaves, so that no placed cell moves (design review RS-1; commit ff22eac).
+* New own checks: ``make speed-timing`` (timing by class, with ``make speed-timing-fault``),
+  ``make pin-check`` (the abstract's pins against release 1.3's pin list,
+  ``views/release_1.3_pins.txt``, with ``make pin-check-fault``) and ``make clock-tree-cells``.
+
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Setup slack, func, SS / TT / FF
+     - +15.7 / +86.5 / +117.0 ps
+     - Whole sign-off run 6
+   * - Hold slack, func and shift, SS / TT / FF
+     - +22.7 / +12.8 / +7.7 ps
+     - Whole sign-off run 6
+   * - Setup slack, shift, SS / TT / FF
+     - +2,190 / +2,244 / +2,271 ps
+     - Whole sign-off run 6
+   * - Worst setup class on the flow's extraction
+     - +11.8 ps (pass-through), every class at least that
+     - ``make speed-timing``
+   * - ``cell_power_mw`` (goal at most 43.3) and ``power_mw``
+     - 41.05 mW and 198.32 mW
+     - Whole sign-off run 6
+   * - Cells of the synthesized netlist
+     - 80,841
+     - Whole sign-off run 6
+   * - Standard cells in the layout
+     - 97,916, 10.7% SLVT
+     - ``make layout-figures``
+   * - Mean register clock arrival at SS, skew, port skew at SS, clock-pin slew at TT
+     - 341.0 ps, 52.6 ps, 28.7 ps, 23.7 ps
+     - Whole sign-off run 6
+   * - Tree power, BUFx24 in the trees
+     - 8.67 mW, 127
+     - Whole sign-off run 6; ``make clock-tree-cells``
+   * - Frame cycles
+     - 44,028
+     - Whole sign-off run 6
+   * - Static drop, VDD / VSS
+     - 1.83% / 2.14%
+     - Whole sign-off run 6
+   * - Pins against release 1.3's
+     - 851 pins, 935 shapes, size and origin equal
+     - ``make pin-check``
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The small views are those of ``views/`` (SHA-256 of the files, ``sha256sum``); the large ones
+are those that ``make views`` built from release 2.0's layout in run 6's ``make signoff``
+(``checksums.txt``). The GDS records the date it was written, so each build of it has another
+checksum. The abstract's pins equal release 1.3's (``make pin-check``); the file differs from
+release 1.3's in its other statements. The Liberty views agree with flat timing of the layout
+within the checks' bars (faster by at most 0.14 ps at SS and 0.00 ps at TT and FF; slower by at
+most 0.95, 0.49 and 0.49 ps; ``make liberty-check``), and the SDC views reproduce the block's constraints on all 132
+group sides at SS, TT and FF within 0.00 ps (``make view-timing``), both in the own checks after
+run 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``gonbad_adr.gds``
+     - 204,909,656
+     - ``d25778fd57034cb42c8c7957d9aff12defc99a1e4951262b920e465bbc591760``
+   * - ``gonbad_adr.v``
+     - 17,950,163
+     - ``35fb7a090ca0bdf1a5c1ca47ba97ef45bfc0ccbd65fc7521900601a957c410ff``
+   * - ``gonbad_adr_slow.spef`` and ``gonbad_adr_fast.spef``
+     - 157,733,532
+     - ``404acda6ea6cde921922d46e7604d4264be16561b1671b1c1f18a43110e5c7cb``
+   * - ``gonbad_adr.lef``
+     - 135,474
+     - ``e9c4113ac6634d7e91a9264764ecda0488dc73238dc5599e2b93d41cf2f74352``
+   * - ``gonbad_adr_slow.lib`` (SS)
+     - 2,523,311
+     - ``3a57ba7f2ee34eed017f46f14c1d0b7bb511fda7214f3ce53de106ff9ed98e77``
+   * - ``gonbad_adr_typical.lib`` (TT)
+     - 2,501,193
+     - ``abb08eaa4d4948a5e5762b7c2a1f3add9b87aca886d88a71b9ac3163050da725``
+   * - ``gonbad_adr_fast.lib`` (FF)
+     - 2,442,239
+     - ``2127eebd21363ab2046efa8465ce44c5dc363792a389a51fbcb70f408d0481c4``
+   * - ``gonbad_adr_func_slow.sdc``
+     - 242,567
+     - ``92da58fc55335ae54232a0d5c2a355506eff276c7996d9edb90d02deb600cd7e``
+   * - ``gonbad_adr_func_typical.sdc``
+     - 242,760
+     - ``fc8e154989abf49e77de88c9f64b4aea4497127c4d81960f1fd9a30d45957e00``
+   * - ``gonbad_adr_func_fast.sdc``
+     - 242,758
+     - ``07d445b7d50745baae7eb94cfb2fcb35b0dcbc4c4786dad21df067933bc49dce``
+   * - ``gonbad_adr_shift_slow.sdc``
+     - 249,480
+     - ``f521b16ff200004c3c3ffe5076cc06b558dcb257a3b19bdd022c81fdb4f322c2``
+   * - ``gonbad_adr_shift_typical.sdc``
+     - 249,483
+     - ``54e0b26eab1dcd329bc086b738a2fbee9f7a374fc0a7e935f194100fc1ba0ce6``
+   * - ``gonbad_adr_shift_fast.sdc``
+     - 249,480
+     - ``65802de5b7cef3ea6fdf1c42d74120c379a77e4827c3c7071edb55d5b1e09e1f``
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole sign-off run 6 with ``--record`` on release 2.0's layout ended in ``SIGNOFF PASS
+gonbad_adr_1500: 30 passed; not applicable: frozen, antenna, levels, record``. The project's own
+checks passed on the same layout (``make checks`` after run 6, about 24 minutes): four-state
+simulation from X and from three random starts, the equivalence proof of the routed netlist
+against the RTL (EQUIVALENT), chain flush (24 chains of 722 to 723 flip-flops), layout figures,
+the statement of work's report (``doc/report.rst`` written from release 2.0's layout), the
+Liberty checks at SS, TT and FF, the SDC views' timing, the hold buffers by class (3,871), the
+spare check, the pin check against release 1.3's list and timing by class. ``make
+clock-tree-cells``, added to the checks after run 6, ran on the same layout (1,000 tree cells,
+127 BUFx24). The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit f95b7f6 with an empty ``build/``, rebuilt run 6's DEF and netlist byte for byte and the
+committed views, and ended in ``SIGNOFF PASS gonbad_adr_1500: 31 passed; not applicable: frozen,
+antenna, levels``, the record check's 17 figures equal to run 6's; the sign-off took 79 minutes
+and the machine's memory in use peaked at 22.8 GB, and the project's own checks passed; the
+whole target took 1 hour 53 minutes (run record Whole sign-off runs, section Release 2.0).
+
+Listed misses of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty, and every target of the speed grade is met. Design review finding
+EC-3 is open as at release 1.3: after ``hresetn`` alone a frame can start until the fabric's
+resend of the configuration reaches the core, at most about 19.0 ns after the release at 1.5
+GHz (19.4 ns at 1.35 GHz). RS-1 is open: the islands stand after the tree step, yet the tree has
+127 BUFx24 (release 1.3: 99), and the cause is not found. As before, four mutants survive the
+testbench (LW-3); the testbench is locked for the speed grade, so no test was added for them.
+PR1-R4 stays open, SC-3 is not changed and RV-3 is open.
+
+Known weaknesses of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Margins: setup +15.7 ps at SS (the target +10 ps) and hold +7.7 ps at FF (the target +5 ps,
+  on a scan hop). The class margins moved by 5 to 10 ps from one flow run to the next with the
+  placement (runs, speed grade 1.5 GHz), so a change to the flow or the RTL is judged by a whole
+  run again.
+* The power of the standard cells, 41.05 mW, leaves 2.25 mW under the bar of 43.3 mW.
+* The pass-through stages' clocks stand off the tree's aims: stage 2 28.7 ps after the port
+  registers' mean (port skew bar 33.3 ps), and ``pt_in`` has +11.8 ps on the flow's extraction
+  (SG-4).
+* Ten of the twelve new row-sum flags repeat what the bank write registers hold, and the template
+  buffer still loads from the frame port (SG-5).
+* 108 of the 153 spare-cell islands are placed cell by cell in the row space that the placement
+  left, not as packed blocks; every flip-flop stays within 22.9 um of a spare of each kind
+  (bar 25 um, ``make spare-check``).
+* The weaknesses of release 1.3 below that concern the base layers stand: the delay that a spare
+  adds at the distance bar, the pass-through hold buffers, the typical-only SRAM timing views,
+  and the three memory wrappers and models that repeat each other's code.
+
 Release 1.3
 -----------
 

@@ -1,6 +1,137 @@
 Whole sign-off runs
 ===================
 
+Release 2.0
+-----------
+
+Release run of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of release 2.0 was made from commit f95b7f6 by the Makefile's own sign-off
+target, in a clean clone of the repository next to this one whose ``build/`` was a link to an
+empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It synthesized the RTL, ran the layout flow to GDS, whose DEF and netlist were byte for byte
+run 6's (SHA-256 ``0104d5e9...`` and ``35fb7a09...``), built the views, equal to the committed
+ones, and ran the sign-off command with the release bars. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr_1500: 31 passed; not applicable: frozen, antenna, levels
+
+The checks, in the order they ended (times left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      10 of 10 items passed
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    PASS  faults       3 of 3 items passed
+    PASS  record       17 of 17 items passed
+
+The record check compared its 17 figures with run 6's in ``runs/signoff.csv`` and found them
+equal. The synthesis, flow and views took under 6 minutes, the sign-off 79 minutes on 4 cores
+(with a CI run beside it for 22 minutes); the machine's memory in use, sampled every 10 s,
+peaked at 22.8 GB, the largest process at 11.9 GB. The project's own checks then passed in the same clone (``make
+checks``: four-state simulation, the equivalence proof, chain flush, layout figures, the
+statement of work's report, the Liberty checks at SS, TT and FF, the SDC views' timing, the
+hold buffers, the spare check, the pin check against release 1.3's list, timing by class and the
+tree's cells, 1,000 with 127 BUFx24). The whole target took 1 hour 53 minutes on this machine.
+
+Run 6, the closing run of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran every check of the speed grade's configuration on release 2.0's layout
+(``make flow-final`` at commit ff22eac on 6 threads, views of commit 8169a59), from a checkout of
+8169a59, with ``--record``, which added release 2.0's figures to
+``runs/signoff.csv`` under the configuration's name ``gonbad_adr_1500``, by the Makefile's own
+target::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+(``signoff run signoff/gonbad_adr_1500.toml --record --out build/signoff/gonbad_adr -j 4``, then
+the own checks). The sign-off took 83 minutes on 4 cores, with a CI run beside it for about 22
+minutes; the machine's memory in use, sampled every 10 s, peaked at 23.0 GB, the largest process
+at 12.5 GB. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr_1500: 30 passed; not applicable: frozen, antenna, levels, record
+
+The checks, in the order they ended (times left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      10 of 10 items passed
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    PASS  faults       3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Its figures: ``bench_frame_cycles`` 44,028, ``synth_cells`` 80,841, die 69,296.3 um², cell area
+15,071.1 um², 97,916 placed cells, utilisation 57.6%, wire 1,087,160 um, ``power_mw`` 198.32,
+``macro_power_mw`` 157.26, ``cell_power_mw`` 41.05 (at most 43.3), clock power 8.67 mW, IR drop
+1.83% on VDD and 2.14% on VSS; setup slack +15.7 ps at SS, +86.5 ps at TT, +117.0 ps at FF in
+func and +2.19 ns at SS in shift; hold slack +7.7 ps at FF, +12.8 ps at TT, +22.7 ps at SS (both
+modes); mean register arrival of ``clk`` 341.0 ps at SS and 220.6 ps at FF, skew 52.6 ps, port
+skew 28.7 ps at SS (bar 33.3 ps), clock-pin slew at most 23.7 ps at TT; 74,844 timed endpoints,
+17 exceptions; coverage 99.85% of lines and 99.43% of branches, mutants 28 of 30 and 18 of 20.
+The worst paths with their classes are in runs, speed grade 1.5 GHz. ``frozen`` does not apply:
+release 2.0 is a new layout, whose pins are checked against release 1.3's by ``make
+pin-check``.
+
 Release 1.3
 -----------
 
