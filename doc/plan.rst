@@ -1059,7 +1059,11 @@ Change record) in the metal and via layers alone, by wiring up free spare cells 
 M9 grid stay as they are.
 
 As the statement of work asks of a change made as an ECO, release 1.2's RTL, testbench and flow
-stay as they are, so that ``make flow-final`` still rebuilds its routed layout, byte for byte.
+stayed as they were in release 1.3, so that ``make flow-final`` still rebuilt its routed layout,
+byte for byte. This section describes release 1.3 as built at its release commit 4702345, where
+its patches, scripts and configuration stand; from commit 5cf48a5 on, the tree holds the change
+in its RTL and testbench (section Speed grade 1.5 GHz), and the patch and metal-change scripts
+are no longer in it.
 The change's RTL and testbench are patches (``eco/cr1_rtl.patch``, ``eco/cr1_tb.patch``) that
 ``make eco-sources`` applies to a copy, with its own run list. The change is a script on
 release 1.2's routed database (``make eco-final``), and it has its own sign-off configuration
@@ -1672,8 +1676,8 @@ Change record
 
 Change request CR-1 resets ``CTRL.enable`` to 0 and holds the framing-error count of ``FRAMES``
 at 65,535 until the next core reset (Gonbad-ADR interface specification, section Change record).
-Release 1.2's RTL and testbench stay as they are in the tree; the change's RTL and testbench
-are patches on them, which make applies to a copy. In the change's RTL the reset value of the
+In release 1.3 the change's RTL and testbench were patches on release 1.2's, which make applied
+to a copy; from commit 5cf48a5 on they are applied in the tree. In the change's RTL the reset value of the
 enable register in ``adr_ahb`` and the count condition of the error counter in ``adr_ctrl``
 change. The units, memories, floorplan, pins, clocks, power grid, scan and constraints stay as
 they are. The change's testbench covers it in its runs ``+test=enable_reset`` and
