@@ -94,7 +94,7 @@ the generated cases are current, lints the RTL, runs the testbench through the s
 and short runs of it at 5 and 11 lanes, coverage and mutants, synthesizes the RTL, runs the
 layout flow to GDS, checks the floorplan and scan rules, runs the early sign-off on the placed
 layout and proves the routed netlist equal to the RTL. It passed in 22 minutes in a fresh clone
-with an empty home folder at ef49b11, after the release commit (later commits change documents
+with an empty home folder at f23c371, after the release commit (later commits change documents
 only), and at 94ae76a, whose clean flow rebuilt run 6's DEF and netlist byte for byte.
 
 `make signoff` builds release 2.0 from the committed files (synthesis, layout, views), runs the
