@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/gonbad_adr_1500.toml
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean speed-timing \
+.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff base-signoff ci clean speed-timing \
   speed-timing-fault clock-tree-cells \
   chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers \
   view-timing view-timing-fault \
@@ -17,6 +17,8 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+
+include eco/eco.mk
 
 
 # reference model and its cases
@@ -408,20 +410,29 @@ spare-check-fault-used:
 	    || { echo "spare-check-fault-used: the check did not fail for that reason"; exit 1; }; \
 	  echo "spare-check-fault-used: failed as expected"
 
-checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check pin-check \
+# the equivalence check of the layout's netlist; the change in metal proves its netlist in two
+# steps (eco-equiv)
+CHECKS_EQUIV ?= equiv
+
+checks: four-state $(CHECKS_EQUIV) chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check pin-check \
   speed-timing clock-tree-cells
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: views
+# Release 2.1 is the change in metal of eco/eco.mk: make signoff runs its sign-off and checks.
+# base-signoff does the same for release 2.0's design and layout.
+signoff: eco-signoff
+
+base-signoff: views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/gonbad_adr -j 4
 	$(MAKE) checks
 
 test: model-test cases-check lint bench
 
-ci: model-test cases-check lint bench bench-lanes mutants synth flow-final flow-check early equiv
+# release 2.0's bench and mutants on its RTL, its layout and proof; then the change's (eco-ci)
+ci: model-test cases-check lint bench bench-lanes mutants synth flow-final flow-check early equiv eco-ci
 
 clean:
 	rm -rf build/*

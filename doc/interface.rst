@@ -247,14 +247,16 @@ When no frame is in progress, ``s_axis_tready`` is 0 in each cycle in which any 
 * The banks are not free. A frame takes them at its first beat. A good frame frees them when
   its result has been copied into the result buffer, a dropped frame at its last beat.
 * No configuration has reached the core since the end of the last core reset.
-* The enable bit last received by the core is 0.
+* The enable bit last received by the core is 0, or a fabric reset has reached the core since
+  it was received (section Resets).
 
 When none of these holds, ``s_axis_tready`` is 1 no later than the third ``clk`` edge after the
 last of them ended.
 
-``CTRL.enable`` is 0 after ``hresetn``. Once the defaults that the fabric sends after its reset
-have reached the core, the input therefore takes no new frame until the fabric has written
-``CTRL.enable`` = 1 (section Resets).
+``CTRL.enable`` is 0 after ``hresetn``, and the fabric reset clears the core's copy of it too:
+from 2 ``hclk`` cycles plus 6 ``clk`` cycles after ``hresetn`` falls, the input takes no new frame
+until the fabric has written ``CTRL.enable`` = 1 after the reset and that write has reached the
+core (section Resets).
 
 Enable is used only before the first beat of a frame. A frame in progress always runs to its
 end, whatever is written to ``CTRL`` meanwhile.
@@ -681,8 +683,9 @@ Each reset alone
        the frame number return to 0. The core drops the received configuration, and the input
        stays closed after the reset until the fabric's resend arrives.
      - Runs on. The frame in progress finishes with the threshold it started with, and
-       results go on. The counts are kept. Status words are not sent while the fabric is in
-       reset.
+       results go on. The counts and the threshold are kept. The core's copy of the enable is
+       cleared, and from 2 ``hclk`` plus 6 ``clk`` cycles after ``hresetn`` falls no first beat
+       is taken. Status words are not sent while the fabric is in reset.
    * - Fabric
      - Registers keep their values and the bus works as usual. ``STATUS`` reads
        ``core_in_reset`` and ``config_pending`` at 1 during the reset. ``FRAMES`` and ``LAST``
@@ -695,8 +698,9 @@ Each reset alone
        ``CTRL.enable`` is 1, with no further write. The next result has frame number 0 and
        starts with a header.
      - The fabric sends the defaults, with enable 0, which apply to frames by the rules of
-       section Configuration and status crossings. The input then takes no new frame until
-       ``CTRL.enable`` is written 1. The core resends its counts.
+       section Configuration and status crossings. The input takes no new frame until
+       ``CTRL.enable`` is written 1 and the write has reached the core. The core resends its
+       counts.
    * - ``pt_out``
      - Not affected.
      - Not affected.
@@ -707,9 +711,13 @@ until ``CTRL.enable`` is written 1. The two resets can be released in either ord
 
 After the end of a core reset alone, with ``CTRL.enable`` at 1, ``s_axis_tready`` rises within 8
 ``clk`` cycles plus 4 ``hclk`` cycles after ``core_rst`` falls. A fabric reset, alone or with a
-core reset, sets ``CTRL.enable`` to 0. After the end of a read that returned
-``STATUS.config_pending`` at 0, issued after the resets have ended, the input then takes no
-first beat until the fabric writes ``CTRL.enable`` = 1. With the banks free, ``s_axis_tready``
+core reset, sets ``CTRL.enable`` to 0 and clears the core's copy of it. No first beat is taken at
+a ``clk`` edge later than 2 ``hclk`` cycles plus 6 ``clk`` cycles after ``hresetn`` falls (9.0 ns
+at 400 MHz and 1.5 GHz), whether ``hresetn`` is still low, released, or followed by the fabric's
+resend of the defaults, until the fabric writes ``CTRL.enable`` = 1 after the release and that
+write has reached the core (section Configuration and status crossings). The bound lies inside the
+minimum reset length below, so it falls while ``hresetn`` is still low. A frame whose first beat
+was taken before it runs to its result. With the banks free, ``s_axis_tready``
 rises within 10 ``clk`` cycles plus 4 ``hclk`` cycles after the edge that ends that write, or
 within 8 ``clk`` cycles plus 4 ``hclk`` cycles after ``core_rst`` falls, whichever is later.
 
@@ -806,10 +814,14 @@ Requests that meet
      - The response completes.
    * - ``rst_n`` and ``hresetn`` together
      - Both domains reset, and ``CTRL.enable`` is 0 afterwards. The release order is free.
-   * - First beat offered after ``hresetn``, before ``CTRL.enable`` is written 1
-     - Taken only while the core still holds an earlier word with enable at 1. No first beat is
-       taken after the end of a read that returned ``STATUS.config_pending`` at 0, issued after
-       the release, until the write.
+   * - First beat offered after ``hresetn`` falls, before ``CTRL.enable`` is written 1
+     - Taken only at a ``clk`` edge at most 2 ``hclk`` cycles plus 6 ``clk`` cycles after the
+       fall (9.0 ns at 400 MHz and 1.5 GHz), while the core still holds an earlier word with
+       enable at 1; the frame then runs to its result. At no later edge until a write of
+       ``CTRL.enable`` = 1, made after the release, has reached the core.
+   * - ``hresetn`` falls during a configuration transfer to the core
+     - The word in flight may reach the core before the fabric reset does; its enable is then
+       cleared by the bound above as well. The fabric sends its defaults after the release.
    * - Framing error while ``FRAMES[31:16]`` is 65,535
      - The frame is dropped as in section Framing, and the count stays at 65,535.
    * - Equal R(t), equal scores, equal block sums
@@ -881,3 +893,30 @@ and so its result, comes one cycle later (44,028 cycles a frame in the testbench
 against 44,027), and after a framing error the count and the status word that carries it are
 sent one cycle later. The bounds in cycles of sections Configuration and Status hold as they
 stand.
+
+Change request CR-2 changes one point of release 2.0: a fabric reset clears the core's copy of
+``CTRL.enable``. The ports, clocks, port budgets, cycle counts, results, register map and every
+other rule stay as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Item
+     - Release 2.0
+     - CR-2 (release 2.1)
+   * - Core's copy of ``CTRL.enable`` after ``hresetn`` alone (section Resets)
+     - Kept until the fabric's resend of the defaults arrives after the release
+     - Cleared while the fabric reset, seen through the core's synchronizer, is 1
+   * - First beat after ``hresetn`` falls, with ``CTRL.enable`` at 1 before and the banks free
+     - Taken while ``hresetn`` is low and up to about 19 ns after its release
+     - Taken at no ``clk`` edge later than 2 ``hclk`` plus 6 ``clk`` cycles after the fall
+       (9.0 ns), until ``CTRL.enable`` is written 1 after the release and the write has reached
+       the core
+   * - A frame started before that bound, and ``THRESH``, counts and status after ``hresetn``
+     - As specified
+     - Unchanged
+   * - Requests that meet
+     -
+     - The row for a first beat offered after ``hresetn`` states the bound; a row for
+       ``hresetn`` during a configuration transfer

@@ -1569,6 +1569,219 @@ made before the final layout above. The report has not yet been repeated on the 
 The global route overflow in the central third of the outline was 0 on the same layout.
 
 
+Change request CR-2 in metal
+----------------------------
+
+Release 2.0's base layers are taken as made. Release 2.1 carries change request CR-2 (section
+Change record) in the metal and via layers alone, by wiring up one free spare cell of release
+2.0's islands: no cell is added, removed, moved or resized, and the clock tree and the M8 and M9
+grid stay as they are. Release 2.0's RTL, testbench and flow stay in the tree as they are, so
+that ``make flow-final`` rebuilds its routed layout byte for byte (flow at its settings, 6
+threads). The change's RTL and testbench are patches (``eco/cr2_rtl.patch``,
+``eco/cr2_tb.patch``) that ``make eco-sources`` applies to a copy with its own run list. The
+change is a script on release 2.0's routed database (``make eco-final``, ``eco/cr2.tcl`` with
+the steps of ``eco/eco.mk``), and it has its own sign-off configuration
+(``signoff/gonbad_adr_cr2.toml``) with the speed grade's limits, a ``[frozen]`` table and targets
+of its own. The steps and scripts are those that made release 1.3 (section Change request CR-1
+in metal).
+
+Logic
+~~~~~
+
+A fabric reset alone does not reset the core. In release 2.0 the core keeps the enable bit of
+the configuration word that it last received (``u_cdc.cfg_enable``) until the fabric's resend
+of the defaults arrives after the release (design review, finding EC-3). CR-2 clears that copy
+while the fabric reset, as the core sees it, is 1. The core sees the fabric reset through the
+two-flip-flop synchronizer ``u_cdc.u_fab_rst_to_core``, whose output ``fab_rst_seen`` already
+clears the core's side of both crossings. In the changed RTL (``adr_cdc``) the copy's next state
+is 0 while ``fab_rst_seen`` is 1, and otherwise as before: the word's enable bit on a load of
+the configuration handshake, else the copy itself. The threshold's copy ``cfg_thresh`` and the
+flag ``cfg_valid`` are unchanged, so a frame in progress keeps its threshold and every other
+behaviour of the resets stays as it was.
+
+In release 2.0's netlist the copy is the scan flip-flop ``u_cdc.cfg_enable`` (``SDFHx1``, ``D``
+from a chain of five hold buffers behind the handshake's ``OAI22x1`` select). The synchronizer's
+output register ``u_cdc.u_fab_rst_to_core.q`` has only ``QN``, the complement of
+``fab_rst_seen``. The new next state is the old next-state net ANDed with that ``QN``. While
+``fab_rst_seen`` is 0 both agree; while it is 1 the new one is 0, and since the handshake takes no
+load while ``fab_rst_seen`` is 1, nothing else changes. One ``AO21x1`` does it: ``A1`` takes the
+old next-state net (the last hold buffer's output), ``A2`` the synchronizer register's ``QN``,
+``B`` stays on the island's tie net (low), and ``Y`` drives the copy's ``D``.
+
+Gates by kind: one ``AO21x1_ASAP7_75t_L``. No flip-flop, inverter or buffer of the islands is
+used.
+
+The bound
+~~~~~~~~~
+
+``hresetn`` falls at t0. The first two flip-flops of ``u_fab_rst_sync`` clear at once, and
+``fab_rst`` rises at the second ``hclk`` edge after t0 at the latest. ``fab_rst_seen`` follows at
+the second ``clk`` edge after that, or at the third when the first finds the synchronizer
+metastable. The copy clears at the next ``clk`` edge, ``accept_en`` at the next, and the input's
+ready register ``tready_q`` at the next. A first beat can be taken at the edge at which
+``tready_q`` falls, and at no later edge. So no first beat is taken at a ``clk`` edge later than
+t0 + 2 ``hclk`` + 6 ``clk``: 5.0 ns + 4.0 ns = 9.0 ns at 400 MHz and 1.5 GHz (9.4 ns with
+``clk`` at 1.35 GHz). This lies inside the minimum reset length of 8 ``clk`` plus 4 ``hclk``
+cycles (15.4 ns at 1.5 GHz), so for every reset that meets the specification the bound falls
+while ``hresetn`` is still low.
+
+From the bound on, the input takes no first beat until ``CTRL.enable`` is written 1 and the
+write has reached the core: while ``hresetn`` is low the copy is held at 0, since the handshake
+takes no load while ``fab_rst_seen`` is 1; after the release the core keeps 0 until the
+resend, which carries the defaults with enable 0; the next word with enable 1 is that of a write
+after the release (a data phase waits while ``fab_rst`` is 1), with the crossing's latency of
+section Configuration and status crossings of the interface specification. A first beat taken
+before the bound starts a frame that runs to its result with the threshold that it started
+with, since ``tready_q`` stays 1 in a frame whatever the enable.
+
+Cases that the change must meet, each run by the change's testbench (``+test=fabric_reset_enable``
+and the updated ``+test=enable_reset``) on the change's RTL, and by the sign-off on the changed
+layout:
+
+* ``hresetn`` falling with the input idle and the banks free (``CTRL.enable`` at 1 before), in
+  mid-frame, at a frame's last beat, during a configuration transfer (a write whose word is
+  still crossing), and during a status transfer; each at several phases of ``hresetn`` against
+  both clocks. The bench offers first beats throughout and checks the bound as an assertion.
+* the bound against the minimum reset length, and resets held well beyond it;
+* ``rst_n`` alone (the fabric resends ``CTRL`` as it is, and the input reopens with no write, as
+  before) and both resets, released in either order;
+* scan shift with ``rst_n`` and ``hresetn`` held at 1: the used spare is a combinational gate on
+  the copy's ``D``, which a scan flip-flop does not read in shift (``SE`` at 1 selects ``SI``),
+  and no spare flip-flop is used, so the 24 chains and the spares left out of them are
+  unchanged (``make chain-flush`` on the changed netlist).
+
+Spare cell and island
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/cr2.tcl`` finds both registers by query, checks that the synchronizer register's ``QN``
+enters the copy's next-state cone in release 2.0 (through the handshake's clear), and takes the
+free ``AO21x1`` nearest the mean centre of the two registers. The copy stands at (153.8, 8.1) um
+and the synchronizer register at (163.7, 10.3) um, near the south edge under the column
+registers; their mean centre is (159.5, 9.3) um. The nearest free ``AO21x1`` is
+``spare_i07_00_AO21x1_0`` of island i07_00, 11.2 um from that centre (Manhattan, cell centres;
+``eco/edit.tcl`` on release 2.0's routed database), the island that release 1.3's enable change
+also took. It is renamed ``eco_i07_00_AO21x1_0``; its ``A1`` and ``A2`` leave the tie net and
+``B`` stays on it; its dont_touch is cleared, and every other mark of release 2.0's database is
+written again in the changed one.
+
+After the change 152 of the 153 islands keep every kind, and i07_00 has no free ``AO21x1``. A
+flip-flop near i07_00 is then farther from a free ``AO21x1`` than the bar of 25 um of section
+Spare cells, subsection Distance; the record gives the figure that ``make spare-check`` measures
+on the changed layout.
+
+Nets
+~~~~
+
+Four nets change:
+
+* ``eco_cr2_enable_next``, new: the ``AO21x1``'s ``Y`` to the copy's ``D``;
+* ``net21619``, the old next-state net: the last hold buffer (``hold22600``) now drives the
+  ``AO21x1``'s ``A1`` in place of the copy's ``D``;
+* ``u_cdc._076_``, the synchronizer register's ``QN``: one more load, the ``AO21x1``'s ``A2``;
+* ``spare_i07_00_tie2``, the island's tie net that held ``A1`` and ``A2``: two loads fewer.
+
+Net names are those of release 2.0's netlist as ``make flow-final`` rebuilds it; the script finds
+the nets by the registers' pins and does not depend on the names.
+
+Timing at 666.7 ps
+~~~~~~~~~~~~~~~~~~
+
+Slack through the nets that the new gate joins, on release 2.0's routed layout with its SPEF
+(``scripts/eco_slack.tcl``, the constraints of each mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Net
+     - setup at SS, func
+     - hold at FF, func
+     - hold at FF, shift
+     - Endpoint of the worst setup path
+   * - ``net21619`` (old next state)
+     - +54.9 ps
+     - +85.4 ps
+     - +54.3 ps
+     - ``u_cdc.cfg_enable/D``
+   * - ``u_cdc._076_`` (reset's complement)
+     - +171.0 ps
+     - +15.6 ps
+     - +15.6 ps
+     - ``u_cdc.cfg_thresh[0]/D``
+
+The worst setup path into the copy runs from the core reset register ``u_core_rst_sync.rst``
+through the handshake's load and its select ``u_cdc._325_`` and the five hold buffers (115 ps of
+them at SS) to ``D``, with +54.9 ps at SS. The ``AO21x1`` (about 30 ps at SS from ``A1`` with one
+``D`` pin and some 20 um of wire as load) and the longer route from the last hold buffer to the
+island and back (about 10 ps) take about 40 ps of it: expected about +15 ps, against the speed
+grade's aim of +10 ps at SS. The hold buffers were put there by the flow's hold repair for the
+copy's own loop (``QN`` through the select back to ``D``, +85.4 ps at FF) and stay as they are;
+the gate adds about 10 ps at FF to that loop.
+
+The new path from the synchronizer register through the ``AO21x1`` to ``D`` starts at a ``clk``
+flip-flop 10 um from the copy: at SS about 50 ps of clock to ``QN`` and 40 ps of wire and gate,
+so setup keeps about +500 ps. Its hold at FF is the check: about 29 ps of clock to ``QN`` (as
+measured on the existing path to ``u_cdc.u_status.hold[1]/SI``, +15.6 ps) plus the gate and some
+20 um of wire, expected above +25 ps in both modes. The reset's complement keeps its other paths,
+with one more pin load on its net (``A2``, about 0.6 fF), about 1 ps more at FF and SS.
+
+If the gate's setup at SS comes out below +10 ps on the changed layout, the free ``AO21x1``
+nearest the last hold buffer is to be taken instead, which shortens the detour.
+
+``make eco-slack`` times every changed net at SS and FF in both modes on the changed layout and
+fails on a negative slack or an untimed net other than a tie net; the sign-off times the whole
+block at every corner.
+
+Holding the other routes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.3: the edited layout is written as a DEF in which every net but the four has its
+wires as ``FIXED``; the router keeps those and routes the changed nets around them on M2 to M4,
+with pin access on M1, mending antenna faults with metal alone; the routed wires of the four
+nets are spliced into the edited layout, and the splice fails if any other net's wires differ
+from the base, wire for wire. The flow's own finishing steps (fill, extraction, timing report,
+GDS) then run on the spliced layout as the flow variant ``eco``. ``make eco-final`` runs on 6
+threads, as the base flow, and repeats byte for byte there.
+
+Layers
+~~~~~~
+
+The changed nets are routed on M2 to M4, with vias V1 to V3 and pin access within the cells' own
+M1 pin shapes. The change may add and remove shapes on M1 (via enclosures), V1, M2, V2, M3, V3
+and M4, and on no other layer; which of them do differ is measured on the two GDS files
+(``make eco-record``, ``scripts/gds_layers.py``), and those are the masks a chip would make anew.
+V4 to V8, M5 to M9 and the base layers keep their masks; the sign-off's ``[frozen]`` check
+judges them.
+
+Proof
+~~~~~
+
+``files.synth`` of the change's sign-off is the change's RTL synthesized as release 2.0's is
+(``make eco-synth``). ``make eco-equiv`` proves it equal to the change's RTL (``make equiv`` on
+the copy), and then the changed netlist equal to it, registers paired by name. The two proofs
+together prove the changed netlist equal to the change's RTL; a direct proof of a changed netlist
+against the RTL ended without an answer on release 1.3's change, which is why the proof is split.
+``make eco-equiv-fault`` compares release 2.0's netlist with the changed one register by
+register and passes only if that proof fails on the next state of exactly ``u_cdc.cfg_enable``.
+The sign-off's own ``equiv`` check (changed netlist against the change's RTL) runs too.
+
+Checks
+~~~~~~
+
+* The change's sign-off (``signoff/gonbad_adr_cr2.toml``) with ``[frozen]`` against release 2.0's
+  routed layout as ``make flow-final`` rebuilds it: base layers, pins, pin order, outline, clock
+  tree and ports unchanged, and no change on V4 to V8 and M5 to M9. A renamed spare is the same
+  cell in the same place, so the base layers see no change, while the check counts it once as
+  removed and once as added. Its own targets: no cell moved or resized, at most one cell added
+  and one removed, at most four nets rerouted.
+* ``make spare-check`` on the changed layout expects one used ``AO21x1``; ``make eco-slack`` as
+  above; ``make pin-check`` on the change's abstract.
+* ``make eco-record`` writes the changed nets' wire by layer and the GDS layers whose masks differ
+  from release 2.0's, and draws the changed nets.
+* ``make eco-check-faults``: each of the change's own checks fails on a bad input (a held net
+  moved, a negative slack, a wrong register, a changed layer left out of those that may differ).
+
+
 Constraints
 -----------
 
@@ -1683,3 +1896,13 @@ change. The units, memories, floorplan, pins, clocks, power grid, scan and const
 they are. The change's testbench covers it in its runs ``+test=enable_reset`` and
 ``+test=error_count``. Release 1.3 makes the change in metal alone (section Change request CR-1
 in metal).
+
+Change request CR-2 makes a fabric reset clear the core's copy of ``CTRL.enable``: from 2
+``hclk`` plus 6 ``clk`` cycles after ``hresetn`` falls (9.0 ns at 400 MHz and 1.5 GHz), the input
+takes no first beat until ``CTRL.enable`` is written 1 and the write has reached the core
+(Gonbad-ADR interface specification, section Change record). A frame whose first beat was taken
+before that bound runs to its result; ``THRESH`` and every other behaviour of the resets stay as
+they were. In the change's RTL the enable copy of ``adr_cdc`` gains the clear; ports, clocks, cycle
+counts, register map, outline and pins stay as they are. The change's testbench covers it in
+``+test=fabric_reset_enable`` and ``+test=enable_reset``. Release 2.1 makes the change in metal
+alone (section Change request CR-2 in metal).
