@@ -254,7 +254,7 @@ When none of these holds, ``s_axis_tready`` is 1 no later than the third ``clk``
 last of them ended.
 
 ``CTRL.enable`` is 0 after ``hresetn``, and the fabric reset clears the core's copy of it too:
-from 2 ``hclk`` cycles plus 6 ``clk`` cycles after ``hresetn`` falls, the input takes no new frame
+from 3 ``hclk`` cycles plus 6 ``clk`` cycles after ``hresetn`` falls, the input takes no new frame
 until the fabric has written ``CTRL.enable`` = 1 after the reset and that write has reached the
 core (section Resets).
 
@@ -684,7 +684,7 @@ Each reset alone
        stays closed after the reset until the fabric's resend arrives.
      - Runs on. The frame in progress finishes with the threshold it started with, and
        results go on. The counts and the threshold are kept. The core's copy of the enable is
-       cleared, and from 2 ``hclk`` plus 6 ``clk`` cycles after ``hresetn`` falls no first beat
+       cleared, and from 3 ``hclk`` plus 6 ``clk`` cycles after ``hresetn`` falls no first beat
        is taken. Status words are not sent while the fabric is in reset.
    * - Fabric
      - Registers keep their values and the bus works as usual. ``STATUS`` reads
@@ -712,8 +712,8 @@ until ``CTRL.enable`` is written 1. The two resets can be released in either ord
 After the end of a core reset alone, with ``CTRL.enable`` at 1, ``s_axis_tready`` rises within 8
 ``clk`` cycles plus 4 ``hclk`` cycles after ``core_rst`` falls. A fabric reset, alone or with a
 core reset, sets ``CTRL.enable`` to 0 and clears the core's copy of it. No first beat is taken at
-a ``clk`` edge later than 2 ``hclk`` cycles plus 6 ``clk`` cycles after ``hresetn`` falls (9.0 ns
-at 400 MHz and 1.5 GHz), whether ``hresetn`` is still low, released, or followed by the fabric's
+a ``clk`` edge later than 3 ``hclk`` cycles plus 6 ``clk`` cycles after ``hresetn`` falls (11.5
+ns at 400 MHz and 1.5 GHz, 11.9 ns with ``clk`` at 1.35 GHz; counted as in section Minimum length), whether ``hresetn`` is still low, released, or followed by the fabric's
 resend of the defaults, until the fabric writes ``CTRL.enable`` = 1 after the release and that
 write has reached the core (section Configuration and status crossings). The bound lies inside the
 minimum reset length below, so it falls while ``hresetn`` is still low. A frame whose first beat
@@ -815,8 +815,8 @@ Requests that meet
    * - ``rst_n`` and ``hresetn`` together
      - Both domains reset, and ``CTRL.enable`` is 0 afterwards. The release order is free.
    * - First beat offered after ``hresetn`` falls, before ``CTRL.enable`` is written 1
-     - Taken only at a ``clk`` edge at most 2 ``hclk`` cycles plus 6 ``clk`` cycles after the
-       fall (9.0 ns at 400 MHz and 1.5 GHz), while the core still holds an earlier word with
+     - Taken only at a ``clk`` edge at most 3 ``hclk`` cycles plus 6 ``clk`` cycles after the
+       fall (11.5 ns at 400 MHz and 1.5 GHz), while the core still holds an earlier word with
        enable at 1; the frame then runs to its result. At no later edge until a write of
        ``CTRL.enable`` = 1, made after the release, has reached the core.
    * - ``hresetn`` falls during a configuration transfer to the core
@@ -910,8 +910,8 @@ other rule stay as they were.
      - Cleared while the fabric reset, seen through the core's synchronizer, is 1
    * - First beat after ``hresetn`` falls, with ``CTRL.enable`` at 1 before and the banks free
      - Taken while ``hresetn`` is low and up to about 19 ns after its release
-     - Taken at no ``clk`` edge later than 2 ``hclk`` plus 6 ``clk`` cycles after the fall
-       (9.0 ns), until ``CTRL.enable`` is written 1 after the release and the write has reached
+     - Taken at no ``clk`` edge later than 3 ``hclk`` plus 6 ``clk`` cycles after the fall
+       (11.5 ns), until ``CTRL.enable`` is written 1 after the release and the write has reached
        the core
    * - A frame started before that bound, and ``THRESH``, counts and status after ``hresetn``
      - As specified

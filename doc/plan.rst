@@ -1614,16 +1614,24 @@ used.
 The bound
 ~~~~~~~~~
 
-``hresetn`` falls at t0. The first two flip-flops of ``u_fab_rst_sync`` clear at once, and
-``fab_rst`` rises at the second ``hclk`` edge after t0 at the latest. ``fab_rst_seen`` follows at
+``hresetn`` falls at t0. The first two flip-flops of ``u_fab_rst_sync`` clear at once. The
+counting rule of the interface specification (section Minimum length: a signal that changes
+asynchronously to a clock is taken by the next edge, or by the edge after it when the first finds
+the flip-flop metastable) applies to the pipeline flip-flop that takes the cleared output, so
+``fab_rst`` rises at the third ``hclk`` edge after t0 at the latest. ``fab_rst_seen`` follows at
 the second ``clk`` edge after that, or at the third when the first finds the synchronizer
 metastable. The copy clears at the next ``clk`` edge, ``accept_en`` at the next, and the input's
 ready register ``tready_q`` at the next. A first beat can be taken at the edge at which
 ``tready_q`` falls, and at no later edge. So no first beat is taken at a ``clk`` edge later than
-t0 + 2 ``hclk`` + 6 ``clk``: 5.0 ns + 4.0 ns = 9.0 ns at 400 MHz and 1.5 GHz (9.4 ns with
+t0 + 3 ``hclk`` + 6 ``clk``: 7.5 ns + 4.0 ns = 11.5 ns at 400 MHz and 1.5 GHz (11.9 ns with
 ``clk`` at 1.35 GHz). This lies inside the minimum reset length of 8 ``clk`` plus 4 ``hclk``
 cycles (15.4 ns at 1.5 GHz), so for every reset that meets the specification the bound falls
-while ``hresetn`` is still low.
+while ``hresetn`` is still low. Counted in time, a late edge follows only a change inside the
+flip-flops' resolution window, and the design stops the input about one ``clk`` cycle earlier:
+the design review's bench measured the latest first beat at 8.38 ns after the fall with a 60 ps
+window, and at 11.39 ns with every synchronizer taking each change one edge late (finding
+CR2-2); a simulation of the RTL without such models never takes a beat later than 2 ``hclk`` + 5
+``clk`` (8.3 ns).
 
 From the bound on, the input takes no first beat until ``CTRL.enable`` is written 1 and the
 write has reached the core: while ``hresetn`` is low the copy is held at 0, since the handshake
@@ -1635,8 +1643,9 @@ before the bound starts a frame that runs to its result with the threshold that 
 with, since ``tready_q`` stays 1 in a frame whatever the enable.
 
 Cases that the change must meet, each run by the change's testbench (``+test=fabric_reset_enable``
-and the updated ``+test=enable_reset``) on the change's RTL, and by the sign-off on the changed
-layout:
+and the updated ``+test=enable_reset`` and ``+test=domain_reset``, whose status sweep with
+``hresetn`` alone expected the input to stay open while ``hresetn`` was low; finding CR2-1) on the
+change's RTL, and by the sign-off on the changed layout:
 
 * ``hresetn`` falling with the input idle and the banks free (``CTRL.enable`` at 1 before), in
   mid-frame, at a frame's last beat, during a configuration transfer (a write whose word is
@@ -1664,10 +1673,11 @@ also took. It is renamed ``eco_i07_00_AO21x1_0``; its ``A1`` and ``A2`` leave th
 ``B`` stays on it; its dont_touch is cleared, and every other mark of release 2.0's database is
 written again in the changed one.
 
-After the change 152 of the 153 islands keep every kind, and i07_00 has no free ``AO21x1``. A
-flip-flop near i07_00 is then farther from a free ``AO21x1`` than the bar of 25 um of section
-Spare cells, subsection Distance; the record gives the figure that ``make spare-check`` measures
-on the changed layout.
+After the change 152 of the 153 islands keep every kind, and i07_00 has no free ``AO21x1``. The
+flip-flops near i07_00 reach a free ``AO21x1`` of i07_01, i06_00 or i08_00 within about 21 um,
+and the largest distance from any flip-flop to a free ``AO21x1`` stays 22.9 um, as before the
+change, inside the bar of 25 um of section Spare cells, subsection Distance (release 2.0's DEF,
+cell centres, Manhattan; finding CR2-5). ``make spare-check`` measures it on the changed layout.
 
 Nets
 ~~~~
@@ -1677,7 +1687,9 @@ Four nets change:
 * ``eco_cr2_enable_next``, new: the ``AO21x1``'s ``Y`` to the copy's ``D``;
 * ``net21619``, the old next-state net: the last hold buffer (``hold22600``) now drives the
   ``AO21x1``'s ``A1`` in place of the copy's ``D``;
-* ``u_cdc._076_``, the synchronizer register's ``QN``: one more load, the ``AO21x1``'s ``A2``;
+* ``u_cdc._076_``, the synchronizer register's ``QN``: one more load, the ``AO21x1``'s ``A2``.
+  Like every changed net it loses its wires and is routed again whole, out to the island and
+  back;
 * ``spare_i07_00_tie2``, the island's tie net that held ``A1`` and ``A2``: two loads fewer.
 
 Net names are those of release 2.0's netlist as ``make flow-final`` rebuilds it; the script finds
@@ -1714,7 +1726,8 @@ through the handshake's load and its select ``u_cdc._325_`` and the five hold bu
 them at SS) to ``D``, with +54.9 ps at SS. The ``AO21x1`` (about 30 ps at SS from ``A1`` with one
 ``D`` pin and some 20 um of wire as load) and the longer route from the last hold buffer to the
 island and back (about 10 ps) take about 40 ps of it: expected about +15 ps, against the speed
-grade's aim of +10 ps at SS. The hold buffers were put there by the flow's hold repair for the
+grade's aim of +10 ps at SS. The design review's trial of the change on a copy of the database
+measured 31.0 ps taken on its own extraction, about +24 ps against the flow's +54.9 ps. The hold buffers were put there by the flow's hold repair for the
 copy's own loop (``QN`` through the select back to ``D``, +85.4 ps at FF) and stay as they are;
 the gate adds about 10 ps at FF to that loop.
 
@@ -1722,11 +1735,18 @@ The new path from the synchronizer register through the ``AO21x1`` to ``D`` star
 flip-flop 10 um from the copy: at SS about 50 ps of clock to ``QN`` and 40 ps of wire and gate,
 so setup keeps about +500 ps. Its hold at FF is the check: about 29 ps of clock to ``QN`` (as
 measured on the existing path to ``u_cdc.u_status.hold[1]/SI``, +15.6 ps) plus the gate and some
-20 um of wire, expected above +25 ps in both modes. The reset's complement keeps its other paths,
-with one more pin load on its net (``A2``, about 0.6 fF), about 1 ps more at FF and SS.
+20 um of wire, expected above +25 ps in both modes. The reset's complement is routed again whole
+(about 17 um of wire against 1.1 um, and 4.1 fF of load against 1.1 fF, in the review's trial),
+which takes about 28 ps of setup at SS from its other paths (into ``u_cdc.cfg_thresh[0]``,
++171.0 ps before) and adds about 9 ps of hold at FF to its hop into ``u_cdc.u_status.hold[1]``
+(finding CR2-3).
 
-If the gate's setup at SS comes out below +10 ps on the changed layout, the free ``AO21x1``
-nearest the last hold buffer is to be taken instead, which shortens the detour.
+No other ``AO21x1`` lies nearer: i07_00's is 5.9 um from the last hold buffer ``hold22600`` and
+the next, in i07_01, 14.4 um (finding CR2-4). Were the gate's setup at SS below +10 ps on the
+changed layout, its ``A1`` would take the output of the hold buffer before the last one
+(``hold22431``), leaving ``hold22600`` without a load and the path about 25 ps shorter, after
+hold in shift from ``u_cdc.u_config.hold[8]`` had been timed again. That is not done unless the
+measured slack asks for it.
 
 ``make eco-slack`` times every changed net at SS and FF in both modes on the changed layout and
 fails on a negative slack or an untimed net other than a tie net; the sign-off times the whole
@@ -1758,12 +1778,18 @@ Proof
 
 ``files.synth`` of the change's sign-off is the change's RTL synthesized as release 2.0's is
 (``make eco-synth``). ``make eco-equiv`` proves it equal to the change's RTL (``make equiv`` on
-the copy), and then the changed netlist equal to it, registers paired by name. The two proofs
-together prove the changed netlist equal to the change's RTL; a direct proof of a changed netlist
-against the RTL ended without an answer on release 1.3's change, which is why the proof is split.
-``make eco-equiv-fault`` compares release 2.0's netlist with the changed one register by
-register and passes only if that proof fails on the next state of exactly ``u_cdc.cfg_enable``.
-The sign-off's own ``equiv`` check (changed netlist against the change's RTL) runs too.
+the copy, with the synthesis stages as hints), and then the changed netlist equal to it, with the
+registers free (mode replace, no hints): registers cannot be paired by name there, since the
+change's synthesis names the copy ``u_cdc.cfg_enable$_SDFFE_PP0P_`` and the changed netlist keeps
+release 2.0's ``u_cdc.cfg_enable$_DFFE_PP_``. The two proofs together prove the changed netlist
+equal to the change's RTL; a direct proof of a changed netlist against the RTL ended without an
+answer on release 1.3's change, and on this one in the design review's trial (its budget of
+500 s ran out), which is why the proof is split. ``make eco-equiv-fault`` compares release 2.0's
+netlist with the changed one, registers paired by name and every compare point listed, and
+passes only if that proof fails on the next state of exactly ``u_cdc.cfg_enable`` with every
+other point decided (finding CR2-7). The sign-off's ``equiv`` check compares the changed netlist
+with ``files.synth``, and its ``rtl`` check compares it with the change's RTL on random cycles
+(finding CR2-6).
 
 Checks
 ~~~~~~
@@ -1779,7 +1805,8 @@ Checks
 * ``make eco-record`` writes the changed nets' wire by layer and the GDS layers whose masks differ
   from release 2.0's, and draws the changed nets.
 * ``make eco-check-faults``: each of the change's own checks fails on a bad input (a held net
-  moved, a negative slack, a wrong register, a changed layer left out of those that may differ).
+  moved, a negative slack, a wrong register, an undecided compare point, a changed layer left out
+  of those that may differ).
 
 
 Constraints
@@ -1897,12 +1924,12 @@ they are. The change's testbench covers it in its runs ``+test=enable_reset`` an
 ``+test=error_count``. Release 1.3 makes the change in metal alone (section Change request CR-1
 in metal).
 
-Change request CR-2 makes a fabric reset clear the core's copy of ``CTRL.enable``: from 2
-``hclk`` plus 6 ``clk`` cycles after ``hresetn`` falls (9.0 ns at 400 MHz and 1.5 GHz), the input
+Change request CR-2 makes a fabric reset clear the core's copy of ``CTRL.enable``: from 3
+``hclk`` plus 6 ``clk`` cycles after ``hresetn`` falls (11.5 ns at 400 MHz and 1.5 GHz), the input
 takes no first beat until ``CTRL.enable`` is written 1 and the write has reached the core
 (Gonbad-ADR interface specification, section Change record). A frame whose first beat was taken
 before that bound runs to its result; ``THRESH`` and every other behaviour of the resets stay as
 they were. In the change's RTL the enable copy of ``adr_cdc`` gains the clear; ports, clocks, cycle
 counts, register map, outline and pins stay as they are. The change's testbench covers it in
-``+test=fabric_reset_enable`` and ``+test=enable_reset``. Release 2.1 makes the change in metal
+``+test=fabric_reset_enable``, ``+test=enable_reset`` and ``+test=domain_reset``. Release 2.1 makes the change in metal
 alone (section Change request CR-2 in metal).

@@ -188,7 +188,7 @@ eco-ci: eco-lint eco-bench eco-bench-lanes eco-mutants eco-final eco-equiv eco-e
 # The change's own checks on bad inputs, each of which must fail: a held net moved in the routed
 # layout (splice; the first net of the routed DEF outside the changed ones that has an M3 wire),
 # a negative slack in a table of eco-slack, a register other than the changed one in the list of
-# eco-equiv-fault, and the last layer whose mask differs (eco-record) left out of the layers that
+# eco-equiv-fault, that proof's report with one compare point undecided, and the last layer whose mask differs (eco-record) left out of the layers that
 # may differ.
 ECO_FAULT_DIR = $(ECO_CHECKS_DIR)/faults
 ECO_MAY_DIFFER = M1 V1 M2 V2 M3 V3 M4
@@ -206,6 +206,9 @@ eco-check-faults:
 	grep -q '^eco_cr2_enable_next -1.0 ' $(ECO_FAULT_DIR)/func_SS.txt
 	! python3 scripts/eco_slack.py --tie-prefix '$(SPARE_PREFIX)' --run func_SS=$(ECO_FAULT_DIR)/func_SS.txt
 	! python3 scripts/equiv_points.py --report $(ECO_EQUIV_FAULT_DIR)/report.json --register '$(ECO_FAULT_REGISTER)'
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['diagnosis']['undecided'] = 1; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(ECO_EQUIV_FAULT_DIR)/report.json $(ECO_FAULT_DIR)/undecided.json
+	! python3 scripts/equiv_points.py --report $(ECO_FAULT_DIR)/undecided.json $(foreach register,$(ECO_EQUIV_FAULT_REGISTERS),--register '$(register)')
 	differing=$$(sed -n 's/^layers whose mask differs: //p' $(ECO_CHECKS_DIR)/gds_layers.tsv); \
 	  last=$${differing##* }; \
 	  [ -n "$$last" ] && [ "$$last" != none ] || { echo "no differing layer in $(ECO_CHECKS_DIR)/gds_layers.tsv"; exit 1; }; \
