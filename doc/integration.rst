@@ -9,10 +9,12 @@ classification engine on the east, and the 256-bit bus between the two passes th
 behaviour at the ports and registers is defined in the Gonbad-ADR interface specification. These
 notes give what the chip needs to place, connect, clock, time, test and power the block.
 
-Release 2.0 is the block closed again at a core clock of 1.5 GHz, as a drop-in replacement for
-release 1.3 (section Release 2.0: the speed grade of 1.5 GHz): the same outline, pins, register
-map, function, fabric clock and scan. Its layout is new (``make flow-final``, in
-``build/flow/final``), and the committed views are release 2.0's. Each section names the command
+Release 2.1 is release 2.0 with change request CR-2 made in its metal and via layers (section
+Release 2.1: change request CR-2; ``make eco-final``, in ``build/eco/final``), and the committed
+views are release 2.1's. Release 2.0 is the block closed again at a core clock of 1.5 GHz, as a
+drop-in replacement for release 1.3 (section Release 2.0: the speed grade of 1.5 GHz): the same
+outline, pins, register map, function, fabric clock and scan, on a new layout (``make
+flow-final``, in ``build/flow/final``), which is release 2.1's base. Each section names the command
 or the whole sign-off run that measured its figures; a figure named as release 1.2's or 1.3's
 comes from that release's layout (release 1.3 is release 1.2's layout changed in metal alone for
 change request CR-1, section Release 1.3: change request CR-1) and was not measured again on
@@ -60,8 +62,8 @@ Views
      - ``gonbad_adr_shift_slow.sdc``, ``gonbad_adr_shift_typical.sdc``, ``gonbad_adr_shift_fast.sdc``
      - Constraints of mode ``shift`` at SS, TT and FF.
 
-``make eco-views`` builds all of them in ``build/eco/views/`` from release 1.3's layout, ``make
-views`` those of release 1.2 in ``build/views/``, and ``make views-only FINAL_DIR=DIR
+``make eco-views`` builds all of them in ``build/eco/views/`` from release 2.1's layout, ``make
+views`` those of release 2.0 in ``build/views/``, and ``make views-only FINAL_DIR=DIR
 VIEWS_DIR=DIR`` builds them from a given layout folder without running the flow. The LEF, Liberty and SDC views are kept in the repository under ``views/``
 (``make views-copy``), each with a first line that names its generator. The sizes and SHA-256
 checksums of the large views are listed in ``checksums.txt`` beside them.
@@ -702,13 +704,21 @@ the enable at 0: software writes ``CTRL.enable`` = 1 again, and ``THRESH`` if an
 wanted, before the next frame. After a core reset alone no write is needed: the fabric resends
 the values that it holds, and the input opens when they arrive if the enable is 1.
 
-A fabric reset alone does not reset the core, which keeps the configuration word it last
-received until the fabric's resend arrives. With the banks free and the enable written 1 before,
-a first beat offered while ``hresetn`` is low, or within about 15 to 19 ns after its release,
-can still start a frame, which then runs to its end. No first beat is taken after a read of
-``STATUS`` that returns ``config_pending`` at 0, issued after the release, until ``CTRL.enable``
-is written 1. A chip that must take no frame across a fabric reset holds the stream's
-``tvalid`` low from before ``hresetn`` falls until that read.
+From release 2.1 (change request CR-2), a fabric reset alone also clears the core's copy of the
+enable: no first beat is taken at a ``clk`` edge later than 3 ``hclk`` plus 6 ``clk`` cycles
+after ``hresetn`` falls (11.5 ns at 400 MHz and 1.5 GHz), whether ``hresetn`` is still low,
+released, or followed by the fabric's resend of the defaults, until software writes
+``CTRL.enable`` = 1 after the release and the write has reached the core (a read of ``STATUS``
+that returns ``config_pending`` at 0, issued after the write). The bound lies inside the minimum
+reset length, so it falls while ``hresetn`` is still low. A frame whose first beat was taken
+before it runs to its result with its own threshold; the core keeps its threshold, counts and
+frame number. A chip that must take no frame at all across a fabric reset still holds the
+stream's ``tvalid`` low from before ``hresetn`` falls up to that bound.
+
+Up to release 2.0 the core kept the configuration word it last received until the fabric's
+resend arrived: with the banks free and the enable written 1 before, a first beat offered while
+``hresetn`` was low, or within about 19 ns after its release at 1.5 GHz, could still start a
+frame (design review, finding EC-3).
 
 ``FRAMES[31:16]`` counts framing errors up to 65,535 and holds that value until the next core
 reset (release 1.3; release 1.2 counted modulo 65,536). ``FRAMES[15:0]`` counts results modulo
@@ -820,10 +830,15 @@ the function, the timing views and the scan chains are those of the design witho
 hand-off netlist contains them, and an equivalence check of the chip sees them as cells without
 a load. ``make spare-check`` checks them on the final layout.
 
-Release 1.3 uses 14 of them (section Release 1.3: change request CR-1) and leaves 3,046 free.
-Near the three islands that it takes, a flip-flop is now up to 33.2 um from a free ``AO21x1``,
+Release 2.1 uses one of them (section Release 2.1: change request CR-2), the ``AO21x1`` of
+island i07_00, and leaves 3,059 free; every flip-flop is still within 22.9 um of a free spare
+of each kind (``make spare-check`` on the changed layout). Release 2.0 placed its islands anew,
+with every spare free.
+
+Release 1.3 used 14 of them (section Release 1.3: change request CR-1) and left 3,046 free.
+Near the three islands that it took, a flip-flop was up to 33.2 um from a free ``AO21x1``,
 32.6 um from a free ``AND4x1`` or ``OA21x2`` and 32.0 um from a free ``NOR2x1``; every other
-kind is within 22.4 um of every flip-flop.
+kind was within 22.4 um of every flip-flop.
 
 
 Release 1.3: change request CR-1
@@ -881,6 +896,40 @@ pin-check`` against release 1.3's pin list), the register map, the function (rel
 change request CR-1), the fabric clock at 400 MHz, and scan shift at 200 MHz on 24 balanced
 chains (stitched again by the flow, so the chains' contents differ; the hand-off netlist gives
 them). The layout is a new one: every mask differs from release 1.3's.
+
+
+Release 2.1: change request CR-2
+--------------------------------
+
+Change request CR-2 changes one point of the function (Gonbad-ADR interface specification,
+section Change record), and release 2.1 makes it in the metal and via layers of release 2.0:
+
+* A fabric reset clears the core's copy of ``CTRL.enable``. What software and the chip may rely
+  on after ``hresetn``: no first beat is taken at a ``clk`` edge later than 3 ``hclk`` plus 6
+  ``clk`` cycles after ``hresetn`` falls (11.5 ns at 400 MHz and 1.5 GHz, inside the minimum
+  reset length of 15.4 ns), until ``CTRL.enable`` is written 1 after the release and the write
+  has reached the core; a frame that started before the bound runs to its result. Software
+  writes ``CTRL.enable`` = 1 after a fabric reset, as from release 1.3 on (section
+  Configuration); no further register access is needed.
+
+Everything else stays as in release 2.0: ports, clocks, port budgets, cycle counts (44,028 a
+frame in the testbench's workload), results, register map, outline and pins. The layout is
+release 2.0's with one spare cell of island i07_00 (``AO21x1``) wired into the netlist and
+renamed ``eco_i07_00_AO21x1_0``, and four nets routed again on M2 to M4, all within 20 um of it
+(plan, section Change request CR-2 in metal; runs, change request CR-2 in metal). No cell was
+added, removed, moved or resized, and the pins, outline, clock tree and power grid are release
+2.0's. The masks that differ from release 2.0's are V1, M2, V2, M3, V3 and M4; every other mask,
+M1 and the base layers included, is the same. A chip that already holds release 2.0 takes
+release 2.1 by making those six masks anew.
+
+For the chip, the abstract holds release 2.0's pins with the same shapes (``make pin-check``;
+VDD and VSS are now written first). The Liberty and SDC views are rebuilt from the changed
+layout; the ports' timing is release 2.0's within the re-extraction around the four nets (the
+SDC views' ``hclk`` latency at SS 363.1232 ps against 363.1144 ps). The hand-off netlist holds
+the used spare as logic by its ``eco_`` name, and it is proved equal to the change's RTL in two
+steps (``make eco-equiv``). The 24 scan chains are unchanged. Power and IR drop are release 2.0's: the standard cells take 41.05 mW at TT on
+the testbench's workload, and the block drops 1.83% on VDD and 2.14% on VSS (whole sign-off run
+7, runs/signoff.rst).
 
 
 Power

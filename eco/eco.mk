@@ -39,7 +39,7 @@ ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(EC
   SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SPARE_USED='$(ECO_SPARE_USED)'
 
 .PHONY: eco-sources eco-synth eco-lint eco-bench eco-bench-lanes eco-mutants flow-eco eco-final eco-views \
-  eco-equiv eco-equiv-fault eco-slack eco-checks eco-signoff eco-image eco-record eco-check-faults eco-ci
+  eco-equiv eco-equiv-fault eco-slack eco-checks eco-signoff eco-image eco-record eco-check-faults eco-gds-layers eco-ci
 
 # the change's copy of the RTL, testbench and run list
 eco-sources: $(ECO_DESIGN)
@@ -173,10 +173,13 @@ eco-image:
 	  IMAGE_AREA='$(ECO_IMAGE_AREA)' IMAGE_PNG=$(ECO_REPORTS)/eco_nets.png $(VIEWER_EXE) -exit -no_init flow/image.tcl
 
 # figures of the change's record: wire by layer of the changed nets, and the GDS layers that differ
-eco-record: eco-image
+eco-record: eco-image eco-gds-layers
 	mkdir -p $(ECO_CHECKS_DIR)
 	python3 eco/nets.py report --start $(FINAL_DIR)/gonbad_adr.def --routed $(ECO_FINAL_DIR)/gonbad_adr.def \
 	  --nets $(ECO_NETS) > $(ECO_CHECKS_DIR)/eco_wires.tsv
+
+eco-gds-layers:
+	mkdir -p $(ECO_CHECKS_DIR)
 	$(PYTHON_EXE) scripts/gds_layers.py --start $(FINAL_DIR)/gonbad_adr.gds --changed $(ECO_FINAL_DIR)/gonbad_adr.gds \
 	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --may-differ $(ECO_MAY_DIFFER) \
 	  > $(ECO_CHECKS_DIR)/gds_layers.tsv; \
@@ -194,7 +197,7 @@ ECO_FAULT_DIR = $(ECO_CHECKS_DIR)/faults
 ECO_MAY_DIFFER = M1 V1 M2 V2 M3 V3 M4
 ECO_FAULT_REGISTER = u_cdc.cfg_thresh[0]
 
-eco-check-faults:
+eco-check-faults: eco-gds-layers
 	mkdir -p $(ECO_FAULT_DIR)
 	awk 'FNR == NR { changed[$$1] = 1; next } /^NETS / { nets = 1 } nets && $$1 == "-" { inside = !done && !($$2 in changed); name = $$2 } \
 	  inside && !done && /NEW M3 \( [0-9]+/ { sub(/NEW M3 \( [0-9]+/, "NEW M3 ( 1"); done = 1; print name > "/dev/stderr" } { print } \

@@ -20,6 +20,7 @@ spares      d9c47d9      GDS              +19.6   0       +7.2    0         0   
 speed A     3c210fe      GDS              -21.3   -289.6  n/a     n/a       n/a  n/a
 speed B     5c4d76c      GDS              +15.2   0       +7.8    n/a       n/a  n/a
 speed C     ff22eac      GDS              +11.8   0       +7.8    n/a       0    15,071
+CR-2        8315776      GDS (metal)      +15.7   0       +7.7    0         0    15,071
 ==========  ===========  ===============  ======  ======  ======  ========  ===  ==========
 
 Hold was not repaired or judged before the clock tree. Layout A's figures are the sign-off
@@ -34,6 +35,9 @@ The speed rows are the 1.5 GHz speed grade (``speed.rst``), their WNS, TNS and h
 B the first layout with the changed RTL (the RTL of 5c4d76c), C release 2.0's layout, whose
 sign-off figures (whole sign-off run 6) are +15.7 ps and +7.7 ps, with run 6's cell area and the
 router's DRC count.
+The CR-2 row is release 2.1, change request CR-2 made in metal on release 2.0's layout
+(``eco_cr2.rst``), with the figures of whole sign-off run 7, the changed nets' global route
+overflow and the router's DRC count of the change's route.
 The records:
 
 * ``speed.rst``: the 1.5 GHz speed grade: timing by class before and after, worst paths, the
@@ -60,6 +64,10 @@ The records:
   spares used, the changed nets with their wire by layer, the change's frozen check, the
   equivalence proofs, the slack of every changed path, the masks that differ, and the picture
   ``eco_nets.png``.
+* ``eco_cr2.rst``: change request CR-2 made in metal on release 2.0's layout (release 2.1): the
+  testbench on the change's RTL and on release 2.0's, the spare used, the changed nets with their
+  wire by layer, the change's frozen check, the equivalence proofs, the slack of every changed
+  path, the masks that differ, and the picture ``eco_cr2_nets.png``.
 * ``signoff.rst``: the whole sign-off runs: the release runs, run 4 and run 3, the closing runs
   of releases 1.2 and 1.1, run 2, the closing run of release 1.0, and run 1 on layout A with its
   failures and fixes.

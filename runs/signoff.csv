@@ -44,3 +44,18 @@ gonbad_adr_cr1,setup_slack_ns,0.019622
 gonbad_adr_cr1,synth_cells,78551
 gonbad_adr_cr1,timed_endpoints,74788
 gonbad_adr_cr1,wire_length_um,1.07043e+06
+gonbad_adr_cr2,bench_frame_cycles,44028
+gonbad_adr_cr2,cell_area_um2,15071.1
+gonbad_adr_cr2,cell_power_mw,41.0543
+gonbad_adr_cr2,core_area_um2,67624.5
+gonbad_adr_cr2,die_area_um2,69296.3
+gonbad_adr_cr2,excepted_endpoints,258
+gonbad_adr_cr2,exceptions,17
+gonbad_adr_cr2,hold_slack_ns,0.007729
+gonbad_adr_cr2,max_delays_ns,5.6667
+gonbad_adr_cr2,period_ns,0.6667
+gonbad_adr_cr2,power_mw,198.317
+gonbad_adr_cr2,setup_slack_ns,0.015703
+gonbad_adr_cr2,synth_cells,82611
+gonbad_adr_cr2,timed_endpoints,74844
+gonbad_adr_cr2,wire_length_um,1.08719e+06
