@@ -223,6 +223,10 @@ module four_state_tb;
       end
     join
     bus_access(1'b0, 12'h000, 'x);
+    // From release 2.1 (change request CR-2) a fabric reset also clears the core's copy of the
+    // enable, so the enable is written again before the next frame; on release 2.0's RTL, whose
+    // core keeps its copy, the write changes nothing.
+    bus_access(1'b1, 12'h004, 32'h0000_0001);
     send_beats(3);
 
     repeat (50) @(posedge hclk);
