@@ -1727,7 +1727,9 @@ them at SS) to ``D``, with +54.9 ps at SS. The ``AO21x1`` (about 30 ps at SS fro
 ``D`` pin and some 20 um of wire as load) and the longer route from the last hold buffer to the
 island and back (about 10 ps) take about 40 ps of it: expected about +15 ps, against the speed
 grade's aim of +10 ps at SS. The design review's trial of the change on a copy of the database
-measured 31.0 ps taken on its own extraction, about +24 ps against the flow's +54.9 ps. The hold buffers were put there by the flow's hold repair for the
+measured 31.0 ps taken on its own extraction, about +24 ps against the flow's +54.9 ps. On
+the changed layout ``make eco-slack`` measured +24.0 ps at SS through the gate and +41.4 ps of
+hold at FF on the new path in both modes (run record, change request CR-2 in metal). The hold buffers were put there by the flow's hold repair for the
 copy's own loop (``QN`` through the select back to ``D``, +85.4 ps at FF) and stay as they are;
 the gate adds about 10 ps at FF to that loop.
 

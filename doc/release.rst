@@ -2,6 +2,182 @@
 Gonbad-ADR release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with change request CR-2 made in its metal and via layers alone: a
+fabric reset clears the core's copy of ``CTRL.enable``, so that from 3 ``hclk`` plus 6 ``clk``
+cycles after ``hresetn`` falls (11.5 ns at 400 MHz and 1.5 GHz) the input takes no first beat until
+``CTRL.enable`` is written 1 after the release and the write has reached the core (interface
+specification, section Change record). Release 2.0's base layers are taken as made: one free
+spare cell (``AO21x1`` of island i07_00) is wired into the netlist and four nets are routed again
+on M2 to M4; no cell was added, removed, moved or resized, and the clock tree, pins, outline and
+the M8 and M9 grid are release 2.0's. Its configuration is ``signoff/gonbad_adr_cr2.toml`` (the
+speed grade's limits, with a ``[frozen]`` table against release 2.0's layout). The release commit
+is ca424bc; its layout is ``make eco-final`` at that commit (the flow on 6 threads, on release
+2.0's layout as ``make flow-final`` rebuilds it), and its views in ``views/`` are those of commit
+a910717.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* Change request CR-2, whose failing case was design review finding EC-3, open since release
+  1.3. The plan's section Change request CR-2 in metal maps the change onto the spares, names the
+  island, the nets, the expected delay against the slack of the paths that the gate joins, how
+  every other route is held and the layers that change; it was reviewed before the change was
+  made (design review CR2-1 to CR2-7), which restated the bound by the interface specification's
+  own counting rule (3 ``hclk`` + 6 ``clk``, not 2 + 6) and found the release 2.0 test
+  ``domain_reset`` that the change alters.
+* The change's RTL and testbench are patches on release 2.0's (``eco/cr2_rtl.patch``,
+  ``eco/cr2_tb.patch``), so that the tree still rebuilds release 2.0's layout byte for byte. The
+  testbench gains a monitor of the bound, the run ``+test=fabric_reset_enable`` and the changed
+  outcomes of ``enable_reset`` and ``domain_reset``, and runs the 34 cases in three runs instead of
+  four to keep twelve runs.
+* The change in metal is a scripted stage (``make eco-final``: ``eco/cr2.tcl`` on release 2.0's
+  routed database, every other net held, the flow's finishing steps after), with its own proofs
+  (``make eco-equiv``, ``make eco-equiv-fault``), slack check (``make eco-slack``), record
+  (``make eco-record``) and checks on bad inputs (``make eco-check-faults``), brought back from
+  release 1.3's machinery; ``scripts/equiv_points.py`` now fails on an undecided compare point
+  (CR2-7).
+
+Figures of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Setup slack, func, SS / TT / FF
+     - +15.7 / +86.5 / +117.0 ps
+     - Whole sign-off run 7
+   * - Hold slack, func and shift, SS / TT / FF
+     - +22.7 / +12.8 / +7.7 ps
+     - Whole sign-off run 7
+   * - Setup slack, shift, SS / TT / FF
+     - +2,190 / +2,244 / +2,271 ps
+     - Whole sign-off run 7
+   * - The new gate: setup at SS, hold at FF in func and shift
+     - +24.0 ps, +41.4 ps
+     - ``make eco-slack``
+   * - ``cell_power_mw`` (goal at most 43.3) and ``power_mw``
+     - 41.05 mW and 198.32 mW
+     - Whole sign-off run 7
+   * - Static drop, VDD / VSS
+     - 1.83% / 2.14%
+     - Whole sign-off run 7
+   * - Frame cycles
+     - 44,028
+     - Whole sign-off run 7
+   * - ``frozen``: cells added, removed, moved, resized; nets rerouted
+     - 1, 1, 0, 0; 4
+     - Whole sign-off run 7
+   * - Masks that differ from release 2.0's
+     - V1, M2, V2, M3, V3, M4
+     - ``make eco-record``
+   * - Latest first beat after ``hresetn`` falls (bound 11.5 ns)
+     - 8.33 ns
+     - Whole sign-off run 7, bench
+   * - Free spares left; largest distance from a flip-flop to a free spare of each kind
+     - 3,059 of 3,060; 22.9 um (bar 25 um)
+     - ``make spare-check``
+   * - Pins against release 1.3's (and so release 2.0's)
+     - 851 pins, 935 shapes, size and origin equal
+     - ``make pin-check``
+
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+The small views are those of ``views/`` (SHA-256 of the files, ``sha256sum``); the large ones
+are those that ``make eco-views`` built from release 2.1's layout in run 7's ``make signoff``
+(``checksums.txt``). The GDS records the date it was written, so each build of it has another
+checksum. The abstract holds release 2.0's 851 pins with the same shapes (``make pin-check``);
+VDD and VSS are written first, since the changed database is read from DEF. The Liberty and SDC
+views differ from release 2.0's by the re-extraction around the changed nets. The Liberty views agree with flat timing of the layout within the checks' bars (faster by at
+most 0.14 ps at SS and 0.00 ps at TT and FF; slower by at most 0.95, 0.49 and 0.50 ps; ``make
+liberty-check``), and the SDC views reproduce the block's constraints on all 132 group sides at
+SS, TT and FF within 0.00 ps (``make view-timing``), both in the own checks after run 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``gonbad_adr.gds``
+     - 204,911,332
+     - ``d6727da994174dbe697c5771bab7b8459fbd48f28d92f163433ef859886847ca``
+   * - ``gonbad_adr.v``
+     - 17,950,215
+     - ``02f5d0abf7f98bc030ff006f0028199ad5cb4aed9c9ec602df1d156b7ea8e7bf``
+   * - ``gonbad_adr_slow.spef`` and ``gonbad_adr_fast.spef``
+     - 159,295,813
+     - ``f0cbd0d4684b27ca388f7d3d847d85452e747f688ab918e64c2a8849175f19f7``
+   * - ``gonbad_adr.lef``
+     - 135,474
+     - ``cad2f6aeb95997ec2146a35b1a50996281ad16905600dab51e3c0885ce4d54a0``
+   * - ``gonbad_adr_slow.lib`` (SS)
+     - 2,523,072
+     - ``897ce3af85cba345f6a34dfb591244e725ef909e2150faa253a4dd0a547e9503``
+   * - ``gonbad_adr_typical.lib`` (TT)
+     - 2,501,291
+     - ``d1bb3e0db1e998eaf2ad7cf124c2522c065c061fcfbb326c18ed2a71af974aed``
+   * - ``gonbad_adr_fast.lib`` (FF)
+     - 2,441,982
+     - ``d8ab3c3791a09dcbcb4eb5d4260964abb1771550d6d988506315255e730dc1e7``
+   * - ``gonbad_adr_func_slow.sdc``
+     - 242,567
+     - ``1feee9310123a032e737e93285951b91a2632495415af51ecace2e1025557f3e``
+   * - ``gonbad_adr_func_typical.sdc``
+     - 242,760
+     - ``8f5f886445b0e49d79de5e7e774744ef034e8d6f0697028ed5fafde57249b263``
+   * - ``gonbad_adr_func_fast.sdc``
+     - 242,758
+     - ``987646803f7bce99e366597210b623b6760dac0720bd10e1a301f03eefa57c44``
+   * - ``gonbad_adr_shift_slow.sdc``
+     - 249,480
+     - ``3997625fc9ec19e05967d7ab772891ba8cbeb51859483c79ff4ace01a563c054``
+   * - ``gonbad_adr_shift_typical.sdc``
+     - 249,483
+     - ``33167aecc91ddcdd780a983d8512e433adce0a14beb3278763022ac4f74e859c``
+   * - ``gonbad_adr_shift_fast.sdc``
+     - 249,480
+     - ``3b83b1c513ebc984d4fcae6934d6714ecfd578f78365ef7c78cc3ae7f2243cb2``
+
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole sign-off run 7 with ``--record`` on release 2.1's layout ended in ``SIGNOFF PASS
+gonbad_adr_cr2: 31 passed; not applicable: antenna, levels, record``, with ``frozen`` passing all
+16 items. OWN_CHECKS_AND_RELEASE_RUN
+
+Listed misses of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty, and every target of the speed grade and of the change is met. EC-3
+is closed. RS-1 stays open (127 BUFx24; the cause is not found). Four mutants survive the
+testbench (LW-3); the testbench is no longer locked, but no test was added for them in release
+2.1. PR1-R4 stays open, SC-3 is not changed and RV-3 is open.
+
+Known weaknesses of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The testbench has no late-sampling model of the synchronizers: in simulation every asynchronous
+  change is taken at the first edge, so the monitor of the bound (11.5 ns) is never approached
+  within a ``clk`` cycle (latest 8.33 ns). The design review's own bench with such models reached
+  11.39 ns (CR2-2); it is not part of the tree.
+* The proof of the changed netlist goes through the change's synthesized netlist: a direct proof
+  against the change's RTL (in the design review) and against release 2.0's RTL ended without an
+  answer (runs, change request CR-2 in metal).
+* The mutant of the change's RTL with the clear driven by the core reset was run only against the
+  draft of the new test, whose bound was 2 ``hclk`` plus 6 ``clk``.
+* The weaknesses of release 2.0 stand: the margins (setup +15.7 ps, hold +7.7 ps on a scan hop),
+  2.25 mW under the power bar, the pass-through stages' clocks, the repeated row-sum flags
+  (SG-5), the islands placed cell by cell, and those of release 1.3 that concern the base layers.
+
 Release 2.0
 -----------
 

@@ -212,7 +212,30 @@ the splice, on a routed layout in which one held net moved on M3; the slack verd
 with a slack of -1.0 ps through the new gate; the register list of ``eco-equiv-fault`` with
 ``u_cdc.cfg_thresh[0]`` in place of the changed register; the same report with one compare
 point made undecided (finding CR2-7); the GDS layer comparison with M4 left out of the layers
-that may differ (exit 2). FAULTS_RESULT
+that may differ (exit 2). In the own checks after run 7 (``make eco-checks``) each failed as it
+must: "1 held nets changed in routing: ['_0002_']"; "FAIL func_SS setup: -1.0 ps through
+eco_cr2_enable_next"; "expected to differ, does not: u_cdc.cfg_thresh[0]"; "1 compare points
+undecided and 0 open: the proof did not decide every point"; and exit 2 of the layer comparison.
+
+Own checks on the changed layout
+--------------------------------
+
+``make eco-checks`` after run 7 ran ``make checks`` on the changed layout, and every check
+passed: four-state simulation from X and from three random starts; the equivalence proof in two
+steps (``make eco-equiv``, both EQUIVALENT); chain flush of the 24 chains (256 bits each); layout
+figures (97,916 standard cells, SLVT 10.7%); the statement of work's report (``doc/report.rst``
+written from release 2.1's layout: bank to lane +11.9 ps, pass-through +11.8 ps, 0 overflow in
+the central third); the Liberty views at SS, TT and FF; the SDC views' timing on 132 group sides
+within 0.00 ps; 3,871 hold buffers; the spare check; the pin check against release 1.3's list;
+timing by class (worst +11.8 ps at SS, pass-through; +7.8 ps at FF, scan hops; every class's
+worst setup at SS as on release 2.0's layout (runs, speed grade 1.5 GHz) but control's, +23.9 ps
+against +32.9 ps, whose worst path now runs through the new gate into ``u_cdc.cfg_enable``; hold
+at FF by class as on release 2.0's layout); the tree's
+cells (1,000, 127 BUFx24). In their first pass the four-state check stopped on its watchdog: its
+sequence offered a frame after a fabric reset without writing the enable again, which CR-2 no
+longer takes; the sequence writes the enable there since commit ca424bc (on release 2.0's RTL
+the write changes nothing), and the checks were run again from the start, in 46 minutes beside
+other runs. FAULTS_RESULT
 
 Not done
 --------

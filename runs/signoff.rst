@@ -1,6 +1,82 @@
 Whole sign-off runs
 ===================
 
+Release 2.1
+-----------
+
+RELEASE_RUN_21
+
+Run 7, the closing run of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran every check of the change's configuration (``signoff/gonbad_adr_cr2.toml``,
+the speed grade's limits with a ``[frozen]`` table against release 2.0's layout) on release
+2.1's layout, change request CR-2 made in metal on release 2.0's (``make eco-final``, which the
+target ran again from the tree at commit a910717 with the flow on 6 threads), with ``--record``,
+which added release 2.1's figures to ``runs/signoff.csv`` under the configuration's name
+``gonbad_adr_cr2``, by the Makefile's own target::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+(``signoff run signoff/gonbad_adr_cr2.toml --record --out build/signoff/gonbad_adr_cr2 -j 4``,
+then the own checks of the change, ``make eco-checks``). The sign-off took about 95 minutes on 4
+cores; the last checks to end were ``drc`` (at 86 minutes) and ``mutants`` (at 90); beside it ran, for part of the
+time, an equivalence run of 10 minutes and testbench simulations. The machine's memory in use,
+sampled every 10 s, peaked at 29.6 GB, the largest process at 17.5 GB. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr_cr2: 31 passed; not applicable: antenna, levels, record
+
+The checks, in the order they ended (times left out)::
+
+    PASS  rebuilt      10 of 10 items passed
+    PASS  lock         1 of 1 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed
+    PASS  design       14 of 14 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  frozen       16 of 16 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed
+    PASS  faults       3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Its figures: ``bench_frame_cycles`` 44,028, ``synth_cells`` 82,611 (the change's RTL synthesized
+anew for the proof; the layout keeps release 2.0's netlist), die 69,296.3 um², cell area 15,071.1
+um², wire 1,087,187 um, ``power_mw`` 198.32, ``macro_power_mw`` 157.26, ``cell_power_mw`` 41.05
+(at most 43.3), clock power 8.67 mW, IR drop 1.83% on VDD and 2.14% on VSS; setup slack +15.7 ps
+at SS, +86.5 ps at TT, +117.0 ps at FF in func and +2.19 ns at SS in shift; hold slack +7.7 ps at
+FF, +12.8 ps at TT, +22.7 ps at SS (both modes); mean register arrival of ``clk`` 341.0 ps at SS
+and 220.6 ps at FF, skew 52.6 ps, port skew 28.7 ps at SS (bar 33.3 ps), clock-pin slew at most
+23.7 ps at TT; 74,844 timed endpoints, 17 exceptions; coverage 99.85% of lines and 99.44% of
+branches, mutants 93.3% and 90.0% of the control mutants (28 of 30 and 18 of 20, as in run 6); ``frozen``: base layers, pins, pin order, outline,
+clock tree, ports and V4 to M9 unchanged, one cell added and one removed (the renamed spare), none
+moved or resized, 4 nets rerouted. The figures equal run 6's on release 2.0's layout but for the
+wire (1,087,187 um against run 6's 1.08716e6 um in ``runs/signoff.csv``), the synthesized cells and the branch coverage (99.44%
+against 99.43%, with the change's testbench).
+
 Release 2.0
 -----------
 
