@@ -152,7 +152,9 @@ Sign-off of release 2.1
 
 Whole sign-off run 7 with ``--record`` on release 2.1's layout ended in ``SIGNOFF PASS
 gonbad_adr_cr2: 31 passed; not applicable: antenna, levels, record``, with ``frozen`` passing all
-16 items. OWN_CHECKS_AND_RELEASE_RUN
+16 items. The project's own checks of the change passed on the same layout (``make eco-checks``
+after run 7, in its second pass after the four-state sequence was fixed at ca424bc). The release
+run from a clean checkout of the release commit is not yet recorded.
 
 Listed misses of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

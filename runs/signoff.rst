@@ -4,7 +4,8 @@ Whole sign-off runs
 Release 2.1
 -----------
 
-RELEASE_RUN_21
+The release run of release 2.1, from a clean checkout of its release commit ca424bc, is not yet
+recorded.
 
 Run 7, the closing run of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

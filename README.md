@@ -30,7 +30,8 @@ that differ are V1, M2, V2, M3, V3 and M4. Its configuration is `signoff/gonbad_
 (the speed grade's limits, `signoff/gonbad_adr_1500.limits.toml`, with a `[frozen]` table against
 release 2.0's layout). Whole sign-off run 7 with `--record` on its layout ended in `SIGNOFF PASS
 gonbad_adr_cr2: 31 passed; not applicable: antenna, levels, record` (runs/signoff.rst). The
-release commit is ca424bc. RELEASE_RUN_SENTENCE
+release commit is ca424bc. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of it, is not yet recorded (runs/signoff.rst).
 
 What changed since release 2.0:
 
@@ -111,7 +112,8 @@ the layout flow to GDS, checks the floorplan and scan rules, runs the early sign
 layout and proves the routed netlist equal to the RTL; then the same for change request CR-2
 (`make eco-ci`): the change's copy linted, its testbench (`make eco-bench`), short runs at 5 and
 11 lanes, coverage and mutants, the change in metal (`make eco-final`), the two proofs and the
-negative one, the slack of the changed nets, and the change's checks on bad inputs. CI_SENTENCE
+negative one, the slack of the changed nets, and the change's checks on bad inputs. A CI run of 82aae02 in a fresh clone with an empty home folder
+is not yet recorded.
 
 `make signoff` builds release 2.1 from the committed files (synthesis and layout of release 2.0,
 the change in metal, views), runs the whole sign-off with `signoff/gonbad_adr_cr2.toml` and then
