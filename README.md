@@ -112,8 +112,11 @@ the layout flow to GDS, checks the floorplan and scan rules, runs the early sign
 layout and proves the routed netlist equal to the RTL; then the same for change request CR-2
 (`make eco-ci`): the change's copy linted, its testbench (`make eco-bench`), short runs at 5 and
 11 lanes, coverage and mutants, the change in metal (`make eco-final`), the two proofs and the
-negative one, the slack of the changed nets, and the change's checks on bad inputs. A CI run of 82aae02 in a fresh clone with an empty home folder
-is not yet recorded.
+negative one, the slack of the changed nets, and the change's checks on bad inputs. It passed at 82aae02 in a fresh clone with an empty home folder,
+in 63 minutes beside the release run and the own checks (CI of release 2.0 alone took 22
+minutes); its clean flow rebuilt release 2.0's DEF and release 2.1's changed DEF byte for byte.
+Later commits change the four-state check's sequence, which `make ci` does not run, and
+documents.
 
 `make signoff` builds release 2.1 from the committed files (synthesis and layout of release 2.0,
 the change in metal, views), runs the whole sign-off with `signoff/gonbad_adr_cr2.toml` and then
