@@ -154,7 +154,12 @@ Whole sign-off run 7 with ``--record`` on release 2.1's layout ended in ``SIGNOF
 gonbad_adr_cr2: 31 passed; not applicable: antenna, levels, record``, with ``frozen`` passing all
 16 items. The project's own checks of the change passed on the same layout (``make eco-checks``
 after run 7, in its second pass after the four-state sequence was fixed at ca424bc). The release
-run from a clean checkout of the release commit is not yet recorded.
+run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit ca424bc with an
+empty ``build/``, rebuilt release 2.0's layout and run 7's changed layout byte for byte and the
+committed views, and ended in ``SIGNOFF PASS gonbad_adr_cr2: 32 passed; not applicable: antenna,
+levels``, the record check's 17 figures equal to run 7's; the project's own checks of the change
+passed; the whole target took 2 hours 51 minutes beside other runs (run record Whole sign-off runs,
+section Release 2.1).
 
 Listed misses of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,8 +4,71 @@ Whole sign-off runs
 Release 2.1
 -----------
 
-The release run of release 2.1, from a clean checkout of its release commit ca424bc, is not yet
-recorded.
+Release run of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of release 2.1 was made from commit ca424bc by the Makefile's own sign-off
+target, in a clean clone of the repository next to this one whose ``build/`` was a link to an
+empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It synthesized release 2.0's RTL and ran the layout flow to GDS, whose DEF and netlist were byte
+for byte release 2.0's (SHA-256 ``0104d5e9...`` and ``35fb7a09...``); it then synthesized the
+change's RTL and made the change in metal on that layout, whose DEF and netlist were byte for byte
+run 7's (``fd98ace4...`` and ``02f5d0ab...``); it built the views, equal to the committed ones,
+and ran the sign-off command with the release bars. Its verdict line::
+
+    SIGNOFF PASS gonbad_adr_cr2: 32 passed; not applicable: antenna, levels
+
+The checks, in the order they ended (times left out)::
+
+    PASS  rebuilt      10 of 10 items passed
+    PASS  lock         1 of 1 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed
+    PASS  frozen       16 of 16 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  power        4 of 4 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed
+    PASS  faults       3 of 3 items passed
+    PASS  record       17 of 17 items passed
+
+The record check compared its 17 figures with run 7's in ``runs/signoff.csv`` and found them
+equal. The synthesis, flow, change and views took about 10 minutes, the sign-off about 115 minutes
+on 4 cores, of which about 50 minutes beside a CI run and 46 minutes beside the own checks of run
+7 (its ``drc`` check ended at 105 minutes); the machine's memory in use, sampled every 10 s,
+peaked at 27.4 GB over the run with those beside it, the largest process at 18.4 GB.
+The project's own checks of the change then passed in the same clone (``make eco-checks``: the
+negative proof, the slack of the changed nets, the change's checks on bad inputs, its record, and
+``make checks`` on the changed layout: four-state simulation, the equivalence proof in two steps,
+chain flush, layout figures, the statement of work's report, the Liberty checks at SS, TT and FF,
+the SDC views' timing, the hold buffers, the spare check, the pin check against release 1.3's
+list, timing by class and the tree's cells). The whole target took 2 hours 51 minutes on this machine.
 
 Run 7, the closing run of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,8 +30,11 @@ that differ are V1, M2, V2, M3, V3 and M4. Its configuration is `signoff/gonbad_
 (the speed grade's limits, `signoff/gonbad_adr_1500.limits.toml`, with a `[frozen]` table against
 release 2.0's layout). Whole sign-off run 7 with `--record` on its layout ended in `SIGNOFF PASS
 gonbad_adr_cr2: 31 passed; not applicable: antenna, levels, record` (runs/signoff.rst). The
-release commit is ca424bc. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of it, is not yet recorded (runs/signoff.rst).
+release commit is ca424bc: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it
+with an empty `build/` rebuilt release 2.0's layout and run 7's changed layout byte for byte and
+the committed views, and ended in `SIGNOFF PASS gonbad_adr_cr2: 32 passed; not applicable:
+antenna, levels`, the record's 17 figures equal, with every own check of the change passing, in
+2 hours 51 minutes on this machine beside other runs (runs/signoff.rst, release run of release 2.1).
 
 What changed since release 2.0:
 
