@@ -191,8 +191,8 @@ is on ``hclk``. In scan shift both clock pins take the tester clock at 200 MHz, 
 The insertion delay from each clock pin to the registers is in the Liberty views. The chip's
 clock tree must deliver each clock to the block's pin earlier than to the chip's own registers
 that exchange data with the block, by the block's mean arrival at that corner, so that both
-sides see the clock edge together. The mean arrivals below were measured by the views' build
-(flow/views.tcl, commit e093001) and stand in the first lines of the SDC views of each corner.
+sides see the clock edge together. The mean arrivals below are those in the first lines of
+release 2.1's SDC views of each corner (``make eco-views``), rounded to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -203,16 +203,15 @@ sides see the clock edge together. The mean arrivals below were measured by the 
      - TT
      - FF
    * - ``clk``
-     - 328.1 ps
-     - 251.1 ps
-     - 210.3 ps
+     - 340.9 ps
+     - 261.1 ps
+     - 218.6 ps
    * - ``hclk``
-     - 350.6 ps
-     - 255.4 ps
-     - 200.0 ps
+     - 363.1 ps
+     - 265.6 ps
+     - 208.9 ps
 
-The ``hclk`` tree is padded towards the latency of ``clk``. It arrives 22.5 ps after ``clk`` at
-SS, 4.4 ps after it at TT and 10.2 ps before it at FF.
+The ``hclk`` tree is padded towards the latency of ``clk``.
 
 
 Port timing
@@ -260,60 +259,48 @@ reset synchronizers in functional mode, and the scan ports have a budget in ``sh
 Counted from the clock pin, as in the SDC views, the functional budgets become the delays
 below, with the arrivals above. Each corner's view adds that corner's arrival to every input
 delay and subtracts it from every output delay, the maximum and the minimum alike, so the
-minimum delays are the arrival itself. The table gives the delays of the functional SDC views
-of e093001, rounded to 0.1 ps.
+minimum input delay is the arrival and the minimum output delay its negative. The table gives
+the maximum delays of release 2.1's functional SDC views, rounded to 0.1 ps.
 
-.. list-table:: Functional port delays from the clock pin
+.. list-table:: Functional port delays from the clock pin, maximum
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 16 12 36 36
 
    * - Ports
      - Corner
-     - Input, max
-     - Input, min
-     - Output, max
-     - Output, min
+     - Input
+     - Output
    * - ``s_axis_*``
      - SS, TT, FF
-     - 661.1, 584.1, 543.3 ps
-     - 328.1, 251.1, 210.3 ps
-     - 4.9, 81.9, 122.7 ps
-     - -328.1, -251.1, -210.3 ps
+     - 673.9, 594.1, 551.6 ps
+     - -7.9, 71.9, 114.4 ps
    * - ``m_axis_*``
      - SS, TT, FF
-     - 624.1, 547.1, 506.3 ps
-     - 328.1, 251.1, 210.3 ps
-     - -32.1, 44.9, 85.7 ps
-     - -328.1, -251.1, -210.3 ps
+     - 636.9, 557.1, 514.6 ps
+     - -44.9, 34.9, 77.4 ps
    * - ``pt_*``
      - SS, TT, FF
-     - 735.1, 658.1, 617.3 ps
-     - 328.1, 251.1, 210.3 ps
-     - 78.9, 155.9, 196.7 ps
-     - -328.1, -251.1, -210.3 ps
+     - 747.9, 668.1, 625.6 ps
+     - 66.1, 145.9, 188.4 ps
    * - ``ahb_*``
      - SS, TT, FF
-     - 1,600.6, 1,505.4, 1,450.0 ps
-     - 350.6, 255.4, 200.0 ps
-     - 749.4, 844.6, 900.0 ps
-     - -350.6, -255.4, -200.0 ps
+     - 1,613.1, 1,515.6, 1,458.9 ps
+     - 736.9, 834.4, 891.1 ps
 
 
 Margins for the chip's timing
 -----------------------------
 
-The block's own timing against the port budgets leaves the slack below, in functional mode,
-with setup at the slow corner and hold at the fast corner (``make port-slack`` on the final
-layout of release 1.2). A chip whose interface paths take less than the budgets gains the
-difference, and one whose paths take more loses it. Of the port groups, the frame stream inputs
-leave the least setup slack, 26.0 ps, so the front end must keep to its 333 ps. The block's
-worst setup path, +14.8 ps, lies inside the block. The result stream outputs keep 140.2 ps,
-against 49.1 ps at release 1.1, whose worst output paths started at the core's registered
-reset. Flat timing of the chip sees the block's
-boundary with the chip's own clock tree and wires, and can read the hold slack inside the block a
-few ps lower than the block's own timing does. The smallest hold slacks below, at the AHB-Lite
-inputs, at the frame stream inputs and ``pt_in``, and inside the block, are the ones for the
-chip's flat timing to confirm.
+The block's own timing against the port budgets leaves the slack below, in functional mode, with
+setup at the slow corner and hold at the fast corner (``make port-slack FINAL_DIR=build/eco/final``
+on release 2.1's layout, with the flow's extraction). A chip whose interface paths take less than
+the budgets gains the difference, and one whose paths take more loses it. The least setup slack is
+at ``pt_in``, which holds the block's worst setup path on this extraction, and at the frame stream
+inputs, so the neighbours must keep to their 407 ps and 333 ps. Flat timing of the chip sees the
+block's boundary with the chip's own clock tree and wires, and can read the hold slack inside the
+block a few ps lower than the block's own timing does. The smallest hold slacks below, at the
+AHB-Lite inputs, at the frame stream inputs and ``m_axis_tready``, and inside the block, are the
+ones for the chip's flat timing to confirm.
 
 .. list-table:: Worst slack at the port groups, functional mode
    :header-rows: 1
@@ -323,44 +310,40 @@ chip's flat timing to confirm.
      - Setup at SS
      - Hold at FF
    * - Frame stream inputs (``s_axis_tdata``, ``tvalid``, ``tlast``)
-     - +26.0 ps
-     - +20.3 ps
+     - +15.4 ps
+     - +18.1 ps
    * - ``s_axis_tready``
-     - +77.8 ps
-     - +93.1 ps
+     - +89.6 ps
+     - +86.4 ps
    * - Result stream outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-     - +140.2 ps
-     - +45.6 ps
+     - +119.4 ps
+     - +48.2 ps
    * - ``m_axis_tready``
-     - +157.7 ps
-     - +18.3 ps
+     - +43.8 ps
+     - +25.6 ps
    * - ``pt_in``
-     - +83.6 ps
-     - +18.8 ps
+     - +11.8 ps
+     - +27.2 ps
    * - ``pt_out``
-     - +128.0 ps
-     - +47.2 ps
+     - +79.6 ps
+     - +52.2 ps
    * - AHB-Lite inputs
-     - +864.0 ps
-     - +10.1 ps
+     - +849.4 ps
+     - +10.9 ps
    * - AHB-Lite outputs
-     - +963.7 ps
-     - +48.7 ps
+     - +894.1 ps
+     - +46.6 ps
    * - Whole block, all paths
-     - +14.8 ps
-     - +7.3 ps
+     - +11.8 ps
+     - +7.8 ps
 
-The closing whole sign-off run on the same layout (run 4, runs/signoff.rst: ``signoff run
-signoff/gonbad_adr.toml --record --out build/signoff/gonbad_adr -j 4``, verdict PASS) gives the
-block's worst slack over all paths in functional mode at each corner, from its own extraction of
-the layout. Its worst setup path at SS lies inside lane 1 (``u_lane[1].inc_f[0]`` to
-``u_lane[1].sum_f[17]``), and its worst hold path at FF is a scan hop inside ``u_period``
-(``u_col.op_b[46]`` to ``u_col.op_b[43]``). Among the ten worst hold paths of the run's timing at
-FF, the one from an AHB-Lite input, ``ahb_haddr[9]``, has +10.0 ps; the run's report lists no
-``pt_in`` path among them, and ``make port-slack`` reads +18.8 ps there on the flow's
-extraction. Flat timing of the chip may read hold inside the block a few picoseconds worse than
-the block alone, which the +7.2 ps at FF leaves room for; the AHB-Lite and ``pt_in`` hold paths
-are the ones for the chip to confirm first.
+Whole sign-off run 7 of release 2.1 (``make signoff``, verdict PASS) gives the block's worst slack
+over all paths in functional mode at each corner, from its own extraction of the layout. Run 6 on
+release 2.0's layout gave the same slacks. Its worst setup path at SS lies inside lane 1
+(``u_lane[1].inc_tf[0]`` to ``u_lane[1].sum_tf[24]``), and its worst hold path at FF is a scan
+hop inside ``u_period`` (``u_row.op_b[14]`` to ``u_row.op_b[15]``). Flat timing of the chip may
+read hold inside the block a few picoseconds worse than the block alone, which the hold slack at
+FF below leaves room for. The AHB-Lite hold paths are the ones for the chip to confirm first.
 
 .. list-table:: Sign-off slack over all paths, functional mode
    :header-rows: 1
@@ -371,13 +354,13 @@ are the ones for the chip to confirm first.
      - TT
      - FF
    * - Setup
-     - +19.6 ps
-     - +123.0 ps
-     - +173.0 ps
+     - +15.7 ps
+     - +86.5 ps
+     - +117.0 ps
    * - Hold
-     - +18.2 ps
+     - +22.7 ps
      - +12.8 ps
-     - +7.2 ps
+     - +7.7 ps
 
 
 Timing with the SDC views
@@ -407,8 +390,8 @@ timer's output that it cannot read.
 On the final layout of release 1.2 with the views built from it, ``make view-timing`` passed in
 under a minute (24 timing sessions, two at a time with two threads each). All 132 group sides,
 in both modes at SS, TT and FF, agree after the reference term with remainders below 0.01 ps,
-and the mean arrivals in the views agree with those of the layout within 0.01 ps (section
-Clocks). The worst slacks follow, in ps, with the constraints first and the view second.
+and the mean arrivals in the views agree with those of the layout within 0.01 ps. The worst
+slacks follow, in ps, with the constraints first and the view second.
 
 .. list-table:: Worst slack, functional mode, constraints / view
    :header-rows: 1
@@ -626,8 +609,8 @@ AHB-Lite inputs +58.9 ps of hold at SS.
 The slacks of the constraints in this section are those of the router's timer. For outputs
 they are lower than those of OpenSTA, which the sign-off command and ``make port-slack`` use,
 because OpenSTA captures an output at the late arrival of the reference register for setup and
-at the early arrival for hold, without credit. The ``pt_out`` setup slack at SS is +92.0 ps here
-and +128.0 ps in the table of the previous section.
+at the early arrival for hold, without credit. On release 1.2's layout the ``pt_out`` setup slack
+at SS was +92.0 ps here and +128.0 ps with ``make port-slack``.
 
 The check was seen to fail on a view with one wrong delay. ``make view-timing-fault`` copies the
 functional view of TT with the minimum input delay of ``pt_in[210]`` lowered by 50 ps and runs
@@ -726,7 +709,8 @@ reset (release 1.3; release 1.2 counted modulo 65,536). ``FRAMES[15:0]`` counts 
 
 ``FRAMES`` and ``LAST`` are updated by the core through a crossing, one register at a time as
 seen by the bus. To read a matching pair, read ``FRAMES``, ``LAST`` and ``FRAMES`` again, and
-keep the pair if both ``FRAMES`` values are equal.
+keep the pair if both ``FRAMES`` values are equal and neither domain was reset between the first
+and the last read.
 
 
 Scan
@@ -877,16 +861,14 @@ Release 2.0 replaces release 1.3 in place. What changes for the chip:
   uncertainty (25 ps setup, 8 ps hold) and the same 5% OCV; the chip's clock to the block must be
   defined at that period. The port budgets stay in picoseconds (frame stream 333 ps, pass-through
   407 ps, result stream 296 ps, AHB-Lite 1.25 and 1.1 ns), so the block's own share of each port
-  path shrinks by 74 ps (plan, section Port budgets).
+  path shrinks by 74 ps (plan, section Port budgets). The layout was closed again within these
+  shares, and the slack that it leaves at the ports is given in section Margins for the chip's
+  timing.
 * The views are rebuilt from release 2.0's layout: the Liberty models at SS, TT and FF and the SDC
   of each mode at each corner (section Timing with the SDC views), with the checksums of the
   release notes. The minimum reset length is 15.4 ns at 1.5 GHz (section Resets).
-* Power and IR drop at 1.5 GHz: the standard cells take 41.05 mW at TT on the testbench's
-  workload (sign-off ``power_mw`` 198.3 mW, which counts the SRAMs twice: their views' own power
-  and the speed grade's estimates scaled with the clock, 4.444 mW a frame bank and 1.667 mW the
-  template bank and each period buffer). With the bump model of section Power the block drops
-  1.83% on VDD and 2.14% on VSS (whole sign-off run 6), so the chip's own drop at the bumps over
-  the block must stay within 0.86% (6.0 mV).
+* Power and IR drop rise with the core clock. Section Power gives them at 1.5 GHz, with the
+  smaller drop that this leaves to the chip over the block.
 * Latency: a frame's result comes one core cycle later (44,028 cycles a frame in the testbench's
   workload against 44,027), and the status word after a framing error one core cycle later; no
   bound of the interface specification changes (its section Change record).
@@ -927,9 +909,8 @@ VDD and VSS are now written first). The Liberty and SDC views are rebuilt from t
 layout; the ports' timing is release 2.0's within the re-extraction around the four nets (the
 SDC views' ``hclk`` latency at SS 363.1232 ps against 363.1144 ps). The hand-off netlist holds
 the used spare as logic by its ``eco_`` name, and it is proved equal to the change's RTL in two
-steps (``make eco-equiv``). The 24 scan chains are unchanged. Power and IR drop are release 2.0's: the standard cells take 41.05 mW at TT on
-the testbench's workload, and the block drops 1.83% on VDD and 2.14% on VSS (whole sign-off run
-7, runs/signoff.rst).
+steps (``make eco-equiv``). The 24 scan chains are unchanged. Power and IR drop are release
+2.0's (section Power).
 
 
 Power
@@ -947,19 +928,16 @@ that strap along its 16 um. No figure of the model is set for one supply alone. 
 map over the block must match this model, or the block's drop must be analysed again with the
 chip's bumps.
 
-The specification's limit is a static drop of 3% of the supply on each rail, from the chip's
-supply to the cells, and the drops of the chip and the block add. With ideal supplies at the
-bumps the block drops 1.68% (11.8 mV) on VDD and 1.94% (13.6 mV) on VSS at 178.1 mW on the
-testbench's workload at TT (whole sign-off run 4, runs/signoff.rst). That power is the
-sign-off's ``power_mw``, which counts the SRAM macros twice: its macro power, 141.4 mW, is the
-flat clock power of the SRAMs' own Liberty views, 72.9 mW, plus the statement of work's
-estimates for the SRAMs, 68.5 mW. Only the 68.5 mW are the specification's estimates. The
-standard cells take 36.7 mW (``power_mw`` less ``macro_power_mw``), of which the spare cells
-leak 0.009 mW, so with the statement of work's estimates standing for the SRAMs the block takes
-105.2 mW. Release 1.1 took 177.6 mW by ``power_mw`` and, with 36.05 mW of standard cells,
-104.6 mW with the estimates; release 1.0 took 185.15 mW and 111.9 mW. Both the power
-and the drop figures above include both SRAM figures, the views' own power and the estimates;
-the drop with the estimates alone standing for the SRAMs was not analysed. The block therefore
-takes 2.0% of the 3% on each rail, and the chip's package, bumps and own distribution must hold
-their drop at the bumps over the block within 1.0% (7 mV). With the bump array 12.5 um off in
-both directions the block took up to 2.5% on the earlier layout (runs, power).
+The specification's limit is a static drop of 3% of the supply on each rail, from the chip's supply
+to the cells, and the drops of the chip and the block add. With ideal supplies at the bumps the
+block drops 1.83% on VDD and 2.14% on VSS at 198.3 mW on the testbench's workload at TT, with the
+core clock at 1.5 GHz (release 2.1, whole sign-off run 7). That power is the sign-off's
+``power_mw``, which counts the SRAM macros twice: its macro power, 157.3 mW, is the power of the
+SRAMs' own Liberty views plus the estimates for the SRAMs, those of the statement of work scaled to
+1.5 GHz (4.444 mW a frame bank, 1.667 mW the template bank and each period buffer). The standard
+cells take 41.05 mW (``power_mw`` less ``macro_power_mw``). Both the power and the drop figures
+include both SRAM figures, the views' own power and the estimates; the drop with the estimates alone
+standing for the SRAMs was not analysed. The block therefore takes up to 2.14% of the 3% on each
+rail, and the chip's package, bumps and own distribution must hold their drop at the bumps over the
+block within 0.86% (6.0 mV). With the bump array 12.5 um off in both directions the block took up to
+2.5% on an earlier layout (runs, power).

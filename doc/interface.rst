@@ -161,7 +161,9 @@ Ports
      -
      - Scan chain outputs.
 
-Outputs change only after a rising edge of their clock.
+Outputs change only after a rising edge of their clock. The rules hold for any ``clk`` and
+``hclk`` periods at or above those of functional operation, in any ratio and phase. Times in ns
+are given at the functional periods.
 
 
 Registered resets
@@ -250,8 +252,8 @@ When no frame is in progress, ``s_axis_tready`` is 0 in each cycle in which any 
 * The enable bit last received by the core is 0, or a fabric reset has reached the core since
   it was received (section Resets).
 
-When none of these holds, ``s_axis_tready`` is 1 no later than the third ``clk`` edge after the
-last of them ended.
+When none of these holds, ``s_axis_tready`` rises no later than at the third ``clk`` edge after
+the last of them ended.
 
 ``CTRL.enable`` is 0 after ``hresetn``, and the fabric reset clears the core's copy of it too:
 from 3 ``hclk`` cycles plus 6 ``clk`` cycles after ``hresetn`` falls, the input takes no new frame
@@ -341,9 +343,10 @@ partly sent. This is the one case in which ``m_axis_tvalid`` falls before its be
 The consumer must therefore treat each beat with bit 63 at 1 as the start of a new result and
 discard any result that it has not yet received in full.
 
-The result of a frame is copied into the result buffer when its difference step ends. The next
-frame can arrive and be processed while the previous result is still waiting for the consumer.
-That frame waits at the end of its difference step until the previous result has been sent
+The result of a frame is copied into the result buffer when its difference step ends.
+``m_axis_tvalid`` rises at the ``clk`` edge that copies the result into the result buffer. The
+next frame can arrive and be processed while the previous result is still waiting for the
+consumer. That frame waits at the end of its difference step until the previous result has been sent
 in full, and the input stays closed meanwhile.
 
 
@@ -464,7 +467,9 @@ follows the core at all times. Bits not listed read as 0, and writes to them hav
    at the edge that ends a write to ``CTRL`` or ``THRESH``, and held at 1 while either domain is
    in reset as seen on ``hclk``. It clears when the core acknowledges a send that was loaded
    after the last such write or reset. After ``hresetn`` it reads 1 until the resend of the
-   defaults has been acknowledged.
+   defaults has been acknowledged. With no further write or reset, it reads 0 within 8 ``hclk``
+   cycles plus 8 ``clk`` cycles after the latest of these: the edge that ends the last write, the
+   fall of ``core_rst``, the fall of ``fab_rst``.
 
 ``STATUS.core_in_reset``
    ``core_rst`` through a two-flip-flop synchronizer on ``hclk``. It follows ``core_rst`` two or
@@ -504,13 +509,16 @@ intermediate value may not reach the core at all.
 
 The core keeps the last received word. A frame takes its threshold from this word when it
 starts and uses it for all of its pixels. Let W be the ``hclk`` edge that ends a write to
-``THRESH``. While neither domain is in reset:
+``THRESH``. For the defaults after a fabric reset, W is the edge at which ``fab_rst`` falls.
+While neither domain is in reset:
 
 * A frame whose first beat is accepted at or before W uses the value from before the write.
 * A frame whose first beat is accepted more than 8 ``clk`` cycles plus 4 ``hclk`` cycles after
   W uses the written value or a later one.
 * A frame whose first beat is accepted after the end of a read that returned
   ``STATUS.config_pending`` at 0, issued after the write, uses the written value or a later one.
+  A read is issued after a write when its address phase is taken at or after the edge that ends
+  the write.
 * Between these, the order is free. The frame uses either value.
 
 A write of ``CTRL.enable`` = 0 stops the input from taking a first beat more than 10 ``clk``
@@ -529,10 +537,13 @@ status word is sent, and the resend after the release brings the current counts.
 The fabric loads ``FRAMES`` and ``LAST`` together from one word at one ``hclk`` edge. A read of
 either returns the whole register from before or from after an update, not a mix. Two
 separate reads can fall on either side of an update. To read a matching pair, read ``FRAMES``,
-``LAST`` and ``FRAMES`` again, and accept the pair if both ``FRAMES`` values are equal.
+``LAST`` and ``FRAMES`` again, and accept the pair if both ``FRAMES`` values are equal and
+neither domain was reset between the first and the last read.
 
 While neither domain is in reset, ``FRAMES`` holds a count of the core, or a later one, within
-8 ``hclk`` cycles plus 4 ``clk`` cycles after the count changes.
+8 ``hclk`` cycles plus 4 ``clk`` cycles after the count changes, and ``FRAMES`` and ``LAST`` hold
+the core's current counts within the same bound after the later of ``core_rst`` and ``fab_rst``
+falls. A framing error's count changes at the edge that accepts the beat that ends the frame.
 
 
 Frame processing
@@ -726,8 +737,8 @@ Minimum length
 
 Each of ``rst_n`` and ``hresetn`` must be held low for at least 8 ``clk`` cycles plus 4 ``hclk``
 cycles, added: 15.4 ns in functional operation at 1.5 GHz (15.9 ns at 1.35 GHz) and 60 ns in
-scan shift. Both clocks must run
-throughout. A shorter reset is outside this specification.
+scan shift. Both clocks must run throughout. A shorter reset is outside this specification. The
+time between two resets of a domain has no minimum.
 
 The length is derived from the worst-case progress of the reset through both domains. A signal
 that changes asynchronously to a clock is taken by the next edge, or by the edge after it when
@@ -890,9 +901,8 @@ specification: only the core clock, now 666.7 ps in functional operation, and wi
 in ns that count ``clk`` cycles, such as the minimum reset length. Inside the block two steps
 take one ``clk`` cycle more, which no rule above states in cycles: the end of a frame's input,
 and so its result, comes one cycle later (44,028 cycles a frame in the testbench's workload
-against 44,027), and after a framing error the count and the status word that carries it are
-sent one cycle later. The bounds in cycles of sections Configuration and Status hold as they
-stand.
+against 44,027), and after a framing error the status word that carries the count is sent one
+cycle later. The bounds in cycles of sections Configuration and Status hold as they stand.
 
 Change request CR-2 changes one point of release 2.0: a fabric reset clears the core's copy of
 ``CTRL.enable``. The ports, clocks, port budgets, cycle counts, results, register map and every

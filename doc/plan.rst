@@ -154,11 +154,12 @@ accepted, with the input at line rate and the output always ready.
      - 44,027
      - sign-off bench check, run ``+test=workload``, at commit 5f703dd
 
-The statement of work gives about 38,000 cycles at 11 lanes. The goal at 8 lanes adds the
-fourth pass of 8,192 cycles, which gives 46,192. The correlation takes 8,192 cycles for each of
-ceil(32/L) passes, and the frame time steps with the lane count. L = 8 to 11 meet the goal. The
-measured frames at 5, 8 and 11 lanes differ by their passes and by 17 cycles for each candidate
-of the last batch, which is the rate of the drain.
+The statement of work gives about 38,000 cycles at 11 lanes. The correlation takes 8,192
+cycles for each of ceil(32/L) passes, and the frame time steps with the lane count. The goal at
+L lanes is 38,000 + 8,192 (ceil(32/L) - 3) cycles: 70,768 at 5, 62,576 at 6, 54,384 at 7, 46,192
+at 8 to 10 and 38,000 at 11. The estimates below are within the goal at every accepted lane
+count. The measured frames at 5, 8 and 11 lanes differ by their passes and by 17 cycles for each
+candidate of the last batch, which is the rate of the drain.
 
 .. list-table::
    :header-rows: 1
