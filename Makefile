@@ -410,12 +410,88 @@ spare-check-fault-used:
 	    || { echo "spare-check-fault-used: the check did not fail for that reason"; exit 1; }; \
 	  echo "spare-check-fault-used: failed as expected"
 
+# Router violations and slack of the routed layout: the violations that the last detailed route
+# left (flow/route_eco.tcl), and the worst setup and hold slack in functional mode at each corner
+# of the flow, from the final timing report (flow/final_report.tcl) on the final SPEF. Each one
+# fails unless signoff/pending lists it, under route_drc, route_setup_CORNER or route_hold_CORNER.
+# The shift mode is not in that report, so it is not checked here.
+ROUTE_DRC ?= $(FLOW_REPORTS)/5_route_drc_eco.rpt
+ROUTE_TIMING ?= $(FLOW_REPORTS)/6_final_timing.rpt
+ROUTE_PENDING ?= signoff/pending
+ROUTE_CORNERS = $(shell sed -n 's/^export CORNERS = //p' flow/config.mk)
+
+.PHONY: route-check route-check-fault route-check-fault-inputs route-check-fault-drc route-check-fault-slack \
+  route-check-fault-listed
+
+route-check:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/route_check.py --drc $(ROUTE_DRC) --timing $(ROUTE_TIMING) $(addprefix --corner ,$(ROUTE_CORNERS)) \
+	  --pending $(ROUTE_PENDING) > $(CHECKS_DIR)/route_check.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/route_check.txt; exit $$status
+
+# The same check on copies of the two reports, with a copy of the pending list that has neither
+# row: one short added to the DRC report, and one hold endpoint at -1 ps added to the fast
+# corner's list of the timing report, with the report's worst hold slack set to it. Each must
+# fail for its own item alone. With a row for each added to the list, both copies together pass.
+ROUTE_FAULT_DIR = $(CHECKS_DIR)/route_check_fault
+ROUTE_FAULT_CORNER = fast
+ROUTE_FAULT_HOLD = route_hold_$(ROUTE_FAULT_CORNER)
+
+route-check-fault: route-check-fault-drc route-check-fault-slack route-check-fault-listed
+
+route-check-fault-inputs:
+	mkdir -p $(ROUTE_FAULT_DIR)
+	cp $(ROUTE_DRC) $(ROUTE_FAULT_DIR)/drc.rpt
+	printf 'violation type: Short\n\tsrcs: net:route_fault_a net:route_fault_b\n\tbbox = (10.0000, 20.0000) - (10.0720, 20.0360) on Layer M3\n' \
+	  >> $(ROUTE_FAULT_DIR)/drc.rpt
+	awk -v corner=$(ROUTE_FAULT_CORNER) '/^worst slack min / { $$0 = "worst slack min -1.0"; worst++ } \
+	  /^corner / { inside = $$2 == corner } { print } inside && /^min_delay\/hold group / { hold = 1 } \
+	  inside && hold && /^-+$$/ && !added { print "u_route_fault.hold_reg/D (DFFHQNx1_ASAP7_75t_L)  20.00  19.00  -1.00 (VIOLATED)"; added = 1 } \
+	  END { exit !(worst == 1 && added) }' $(ROUTE_TIMING) > $(ROUTE_FAULT_DIR)/timing.rpt \
+	  || { echo "no hold list of corner $(ROUTE_FAULT_CORNER) or no worst hold slack in $(ROUTE_TIMING)"; exit 1; }
+	awk '$$1 != "route_drc" && $$1 != "$(ROUTE_FAULT_HOLD)"' $(ROUTE_PENDING) > $(ROUTE_FAULT_DIR)/pending_none
+	cp $(ROUTE_FAULT_DIR)/pending_none $(ROUTE_FAULT_DIR)/pending_listed
+	printf 'route_drc  1 short added to a copy of the report\n$(ROUTE_FAULT_HOLD)  -1.00 ps added to a copy of the report\n' \
+	  >> $(ROUTE_FAULT_DIR)/pending_listed
+
+route-check-fault-drc: route-check-fault-inputs
+	count=$$(grep -c '^violation type: ' $(ROUTE_DRC)); \
+	  reason="fail: route_drc: $$((count + 1)) violation"; \
+	  $(MAKE) --no-print-directory route-check CHECKS_DIR=$(ROUTE_FAULT_DIR)/drc ROUTE_DRC=$(ROUTE_FAULT_DIR)/drc.rpt \
+	    ROUTE_PENDING=$(ROUTE_FAULT_DIR)/pending_none; \
+	  status=$$?; \
+	  echo "fault: one short added to the DRC report, expected a failure and: $$reason"; \
+	  [ $$status -ne 0 ] && grep -qF "$$reason" $(ROUTE_FAULT_DIR)/drc/route_check.txt \
+	    && [ $$(grep -c '^fail: ' $(ROUTE_FAULT_DIR)/drc/route_check.txt) -eq 1 ] \
+	    || { echo "route-check-fault-drc: the check did not fail for that reason alone"; exit 1; }; \
+	  echo "route-check-fault-drc: failed as expected"
+
+route-check-fault-slack: route-check-fault-inputs
+	reason="fail: $(ROUTE_FAULT_HOLD): -1.00 ps"; \
+	  $(MAKE) --no-print-directory route-check CHECKS_DIR=$(ROUTE_FAULT_DIR)/slack ROUTE_TIMING=$(ROUTE_FAULT_DIR)/timing.rpt \
+	    ROUTE_PENDING=$(ROUTE_FAULT_DIR)/pending_none; \
+	  status=$$?; \
+	  echo "fault: a hold endpoint at -1 ps added to the timing report, expected a failure and: $$reason"; \
+	  [ $$status -ne 0 ] && grep -qF "$$reason" $(ROUTE_FAULT_DIR)/slack/route_check.txt \
+	    && [ $$(grep -c '^fail: ' $(ROUTE_FAULT_DIR)/slack/route_check.txt) -eq 1 ] \
+	    || { echo "route-check-fault-slack: the check did not fail for that reason alone"; exit 1; }; \
+	  echo "route-check-fault-slack: failed as expected"
+
+route-check-fault-listed: route-check-fault-inputs
+	$(MAKE) --no-print-directory route-check CHECKS_DIR=$(ROUTE_FAULT_DIR)/listed ROUTE_DRC=$(ROUTE_FAULT_DIR)/drc.rpt \
+	  ROUTE_TIMING=$(ROUTE_FAULT_DIR)/timing.rpt ROUTE_PENDING=$(ROUTE_FAULT_DIR)/pending_listed \
+	  || { echo "route-check-fault-listed: the check failed with both items listed"; exit 1; }
+	grep -q '^route_drc .* listed ' $(ROUTE_FAULT_DIR)/listed/route_check.txt \
+	  && grep -q '^$(ROUTE_FAULT_HOLD) .* listed ' $(ROUTE_FAULT_DIR)/listed/route_check.txt \
+	  || { echo "route-check-fault-listed: the two items are not shown as listed"; exit 1; }
+	echo "route-check-fault-listed: passed with both items listed, as expected"
+
 # the equivalence check of the layout's netlist; the change in metal proves its netlist in two
 # steps (eco-equiv)
 CHECKS_EQUIV ?= equiv
 
 checks: four-state $(CHECKS_EQUIV) chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check pin-check \
-  speed-timing clock-tree-cells
+  speed-timing clock-tree-cells route-check
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars
@@ -432,7 +508,7 @@ base-signoff: views
 test: model-test cases-check lint bench
 
 # release 2.0's bench and mutants on its RTL, its layout and proof; then the change's (eco-ci)
-ci: model-test cases-check lint bench bench-lanes mutants synth flow-final flow-check early equiv eco-ci
+ci: model-test cases-check lint bench bench-lanes mutants synth flow-final route-check route-check-fault flow-check early equiv eco-ci
 
 clean:
 	rm -rf build/*
