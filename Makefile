@@ -1,11 +1,11 @@
 # gonbad_adr: every result is rebuilt from the committed files by these targets
 LANES ?= 8
 SIGNOFF_CONFIG = signoff/gonbad_adr_1500.toml
-# The design's files; DESIGN_JSON names another list, as the change in metal does for its copy
+# The design's files; DESIGN_JSON can name another list
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff base-signoff ci clean speed-timing \
+.PHONY: all test model-test cases-check lint bench bench-lanes mutants early signoff ci clean speed-timing \
   speed-timing-fault clock-tree-cells \
   chain-flush layout-figures sow-report liberty-check port-slack pin-table views-copy checks hold-buffers \
   view-timing view-timing-fault \
@@ -17,8 +17,6 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
-
-include eco/eco.mk
 
 
 # reference model and its cases
@@ -486,29 +484,20 @@ route-check-fault-listed: route-check-fault-inputs
 	  || { echo "route-check-fault-listed: the two items are not shown as listed"; exit 1; }
 	echo "route-check-fault-listed: passed with both items listed, as expected"
 
-# the equivalence check of the layout's netlist; the change in metal proves its netlist in two
-# steps (eco-equiv)
-CHECKS_EQUIV ?= equiv
-
-checks: four-state $(CHECKS_EQUIV) chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check pin-check \
+checks: four-state equiv chain-flush layout-figures sow-report liberty-check view-timing hold-buffers spare-check pin-check \
   speed-timing clock-tree-cells route-check
 
 # the whole sign-off on the final layout, then the own checks; SIGNOFF_FLAGS=--release applies
 # the release bars
 SIGNOFF_FLAGS ?=
 
-# Release 2.1 is the change in metal of eco/eco.mk: make signoff runs its sign-off and checks.
-# base-signoff does the same for release 2.0's design and layout.
-signoff: eco-signoff
-
-base-signoff: views
+signoff: views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/gonbad_adr -j 4
 	$(MAKE) checks
 
 test: model-test cases-check lint bench
 
-# release 2.0's bench and mutants on its RTL, its layout and proof; then the change's (eco-ci)
-ci: model-test cases-check lint bench bench-lanes mutants synth flow-final route-check route-check-fault flow-check early equiv eco-ci
+ci: model-test cases-check lint bench bench-lanes mutants synth flow-final route-check route-check-fault flow-check early equiv
 
 clean:
 	rm -rf build/*

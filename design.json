@@ -70,17 +70,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=cases +part=0 +parts=4 +seed=11",
-      "+test=cases +part=1 +parts=4 +seed=12",
-      "+test=cases +part=2 +parts=4 +seed=13",
-      "+test=cases +part=3 +parts=4 +seed=14",
+      "+test=cases +part=0 +parts=3 +seed=11",
+      "+test=cases +part=1 +parts=3 +seed=12",
+      "+test=cases +part=2 +parts=3 +seed=13",
       "+test=ahb +seed=21",
       "+test=framing +seed=31",
       "+test=stall +seed=41",
       "+test=stream_reset +seed=51",
       "+test=domain_reset +seed=61",
       "+test=enable_reset +seed=71",
-      "+test=error_count +seed=81"
+      "+test=error_count +seed=81",
+      "+test=fabric_reset_enable +seed=91"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,3 +1,7 @@
+# Kept as it was at commit 37f5f34 (release 2.1), where the Makefile includes it. From release
+# 2.2 on the tree's RTL holds the change and the flow lays it out, so nothing includes this file;
+# make eco-final and the change's sign-off run in a checkout of that commit.
+#
 # Release 2.1: change request CR-2 as a change in metal (ECO) on release 2.0's routed layout
 # (plan, section Change request CR-2 in metal)
 #

@@ -56,14 +56,23 @@ module adr_cdc (
     .dst_load    (cfg_load)
   );
 
+  // A fabric reset, as the core sees it, clears the core's copy of the enable, so that no
+  // frame starts until software writes CTRL.enable 1 again; the threshold keeps its copy.
+  always_ff @(posedge clk) begin
+    if (fab_rst_seen) begin
+      cfg_enable <= 1'b0;
+    end else if (cfg_load) begin
+      cfg_enable <= cfg_hold[8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (cfg_load) begin
-      cfg_enable <= cfg_hold[8];
       cfg_thresh <= cfg_hold[7:0];
     end
   end
 
-  // a fabric reset alone leaves the core with its own copy
+  // a fabric reset alone leaves the core with its copy of the threshold and its valid flag
   always_ff @(posedge clk) begin
     if (core_rst) begin
       cfg_valid <= 1'b0;

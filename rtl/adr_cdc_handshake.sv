@@ -27,7 +27,8 @@ module adr_cdc_handshake #(
   );
 
   assign send = dirty & ~src_clear & (req == ack_seen);
-  assign src_pending = dirty | (req != ack_seen);
+  // the clear counts at once, since dirty only follows it at the next edge
+  assign src_pending = dirty | src_clear | (req != ack_seen);
 
   // a clear marks the word for sending again, so each reset is followed by one transfer
   always_ff @(posedge src_clk) begin

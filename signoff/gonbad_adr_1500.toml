@@ -1,5 +1,5 @@
-# Release 2.0, the 1.5 GHz speed grade: the RTL and testbench of the tree (change request CR-1
-# included) and the routed layout of make flow-final, against the speed grade's limits.
+# The 1.5 GHz speed grade (release 2.2): the RTL and testbench of the tree and the routed layout
+# of make flow-final, against the speed grade's limits.
 include = ["signoff/gonbad_adr_1500.limits.toml", "signoff/power_sources.toml", "signoff/gonbad_adr_common.toml"]
 design = "design.json"
 patience = 3

@@ -1,3 +1,5 @@
+# Kept as it was at commit 37f5f34 (release 2.1), from whose checkout it runs: it reads the layout
+# and sources that make eco-final builds there.
 # Release 2.1: change request CR-2 made in metal on release 2.0's routed layout (plan, section
 # Change request CR-2 in metal; make eco-final), against the speed grade's limits. The design is
 # the change's copy of the RTL and testbench (make eco-sources, from eco/cr2_rtl.patch and

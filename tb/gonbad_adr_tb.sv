@@ -74,6 +74,7 @@ module gonbad_adr_tb;
   realtime clk_high = 0.370;
   realtime clk_low = 0.371;
   realtime hclk_period = 2.5;
+  int hclk_period_ps = 2500;
   realtime hclk_phase = 0.0;
   realtime watchdog = 0.0;
   bit minimum_start = 1'b0;
@@ -348,6 +349,72 @@ module gonbad_adr_tb;
   logic [255:0] pass_seen [2];
   int pass_edges = 0;
 
+  // Fabric reset seen from the frame input (change request CR-2). A window opens when hresetn
+  // falls and ends at the edge that ends a write of CTRL.enable = 1 made after the release. In the
+  // window no first beat may be taken at a clk edge later than the bound, 3 hclk plus 6 clk cycles
+  // after the fall. From the end of that write the order is free until the input must open
+  // (enable_input). A second fall inside a window keeps the window's first fall and bound.
+  bit fabric_window = 1'b0;
+  bit fabric_released = 1'b0;
+  longint fabric_fall_ps = 0;
+  longint fabric_bound_ps = 0;
+  longint fabric_write_ps = -1;
+  longint fabric_latest_ps = -1;
+  int fabric_edges = 0;
+  int fabric_latest_edge = -1;
+  longint fabric_offered_edges = 0;
+
+  // $realtime is copied to a variable first: Verilator 5.046 took it in whole ns inside a
+  // product. The cast rounds to the nearest ps.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic void fabric_first_beat();
+    longint after;
+    string state;
+    if (!fabric_window) return;
+    after = now_ps() - fabric_fall_ps;
+    if (after <= 0) return;
+    if (after > fabric_latest_ps) begin
+      fabric_latest_ps = after;
+      fabric_latest_edge = fabric_edges;
+    end
+    if (now_ps() > fabric_bound_ps) begin
+      state = "while hresetn is low";
+      if (fabric_released) state = "after the release of hresetn";
+      fail($sformatf("first beat taken at the clk edge %0.3f ns (%0d clk edges) after hresetn fell, later than 3 hclk plus 6 clk cycles (%0.3f ns), %s, with no write of CTRL.enable = 1 since the release",
+                     after / 1000.0, fabric_edges, (fabric_bound_ps - fabric_fall_ps) / 1000.0, state));
+    end
+  endfunction
+
+  function automatic void fabric_enable_written();
+    if (fabric_window && fabric_released) begin
+      fabric_write_ps = now_ps();
+      fabric_window = 1'b0;
+    end
+  endfunction
+
+  always @(negedge hresetn) begin : fabric_reset_monitor
+    if (!fabric_window) begin
+      fabric_fall_ps = now_ps();
+      fabric_bound_ps = fabric_fall_ps + FABRIC_CLOSE_HCLK_CYCLES * hclk_period_ps + FABRIC_CLOSE_CLK_CYCLES * clk_period_ps;
+      fabric_latest_ps = -1;
+      fabric_latest_edge = -1;
+      fabric_edges = 0;
+      fabric_offered_edges = 0;
+    end
+    fabric_window = 1'b1;
+    fabric_released = 1'b0;
+    fabric_write_ps = -1;
+  end
+
+  always @(posedge hresetn) begin : fabric_release_monitor
+    if (fabric_window) fabric_released = 1'b1;
+  end
+
   function automatic int new_job(int index, int threshold, int beats = BEATS, int tlast_beat = BEATS - 1, int error_beat = -1,
                                  bit result = 1'b1);
     job_t job;
@@ -408,11 +475,14 @@ module gonbad_adr_tb;
   function automatic void source_accepted();
     job_t job;
     pending_t entry;
+    bit first_beat;
     if (source_queue.size() == 0) begin
       fail("s_axis transfer with no beat offered");
       return;
     end
     job = source_queue[0];
+    first_beat = !frame_open;
+    if (first_beat) fabric_first_beat();
     if (source_beat == 0) begin
       job_first_cycle[job.id] = clk_cycle;
       if (job.result) begin
@@ -552,6 +622,11 @@ module gonbad_adr_tb;
     end
     if (s_previous_valid && !s_previous_ready && (!s_axis_tvalid || s_axis_tdata !== s_previous_data || s_axis_tlast !== s_previous_last)) begin
       fail("the frame source changed a beat that was not taken");
+    end
+
+    if (fabric_window) begin
+      fabric_edges++;
+      if (streams_judged && now_ps() > fabric_bound_ps && s_axis_tvalid && !frame_open) fabric_offered_edges++;
     end
 
     if (s_transfer && streams_judged) source_accepted();
@@ -719,6 +794,8 @@ module gonbad_adr_tb;
               if (!bus_list[data].write && ahb_hresp === 1'b0 && $isunknown(ahb_hrdata)) fail($sformatf("read of %h returns unknown bits", bus_list[data].addr));
               error_first = 1'b0;
               bus_done_count++;
+              if (bus_list[data].write && ahb_hresp === 1'b0 && bus_list[data].addr == ADDR_CTRL && bus_list[data].size == HSIZE_WORD
+                  && bus_list[data].wdata[0]) fabric_enable_written();
               data = -1;
             end else if (ahb_hresp === 1'b1) begin
               if (error_first) fail($sformatf("first ERROR cycle to %h repeats", bus_list[data].addr));
@@ -1042,6 +1119,7 @@ module gonbad_adr_tb;
     clk_high = (clk_period_ps / 2) / 1000.0;
     clk_low = (clk_period_ps - clk_period_ps / 2) / 1000.0;
     clk_period = clk_period_ps / 1000.0;
+    hclk_period_ps = int'(hclk_period * 1000.0);
     hclk_phase = rng_test.range(10, 2490) / 1000.0;
     pass_seen[0] = '0;
     pass_seen[1] = '0;
@@ -1065,6 +1143,7 @@ module gonbad_adr_tb;
         "domain_reset": test_domain_reset();
         "enable_reset": test_enable_reset();
         "error_count": test_error_count();
+        "fabric_reset_enable": test_fabric_reset_enable();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end

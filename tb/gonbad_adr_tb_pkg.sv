@@ -36,6 +36,16 @@ package gonbad_adr_tb_pkg;
   localparam int RESET_OPEN_EDGES = 2;
   localparam int RESET_CLOSED_AFTER = 4;
 
+  // A fabric reset clears the core's copy of CTRL.enable (change request CR-2). Counted as the
+  // interface specification counts (section Minimum length: an asynchronous change is taken by
+  // the next edge, or the one after when the first finds the flip-flop metastable), fab_rst rises
+  // at the third hclk edge after hresetn falls at most, the core sees it at most 3 clk edges later,
+  // and the enable, the sequencer's accept flag and s_axis_tready follow one clk edge each, so no
+  // first beat is taken at a clk edge later than 3 hclk plus 6 clk cycles after the fall. The RTL
+  // in simulation takes every change at the first edge, so it stays about one hclk cycle inside.
+  localparam int FABRIC_CLOSE_HCLK_CYCLES = 3;
+  localparam int FABRIC_CLOSE_CLK_CYCLES = 6;
+
   typedef logic [RESULT_BEATS-1:0][63:0] result_t;
 
   typedef struct {
