@@ -9,17 +9,18 @@ classification engine on the east, and the 256-bit bus between the two passes th
 behaviour at the ports and registers is defined in the Gonbad-ADR interface specification. These
 notes give what the chip needs to place, connect, clock, time, test and power the block.
 
-Release 2.1 is release 2.0 with change request CR-2 made in its metal and via layers (section
-Release 2.1: change request CR-2; ``make eco-final``, in ``build/eco/final``), and the committed
-views are release 2.1's. Release 2.0 is the block closed again at a core clock of 1.5 GHz, as a
-drop-in replacement for release 1.3 (section Release 2.0: the speed grade of 1.5 GHz): the same
-outline, pins, register map, function, fabric clock and scan, on a new layout (``make
-flow-final``, in ``build/flow/final``), which is release 2.1's base. Each section names the command
-or the whole sign-off run that measured its figures; a figure named as release 1.2's or 1.3's
-comes from that release's layout (release 1.3 is release 1.2's layout changed in metal alone for
-change request CR-1, section Release 1.3: change request CR-1) and was not measured again on
-release 2.0's, unless the section of release 2.0 gives its own. The run record Hand-off views and the statement of work's report gives the
-commands that measured the figures of release 1.0.
+Release 2.2 is the current release. It is a new layout of the 1.5 GHz block from RTL that holds
+change request CR-2 (section Release 2.2: a new layout with CR-2 in the RTL), made by ``make
+flow-final`` in ``build/flow/final``, and the committed views are release 2.2's. The earlier
+releases have sections of their own: release 2.1 made change request CR-2 in the metal and via
+layers of release 2.0 (section Release 2.1: change request CR-2), and release 2.0 closed the
+block at a core clock of 1.5 GHz as a drop-in replacement for release 1.3 (section Release 2.0:
+the speed grade of 1.5 GHz). Each section names the command or the whole sign-off run that
+measured its figures. A figure named as an earlier release's comes from that release's layout
+and was not measured again on release 2.2's (release 1.3 is release 1.2's layout changed in
+metal alone for change request CR-1, section Release 1.3: change request CR-1). The run record
+Hand-off views and the statement of work's report give the commands that measured the figures
+of release 1.0.
 
 
 Views
@@ -62,11 +63,12 @@ Views
      - ``gonbad_adr_shift_slow.sdc``, ``gonbad_adr_shift_typical.sdc``, ``gonbad_adr_shift_fast.sdc``
      - Constraints of mode ``shift`` at SS, TT and FF.
 
-``make eco-views`` builds all of them in ``build/eco/views/`` from release 2.1's layout, ``make
-views`` those of release 2.0 in ``build/views/``, and ``make views-only FINAL_DIR=DIR
-VIEWS_DIR=DIR`` builds them from a given layout folder without running the flow. The LEF, Liberty and SDC views are kept in the repository under ``views/``
+``make views`` builds all of them in ``build/views/`` from the layout of ``make flow-final``, and
+``make views-only FINAL_DIR=DIR VIEWS_DIR=DIR`` builds them from a given layout folder without
+running the flow. The committed views are release 2.2's, built by ``make views-only`` from
+``build/flow/final``. The LEF, Liberty and SDC views are kept in the repository under ``views/``
 (``make views-copy``), each with a first line that names its generator. The sizes and SHA-256
-checksums of the large views are listed in ``checksums.txt`` beside them.
+checksums of the large views are written to ``checksums.txt`` in the folder of the built views.
 
 Each Liberty view is written in a session of its own with the libraries of its corner alone.
 Its constraints are the functional ones without the driving cells of the inputs, which would
@@ -162,6 +164,14 @@ port's own net on release 1.1's layout), and the check fails as it must::
     FAIL: the view is faster than flat timing by up to 3.52 ps, over 0.80 ps
     FAIL: the view is slower than flat timing by up to 2.91 ps, over 1.50 ps
 
+On release 2.2's views (``make liberty-check`` on the views and layout of ``build/flow/final``)
+the comparisons at TT and FF pass and the one at SS fails. At TT the views are faster than flat
+timing by at most 0.10 ps and slower by at most 0.91 ps, at FF by 0.00 ps and 0.54 ps. At SS the
+late arc of ``ahb_hrdata[0]`` is 1.51 ps slower than flat timing at 5 fF, over the limit of
+1.50 ps. At the table point of 5.5346 fF, where the view does not interpolate, the same arc is
+1.63 ps slower, so the excess is the model writer's own late-arc pessimism, which is on the safe
+side for the chip's setup. The miss is listed as open in ``signoff/pending``.
+
 The outline is a rectangle 1.4 times as wide as it is tall, fixed at RTL freeze. The die is
 311.472 x 222.480 um, with a core of 307.692 x 219.780 um.
 
@@ -192,7 +202,8 @@ The insertion delay from each clock pin to the registers is in the Liberty views
 clock tree must deliver each clock to the block's pin earlier than to the chip's own registers
 that exchange data with the block, by the block's mean arrival at that corner, so that both
 sides see the clock edge together. The mean arrivals below are those in the first lines of
-release 2.1's SDC views of each corner (``make eco-views``), rounded to 0.1 ps.
+release 2.2's functional SDC views of each corner (``make views-only`` on ``build/flow/final``),
+rounded to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -203,13 +214,13 @@ release 2.1's SDC views of each corner (``make eco-views``), rounded to 0.1 ps.
      - TT
      - FF
    * - ``clk``
-     - 340.9 ps
-     - 261.1 ps
-     - 218.6 ps
+     - 307.0 ps
+     - 235.2 ps
+     - 198.1 ps
    * - ``hclk``
-     - 363.1 ps
-     - 265.6 ps
-     - 208.9 ps
+     - 324.1 ps
+     - 236.2 ps
+     - 184.8 ps
 
 The ``hclk`` tree is padded towards the latency of ``clk``.
 
@@ -260,7 +271,8 @@ Counted from the clock pin, as in the SDC views, the functional budgets become t
 below, with the arrivals above. Each corner's view adds that corner's arrival to every input
 delay and subtracts it from every output delay, the maximum and the minimum alike, so the
 minimum input delay is the arrival and the minimum output delay its negative. The table gives
-the maximum delays of release 2.1's functional SDC views, rounded to 0.1 ps.
+the maximum delays of release 2.2's functional SDC views, rounded to 0.1 ps. Every port of a
+group has the same delay in each view.
 
 .. list-table:: Functional port delays from the clock pin, maximum
    :header-rows: 1
@@ -272,35 +284,35 @@ the maximum delays of release 2.1's functional SDC views, rounded to 0.1 ps.
      - Output
    * - ``s_axis_*``
      - SS, TT, FF
-     - 673.9, 594.1, 551.6 ps
-     - -7.9, 71.9, 114.4 ps
+     - 640.0, 568.2, 531.1 ps
+     - 26.0, 97.8, 134.9 ps
    * - ``m_axis_*``
      - SS, TT, FF
-     - 636.9, 557.1, 514.6 ps
-     - -44.9, 34.9, 77.4 ps
+     - 603.0, 531.2, 494.1 ps
+     - -11.0, 60.8, 97.9 ps
    * - ``pt_*``
      - SS, TT, FF
-     - 747.9, 668.1, 625.6 ps
-     - 66.1, 145.9, 188.4 ps
+     - 714.0, 642.2, 605.1 ps
+     - 100.0, 171.8, 208.9 ps
    * - ``ahb_*``
      - SS, TT, FF
-     - 1,613.1, 1,515.6, 1,458.9 ps
-     - 736.9, 834.4, 891.1 ps
+     - 1,574.1, 1,486.2, 1,434.8 ps
+     - 775.9, 863.8, 915.2 ps
 
 
 Margins for the chip's timing
 -----------------------------
 
 The block's own timing against the port budgets leaves the slack below, in functional mode, with
-setup at the slow corner and hold at the fast corner (``make port-slack FINAL_DIR=build/eco/final``
-on release 2.1's layout, with the flow's extraction). A chip whose interface paths take less than
-the budgets gains the difference, and one whose paths take more loses it. The least setup slack is
-at ``pt_in``, which holds the block's worst setup path on this extraction, and at the frame stream
-inputs, so the neighbours must keep to their 407 ps and 333 ps. Flat timing of the chip sees the
-block's boundary with the chip's own clock tree and wires, and can read the hold slack inside the
-block a few ps lower than the block's own timing does. The smallest hold slacks below, at the
-AHB-Lite inputs, at the frame stream inputs and ``m_axis_tready``, and inside the block, are the
-ones for the chip's flat timing to confirm.
+setup at the slow corner and hold at the fast corner (``make port-slack`` on release 2.2's
+layout in ``build/flow/final``, with the flow's extraction). A chip whose interface paths take
+less than the budgets gains the difference, and one whose paths take more loses it. The least
+setup slack at a port is at ``pt_in`` and at the frame stream inputs, within a few ps of the
+block's worst setup path inside, so the neighbours must keep to their 407 ps and 333 ps. Flat
+timing of the chip sees the block's boundary with the chip's own clock tree and wires, and can
+read the hold slack inside the block a few ps lower than the block's own timing does. The
+smallest hold slacks below, at the AHB-Lite inputs, at the frame stream inputs, ``pt_in`` and
+``m_axis_tready``, and inside the block, are the ones for the chip's flat timing to confirm.
 
 .. list-table:: Worst slack at the port groups, functional mode
    :header-rows: 1
@@ -310,40 +322,44 @@ ones for the chip's flat timing to confirm.
      - Setup at SS
      - Hold at FF
    * - Frame stream inputs (``s_axis_tdata``, ``tvalid``, ``tlast``)
-     - +15.4 ps
-     - +18.1 ps
+     - +21.3 ps
+     - +19.0 ps
    * - ``s_axis_tready``
-     - +89.6 ps
-     - +86.4 ps
+     - +94.9 ps
+     - +75.0 ps
    * - Result stream outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-     - +119.4 ps
-     - +48.2 ps
+     - +79.3 ps
+     - +44.2 ps
    * - ``m_axis_tready``
-     - +43.8 ps
-     - +25.6 ps
+     - +107.4 ps
+     - +22.2 ps
    * - ``pt_in``
-     - +11.8 ps
-     - +27.2 ps
+     - +17.7 ps
+     - +19.6 ps
    * - ``pt_out``
-     - +79.6 ps
-     - +52.2 ps
+     - +75.7 ps
+     - +48.3 ps
    * - AHB-Lite inputs
-     - +849.4 ps
+     - +872.0 ps
      - +10.9 ps
    * - AHB-Lite outputs
-     - +894.1 ps
-     - +46.6 ps
+     - +948.5 ps
+     - +48.1 ps
    * - Whole block, all paths
-     - +11.8 ps
+     - +15.1 ps
      - +7.8 ps
 
-Whole sign-off run 7 of release 2.1 (``make signoff``, verdict PASS) gives the block's worst slack
-over all paths in functional mode at each corner, from its own extraction of the layout. Run 6 on
-release 2.0's layout gave the same slacks. Its worst setup path at SS lies inside lane 1
-(``u_lane[1].inc_tf[0]`` to ``u_lane[1].sum_tf[24]``), and its worst hold path at FF is a scan
-hop inside ``u_period`` (``u_row.op_b[14]`` to ``u_row.op_b[15]``). Flat timing of the chip may
-read hold inside the block a few picoseconds worse than the block alone, which the hold slack at
-FF below leaves room for. The AHB-Lite hold paths are the ones for the chip to confirm first.
+Whole sign-off run 8 on release 2.2's layout (verdict PASS) gives the block's worst slack over
+all paths in functional mode at each corner, from its own extraction of the layout. The path
+names are those of its slack check (``report.json`` of the run). The worst setup path at SS runs
+from a bank's read register into the column projection (``u_bank[2].rd_data[40]`` to
+``u_colproj.quad_sum[5][0][9]``), and at TT and FF the worst setup paths run from ``pt_in`` into
+stage 1 of the pass-through bus. The worst hold path at FF is a scan hop inside ``u_period``
+(``u_col.op_b[31]`` to the scan input of ``u_col.op_b[26]``). The sign-off's extraction reads
+3.4 ps more setup slack at SS than the flow's extraction in the table above, and the same hold
+slack at FF within 0.1 ps. Flat timing of the chip may read
+hold inside the block a few picoseconds worse than the block alone, which the hold slack at FF
+below leaves room for. The AHB-Lite hold paths are the ones for the chip to confirm first.
 
 .. list-table:: Sign-off slack over all paths, functional mode
    :header-rows: 1
@@ -354,12 +370,12 @@ FF below leaves room for. The AHB-Lite hold paths are the ones for the chip to c
      - TT
      - FF
    * - Setup
-     - +15.7 ps
-     - +86.5 ps
-     - +117.0 ps
+     - +18.5 ps
+     - +91.3 ps
+     - +119.6 ps
    * - Hold
-     - +22.7 ps
-     - +12.8 ps
+     - +23.1 ps
+     - +13.1 ps
      - +7.7 ps
 
 
@@ -386,6 +402,12 @@ within 1 ps, and the mean arrivals in each view must match those of the layout a
 corner within 1 ps. The check fails on a larger remainder, on a view of another corner, on a
 timed group without a path, on a path where the constraints time none, and on any line of the
 timer's output that it cannot read.
+
+On release 2.2's layout and views (``make view-timing`` on ``build/flow/final``) the check
+passes: all 132 group sides agree after the reference term with remainders below 0.01 ps, and the
+mean arrivals in the views agree with those of the layout within 0.01 ps. The slacks of each group
+on that layout are in the check's output and are not repeated here. The tables below are release
+1.2's.
 
 On the final layout of release 1.2 with the views built from it, ``make view-timing`` passed in
 under a minute (24 timing sessions, two at a time with two threads each). All 132 group sides,
@@ -598,7 +620,8 @@ own worst of +63.9 ps. The resets and the scan ports in functional mode have a m
 counts from no clock, and agree exactly, as do the register-to-register paths. ``scan_en`` is
 held by case analysis and has no path with either. In scan shift the smallest hold slack at a
 port is that of ``scan_out`` at FF, +4.4 ps with the constraints and +18.5 ps with the view, from
-an ``hclk`` flip-flop at the end of its chain (section Scan).
+an ``hclk`` flip-flop at the end of its chain in release 1.2. In release 2.2 every chain ends on a
+``clk`` flip-flop (section Scan).
 
 The views of release 1.1 held one arrival for each side, that of SS in every maximum delay and
 that of FF in every minimum delay, and gave the block's slack for setup at SS and hold at FF only.
@@ -731,8 +754,9 @@ first keep its head from ``scan_in``, then a lockup latch (DLLx1, named
 ``scan_lockup_<chain>_<count>``) clocked by that clock, then the flip-flops of the other clock up
 to ``scan_out``. The latch is transparent while its clock is low, so the bit that the last
 flip-flop before it launches at a rising edge reaches the first flip-flop of the other clock half
-a tester period later, which covers the skew between the two trees. Chains 11 and 12 end on
-``hclk`` flip-flops, so their ``scan_out`` is launched by ``hclk``.
+a tester period later, which covers the skew between the two trees. In release 2.2 the four
+such chains start on ``hclk`` flip-flops and end on ``clk`` flip-flops, so every ``scan_out`` is
+launched by ``clk``.
 
 .. list-table:: Chains with a lockup latch
    :header-rows: 1
@@ -743,28 +767,28 @@ a tester period later, which covers the skew between the two trees. Chains 11 an
      - Latch, clocked by
      - Flip-flops up to ``scan_out``
    * - 11
-     - 714 ``clk``
-     - ``scan_lockup_11_0``, ``clk``
-     - 8 ``hclk``
+     - 23 ``hclk``
+     - ``scan_lockup_11_0``, ``hclk``
+     - 699 ``clk``
    * - 12
-     - 686 ``clk``
-     - ``scan_lockup_12_1``, ``clk``
-     - 36 ``hclk``
+     - 52 ``hclk``
+     - ``scan_lockup_12_1``, ``hclk``
+     - 670 ``clk``
    * - 13
-     - 36 ``hclk``
+     - 34 ``hclk``
      - ``scan_lockup_13_2``, ``hclk``
-     - 686 ``clk``
-   * - 14
-     - 31 ``hclk``
-     - ``scan_lockup_14_3``, ``hclk``
-     - 691 ``clk``
+     - 688 ``clk``
+   * - 18
+     - 2 ``hclk``
+     - ``scan_lockup_18_3``, ``hclk``
+     - 720 ``clk``
 
-The other 20 chains hold ``clk`` flip-flops alone. Chains 22 and 23 hold 721 flip-flops and the
-other 22 chains 722, 17,326 in all. The chains and their order are those that the flow wrote
-with the final layout (``scan_chains.txt`` of the flow at d9c47d9). A shift simulation through
-every chain of the final netlist passes (``make chain-flush``, run through its script with 3
-threads on the netlist of ``build/flow/final``: ``CHAIN FLUSH PASS: 24 chains, 256 bits compared
-on each``).
+The other 20 chains hold ``clk`` flip-flops alone. In release 2.2 chains 0 to 10 hold 723
+flip-flops and chains 11 to 23 hold 722, 17,339 in all, besides the four latches. The chains and
+their order are those that the flow wrote with release 2.2's layout (``scan_chains.txt`` of
+``make flow-final``). A shift simulation through every chain of release 2.2's final netlist
+passes (``make chain-flush`` on the netlist of ``build/flow/final``: ``CHAIN FLUSH PASS: 24
+chains, 256 bits compared on each``).
 
 
 SRAM macros
@@ -794,9 +818,11 @@ BUFx2, one BUFx4 (SLVT), two NAND2x1, two NOR2x1, one AO21x1, one OA21x2, one XO
 XNOR2x1, one AO22x1 (with an inverter, the 2:1 multiplexer), one AND4x1, one scan flip-flop
 SDFHx1, one TIEHIx1, and three TIELOx1 that tie the 35 inputs low. All cells without a note are
 LVT. The islands stand on a grid of 22 um pitch over the standard-cell area, the central third
-included, and in the channels between the frame banks, and every flip-flop of the block has a
-spare of each kind within 22.5 um (Manhattan distance between cell centres; the plan's bar is
-25 um). They take 312.3 um² (2.15% of the standard-cell area) and leak about 9 uW at TT.
+included, and in the channels between the frame banks. In release 2.2 every flip-flop of the
+block has a spare of each kind within 22.9 um (Manhattan distance between cell centres; the
+plan's bar is 25 um), and the spares take 312.3 um², 2.12% of the 14,731.5 um² of the other
+standard cells, taps and fill aside (``make spare-check`` on release 2.2's layout). On release
+1.2's layout they leaked about 9 uW at TT (whole sign-off run 4).
 
 A spare is free while all its inputs are on its own island's tie nets
 (``spare_iCC_RR_tieN``) and its output is open. Cell names are ``spare_iCC_RR_KIND_N``, with the
@@ -814,10 +840,11 @@ the function, the timing views and the scan chains are those of the design witho
 hand-off netlist contains them, and an equivalence check of the chip sees them as cells without
 a load. ``make spare-check`` checks them on the final layout.
 
-Release 2.1 uses one of them (section Release 2.1: change request CR-2), the ``AO21x1`` of
-island i07_00, and leaves 3,059 free; every flip-flop is still within 22.9 um of a free spare
-of each kind (``make spare-check`` on the changed layout). Release 2.0 placed its islands anew,
-with every spare free.
+Release 2.2 uses none of them: its 153 islands hold 3,060 spares, all free, placed anew with
+the layout. Release 2.1 used one of them (section Release 2.1: change request CR-2), the
+``AO21x1`` of island i07_00, and left 3,059 free; every flip-flop was still within 22.9 um of a
+free spare of each kind (``make spare-check`` on that layout). Release 2.0 placed its islands
+anew, with every spare free.
 
 Release 1.3 used 14 of them (section Release 1.3: change request CR-1) and left 3,046 free.
 Near the three islands that it took, a flip-flop was up to 33.2 um from a free ``AO21x1``,
@@ -849,7 +876,8 @@ For the chip, the abstract is the same as release 1.2's (the pins are written in
 ports' timing is that of release 1.2 within the tolerances of the views (section Timing with the
 SDC views). The hand-off netlist holds the 14 used spares as logic and the change's gates by
 their ``eco_`` names, and it is proved equal to the change's RTL (``make eco-equiv``). The 24
-scan chains are unchanged.
+scan chains are unchanged. The targets named in this section belong to the tree of release
+1.3's release commit, 4702345, and are not part of the current tree.
 
 
 Release 2.0: the speed grade of 1.5 GHz
@@ -862,13 +890,15 @@ Release 2.0 replaces release 1.3 in place. What changes for the chip:
   defined at that period. The port budgets stay in picoseconds (frame stream 333 ps, pass-through
   407 ps, result stream 296 ps, AHB-Lite 1.25 and 1.1 ns), so the block's own share of each port
   path shrinks by 74 ps (plan, section Port budgets). The layout was closed again within these
-  shares, and the slack that it leaves at the ports is given in section Margins for the chip's
-  timing.
+  shares. Section Margins for the chip's timing gives the slack that release 2.2 leaves at the
+  ports.
 * The views are rebuilt from release 2.0's layout: the Liberty models at SS, TT and FF and the SDC
   of each mode at each corner (section Timing with the SDC views), with the checksums of the
   release notes. The minimum reset length is 15.4 ns at 1.5 GHz (section Resets).
-* Power and IR drop rise with the core clock. Section Power gives them at 1.5 GHz, with the
-  smaller drop that this leaves to the chip over the block.
+* Power and IR drop rise with the core clock. Whole sign-off run 6 on release 2.0's layout read
+  198.3 mW (``power_mw``, of which 41.05 mW in the standard cells) and a drop of 1.83% on VDD
+  and 2.14% on VSS at 1.5 GHz. Section Power gives release 2.2's figures and the drop that they
+  leave to the chip over the block.
 * Latency: a frame's result comes one core cycle later (44,028 cycles a frame in the testbench's
   workload against 44,027), and the status word after a framing error one core cycle later; no
   bound of the interface specification changes (its section Change record).
@@ -909,8 +939,48 @@ VDD and VSS are now written first). The Liberty and SDC views are rebuilt from t
 layout; the ports' timing is release 2.0's within the re-extraction around the four nets (the
 SDC views' ``hclk`` latency at SS 363.1232 ps against 363.1144 ps). The hand-off netlist holds
 the used spare as logic by its ``eco_`` name, and it is proved equal to the change's RTL in two
-steps (``make eco-equiv``). The 24 scan chains are unchanged. Power and IR drop are release
-2.0's (section Power).
+steps (``make eco-equiv``). The 24 scan chains are unchanged. Power and IR drop were release
+2.0's (section Release 2.0: the speed grade of 1.5 GHz; whole sign-off run 7 read the same
+figures).
+
+The change's scripts and patches (``eco/``) and its sign-off configuration
+(``signoff/gonbad_adr_cr2.toml``) run in a checkout of commit 37f5f34, where ``make eco-final``
+builds release 2.1's layout in ``build/eco/final`` and ``make eco-views`` its views. From release
+2.2 on nothing in the build uses them, and these targets are not part of the current tree.
+
+
+Release 2.2: a new layout with CR-2 in the RTL
+----------------------------------------------
+
+Release 2.2 replaces release 2.1 in place. Its RTL holds change request CR-2, which release 2.1
+made in metal, and one correction of ``STATUS``, and the flow lays the block out anew from it
+(``make flow-final``, in ``build/flow/final``; DEF SHA-256 ``75a420b8...``). Whole sign-off run
+8 on that layout and the committed views ended in PASS. What changes for the chip:
+
+* The layout is a new one: the cells are placed and routed anew, so the base layers and the
+  signal layers differ from release 2.1's and release 2.0's, and the chip takes a full mask set.
+  The M8 and M9 grid follows the same script and floorplan; it was not compared shape by shape.
+* The views are rebuilt from release 2.2's layout (section Views), and the committed views are
+  release 2.2's. Sections Clocks, Port timing, Margins for the chip's timing, Power, Scan and
+  Spare cells give release 2.2's figures. The slow Liberty view misses one limit of ``make
+  liberty-check``, on the side that is safe for the chip's setup (section Views).
+* ``STATUS.config_pending`` reads 1 in every ``hclk`` cycle in which either domain is in reset as
+  seen on ``hclk``, including the first cycle in which ``STATUS.core_in_reset`` reads 1. In
+  release 2.1 a read in that cycle returned 0x0000_0002, with ``config_pending`` at 0, against the
+  register map of the interface specification (its section Change record).
+* A fabric reset clears the core's copy of ``CTRL.enable``, with the same bound as in release 2.1
+  (section Configuration). The change is now part of the RTL and is laid out with the rest of the
+  block, and no spare cell carries it.
+
+Software written for release 2.1 needs no change: the sequences of section Configuration hold as
+they stand.
+
+What does not change: the function that the interface specification defines, the register map,
+the ports and every pin in its place (``make pin-check`` against release 1.3's pin list: 851
+pins, 935 shapes), the outline (die 311.472 x 222.480 um), the clocks, the port budgets, the
+cycle counts (44,028 cycles a frame in the testbench's workload) and scan shift at 200 MHz on 24
+chains, stitched again by the flow, so the chains' contents differ (section Scan). No spare cell
+is used (section Spare cells), and the hand-off netlist holds no ``eco_`` cell.
 
 
 Power
@@ -930,14 +1000,14 @@ chip's bumps.
 
 The specification's limit is a static drop of 3% of the supply on each rail, from the chip's supply
 to the cells, and the drops of the chip and the block add. With ideal supplies at the bumps the
-block drops 1.83% on VDD and 2.14% on VSS at 198.3 mW on the testbench's workload at TT, with the
-core clock at 1.5 GHz (release 2.1, whole sign-off run 7). That power is the sign-off's
-``power_mw``, which counts the SRAM macros twice: its macro power, 157.3 mW, is the power of the
+block drops 1.82% on VDD and 2.22% on VSS at 197.9 mW on the testbench's workload at TT, with the
+core clock at 1.5 GHz (release 2.2, whole sign-off run 8). That power is the sign-off's
+``power_mw``, which counts the SRAM macros twice: its macro power, 157.0 mW, is the power of the
 SRAMs' own Liberty views plus the estimates for the SRAMs, those of the statement of work scaled to
 1.5 GHz (4.444 mW a frame bank, 1.667 mW the template bank and each period buffer). The standard
-cells take 41.05 mW (``power_mw`` less ``macro_power_mw``). Both the power and the drop figures
+cells take 40.86 mW (``power_mw`` less ``macro_power_mw``). Both the power and the drop figures
 include both SRAM figures, the views' own power and the estimates; the drop with the estimates alone
-standing for the SRAMs was not analysed. The block therefore takes up to 2.14% of the 3% on each
+standing for the SRAMs was not analysed. The block therefore takes up to 2.22% of the 3% on each
 rail, and the chip's package, bumps and own distribution must hold their drop at the bumps over the
-block within 0.86% (6.0 mV). With the bump array 12.5 um off in both directions the block took up to
-2.5% on an earlier layout (runs, power).
+block within 0.78% (5.5 mV at 0.70 V). With the bump array 12.5 um off in both directions the
+block took up to 2.5% on an earlier layout (runs, power).

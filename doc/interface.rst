@@ -930,3 +930,9 @@ other rule stay as they were.
      -
      - The row for a first beat offered after ``hresetn`` states the bound; a row for
        ``hresetn`` during a configuration transfer
+
+Release 2.2 changes no rule of this specification. It mends one point at which release 2.1 did
+not meet section Register map: in the first ``hclk`` cycle in which ``STATUS.core_in_reset``
+read 1, ``STATUS.config_pending`` still read 0, so a read in that cycle returned 0x0000_0002.
+From release 2.2 ``config_pending`` reads 1 in every cycle in which either domain is in reset as
+seen on ``hclk``, that first cycle included.

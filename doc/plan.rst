@@ -1573,10 +1573,15 @@ The global route overflow in the central third of the outline was 0 on the same 
 Change request CR-2 in metal
 ----------------------------
 
+This section describes release 2.1. From release 2.2 the tree's RTL and testbench hold change
+request CR-2, and the flow lays it out with the rest of the block, so nothing here is part of
+the build. The scripts and patches stay in ``eco/`` and ``signoff/gonbad_adr_cr2.toml``, and
+they run in a checkout of commit 37f5f34, whose tree holds release 2.0's RTL.
+
 Release 2.0's base layers are taken as made. Release 2.1 carries change request CR-2 (section
 Change record) in the metal and via layers alone, by wiring up one free spare cell of release
 2.0's islands: no cell is added, removed, moved or resized, and the clock tree and the M8 and M9
-grid stay as they are. Release 2.0's RTL, testbench and flow stay in the tree as they are, so
+grid stay as they are. Release 2.0's RTL, testbench and flow stay in that tree as they are, so
 that ``make flow-final`` rebuilds its routed layout byte for byte (flow at its settings, 6
 threads). The change's RTL and testbench are patches (``eco/cr2_rtl.patch``,
 ``eco/cr2_tb.patch``) that ``make eco-sources`` applies to a copy with its own run list. The

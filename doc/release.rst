@@ -2,6 +2,187 @@
 Gonbad-ADR release notes
 ========================
 
+Release 2.2
+-----------
+
+Release 2.2 is the 1.5 GHz block laid out again from RTL that holds change request CR-2 and one
+mend of the register map: ``STATUS.config_pending`` reads 1 in every ``hclk`` cycle in which
+either domain is in reset as seen on ``hclk``, the first cycle in which ``STATUS.core_in_reset``
+reads 1 included, where release 2.1 returned 0x0000_0002 (interface specification, section
+Change record). The function is otherwise release 2.1's: a fabric reset clears the core's copy
+of ``CTRL.enable``, as CR-2 asks. The layout is ``make flow-final`` of this tree, with release
+2.0's floorplan, power grid, clock tree and repair steps. Its cells are placed and routed anew, so
+the base and signal layers differ from release 2.1's, while the outline and all 851 pins are
+release 1.3's (``make pin-check``). Its
+configuration is ``signoff/gonbad_adr_1500.toml``. No release run was made, so no release commit is
+named yet; the layout is ``make flow-final`` at 3903d3b (the flow on 6 threads, DEF SHA-256 ``75a420b8...``,
+netlist ``18d475e9...``, the same in three runs), and its views in ``views/`` those of 516c9d0.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The mend. The configuration crossing's pending output followed its clear only through the
+  flag that the clear sets at the next ``hclk`` edge; it now includes the clear
+  (``rtl/adr_cdc_handshake.sv``). The testbench's run ``+test=domain_reset`` ends with a poll of
+  ``STATUS`` in every ``hclk`` cycle across 74 pulses of ``rst_n`` at swept phases, which fails
+  on release 2.1's RTL and passes on release 2.2's (run record Release 2.2).
+* CR-2 is in the RTL. The patches of release 2.1 (``eco/cr2_rtl.patch``, ``eco/cr2_tb.patch``)
+  are applied to ``rtl/``, ``tb/`` and ``design.json`` as they were, and the flow lays the change
+  out with the rest of the block; release 2.1's change in metal and its configuration stay in
+  ``eco/`` and ``signoff/gonbad_adr_cr2.toml`` and run at commit 37f5f34.
+* CI fails on router violations and negative slack of the routed layout that
+  ``signoff/pending`` does not list (``make route-check``, ``make route-check-fault``).
+
+Figures of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Setup slack, func, SS / TT / FF
+     - +18.5 / +91.3 / +119.6 ps
+     - Whole sign-off run 8
+   * - Hold slack, func and shift, SS / TT / FF
+     - +23.1 / +13.1 / +7.7 ps
+     - Whole sign-off run 8
+   * - Setup slack, shift, SS / TT / FF
+     - +2,250 / +2,342 / +2,386 ps
+     - Whole sign-off run 8
+   * - ``cell_power_mw`` (goal at most 43.3) and ``power_mw``
+     - 40.86 mW and 197.88 mW
+     - Whole sign-off run 8
+   * - Static drop, VDD / VSS
+     - 1.82% / 2.22%
+     - Whole sign-off run 8
+   * - Frame cycles
+     - 44,028
+     - Whole sign-off run 8
+   * - Synthesized cells; standard cells in the layout
+     - 80,388; 97,906 (3,060 spares in 153 islands, all free)
+     - Whole sign-off run 8; ``make layout-figures``
+   * - SLVT share
+     - 13.0%
+     - ``make layout-figures``
+   * - Router violations; flow's final setup slow, hold fast
+     - 0; +14.87 ps, +7.79 ps
+     - ``make route-check``
+   * - Worst class at SS on the flow's extraction
+     - +15.1 ps (column projection)
+     - ``make speed-timing``
+   * - Clock tree cells, of them ``BUFx24``
+     - 949, 35
+     - ``make clock-tree-cells``
+   * - ``STATUS`` poll over 74 ``rst_n`` pulses
+     - 7,499 reads, none of 0x0000_0002
+     - Whole sign-off run 8, bench
+   * - Pins against release 1.3's
+     - 851 pins, 935 shapes, size and origin equal
+     - ``make pin-check``
+
+Views of release 2.2
+~~~~~~~~~~~~~~~~~~~~
+
+The small views are those of ``views/`` (SHA-256 of the files, ``sha256sum``); the large ones are
+those that ``make views-only`` built from release 2.2's layout (``checksums.txt``), which whole
+sign-off run 8's ``rebuilt`` check compared with the committed ones. The GDS records the date it
+was written, so each build of it has another checksum. The abstract holds release 1.3's 851 pins
+with the same shapes (``make pin-check``). The SDC views reproduce the block's constraints on all
+132 group sides at SS, TT and FF within 0.00 ps (``make view-timing``). The Liberty views agree
+with flat timing of the layout within the checks' bars at TT and FF (faster by at most 0.10 and
+0.00 ps, slower by at most 0.91 and 0.54 ps); at SS the slow view is 1.51 ps slower than flat
+timing on the late arc of ``ahb_hrdata[0]``, over the bar of 1.50 ps, which is listed (section
+Listed misses of release 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``gonbad_adr.gds``
+     - 203,849,220
+     - ``099066d7c4fc5bde9009b6b6c2a8aef427a262cebc3528ad8aefb2461e28f685``
+   * - ``gonbad_adr.v``
+     - 17,919,034
+     - ``18d475e9af58dfd9917524b7db8f35fe9aff5d40c25163058f1d9093a6a851da``
+   * - ``gonbad_adr_slow.spef`` and ``gonbad_adr_fast.spef``
+     - 157,884,626
+     - ``ba2e4681f89cf01bae7473d923ed231e6c07bc58d39574f04c7777340e711b74``
+   * - ``gonbad_adr.lef``
+     - 135,474
+     - ``e9c4113ac6634d7e91a9264764ecda0488dc73238dc5599e2b93d41cf2f74352``
+   * - ``gonbad_adr_slow.lib`` (SS)
+     - 2,504,980
+     - ``122cd9f1cf3289aeb859156da5bf249782dbdce7473c9dfa63f0d1dc3048b57b``
+   * - ``gonbad_adr_typical.lib`` (TT)
+     - 2,474,565
+     - ``a6501b8fddf57f52af86d5e259f349feda72c5c886a8d4a4351eca0cfe243453``
+   * - ``gonbad_adr_fast.lib`` (FF)
+     - 2,426,824
+     - ``8edf96d6bd053d4c895679e4bdc88a4b18016b3d9875687c694e0eeab79c923b``
+   * - ``gonbad_adr_func_slow.sdc``
+     - 242,567
+     - ``2bb0b38a658d9318418ce16105e041229c0d0f0c7f5204c0f83f52b37244fe44``
+   * - ``gonbad_adr_func_typical.sdc``
+     - 242,760
+     - ``d91f5e98510e4b3aedfb75fc42b0d61898fc1342d24035c02b09587b39028ade``
+   * - ``gonbad_adr_func_fast.sdc``
+     - 242,758
+     - ``692510e8a5c54f6c185e9844c9c92d2897bad98837e1e59e5a9a48fda7daadfb``
+   * - ``gonbad_adr_shift_slow.sdc``
+     - 249,480
+     - ``44adc907b64ab9cd77f2baa70c632c282a9eb385ed5d0ac9201677a96b638c7c``
+   * - ``gonbad_adr_shift_typical.sdc``
+     - 249,483
+     - ``fb48f2969d69214bd8d0300b2cc0453872496fefd6f8f6cf628f5b52efae208a``
+   * - ``gonbad_adr_shift_fast.sdc``
+     - 249,480
+     - ``4718de15194f6464a1bd41ca9e68482e4d599d1bafec61382614ab268f6d0b1f``
+
+Sign-off of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole sign-off run 8 with ``--record`` on release 2.2's layout ended in ``SIGNOFF PASS
+gonbad_adr_1500: 30 passed; not applicable: frozen, antenna, levels, record`` (run record Whole
+sign-off runs, section Release 2.2). The project's own checks (``make checks``) passed on the same
+layout but for ``liberty-check-SS`` (section Listed misses of release 2.2). CI (``make ci``)
+passed at 516c9d0 in a fresh clone, its flow giving release 2.2's DEF byte for byte. No release
+run (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout) was made for release 2.2.
+
+Listed misses of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` lists one item of the project's own checks, ``liberty_check_SS``: ``make
+liberty-check-SS`` finds the slow view 1.51 ps slower than flat timing on the late arc of
+``ahb_hrdata[0]`` at 5 fF, over its bar of 1.50 ps for the view writer's pessimism; at the table
+point of 5.5346 fF, where the view does not interpolate, the arc is 1.63 ps slower, so the excess
+is the writer's pessimism, on the safe side for the chip's setup. The bar was set above the
+pessimism measured when the check was written (up to 1.33 ps at SS), and it stands. No release run was
+made for release 2.2. Four mutants survive the testbench (LW-3), PR1-R4 stays open, SC-3 is not
+changed and RV-3 is open.
+
+Known weaknesses of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The simulator takes every asynchronous change at the first edge, so the ``STATUS`` poll never
+  sees ``core_in_reset`` at its later allowed edge, and CR-2's bound of 11.5 ns is never
+  approached within a ``clk`` cycle (the design review's own bench with late-sampling models
+  reached 11.39 ns; CR2-2).
+* The poll does not cover a core reset while a configuration write is in flight, or both resets
+  together under back-to-back reads.
+* The flow's final report, which ``make route-check`` reads, times the functional mode alone;
+  shift mode is judged by the whole sign-off only.
+* The margins stay thin: setup +18.5 ps at SS, hold +7.7 ps at FF on a scan hop, 2.4 mW under
+  the power bar. The weaknesses of release 2.0 that concern the layout's structure stand: the
+  pass-through stages' clocks, the repeated row-sum flags (SG-5) and the islands placed cell by
+  cell.
+
+
 Release 2.1
 -----------
 

@@ -21,6 +21,7 @@ speed A     3c210fe      GDS              -21.3   -289.6  n/a     n/a       n/a 
 speed B     5c4d76c      GDS              +15.2   0       +7.8    n/a       n/a  n/a
 speed C     ff22eac      GDS              +11.8   0       +7.8    n/a       0    15,071
 CR-2        8315776      GDS (metal)      +15.7   0       +7.7    0         0    15,071
+release22   3903d3b      GDS              +18.5   0       +7.7    0         0    15,044
 ==========  ===========  ===============  ======  ======  ======  ========  ===  ==========
 
 Hold was not repaired or judged before the clock tree. Layout A's figures are the sign-off
@@ -38,6 +39,8 @@ router's DRC count.
 The CR-2 row is release 2.1, change request CR-2 made in metal on release 2.0's layout
 (``eco_cr2.rst``), with the figures of whole sign-off run 7, the changed nets' global route
 overflow and the router's DRC count of the change's route.
+The release22 row is release 2.2, the block laid out again with CR-2 and the ``STATUS`` mend in
+the RTL (``release22.rst``), with the figures of whole sign-off run 8 and the router's DRC count.
 The records:
 
 * ``speed.rst``: the 1.5 GHz speed grade: timing by class before and after, worst paths, the
@@ -68,6 +71,9 @@ The records:
   testbench on the change's RTL and on release 2.0's, the spare used, the changed nets with their
   wire by layer, the change's frozen check, the equivalence proofs, the slack of every changed
   path, the masks that differ, and the picture ``eco_cr2_nets.png``.
-* ``signoff.rst``: the whole sign-off runs: the release runs, run 4 and run 3, the closing runs
+* ``release22.rst``: release 2.2: the ``STATUS`` fault, its test on release 2.1's RTL and on
+  release 2.2's, the layout against release 2.0's, the Liberty check's miss, CI's check of the
+  routed layout, and the picture ``release22_routed.png``.
+* ``signoff.rst``: the whole sign-off runs: run 8 of release 2.2, the release runs, run 4 and run 3, the closing runs
   of releases 1.2 and 1.1, run 2, the closing run of release 1.0, and run 1 on layout A with its
   failures and fixes.

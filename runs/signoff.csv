@@ -15,20 +15,20 @@ gonbad_adr,synth_cells,78416
 gonbad_adr,timed_endpoints,74788
 gonbad_adr,wire_length_um,1.06991e+06
 gonbad_adr_1500,bench_frame_cycles,44028
-gonbad_adr_1500,cell_area_um2,15071.1
-gonbad_adr_1500,cell_power_mw,41.0542
+gonbad_adr_1500,cell_area_um2,15043.8
+gonbad_adr_1500,cell_power_mw,40.8565
 gonbad_adr_1500,core_area_um2,67624.5
 gonbad_adr_1500,die_area_um2,69296.3
-gonbad_adr_1500,excepted_endpoints,258
+gonbad_adr_1500,excepted_endpoints,254
 gonbad_adr_1500,exceptions,17
-gonbad_adr_1500,hold_slack_ns,0.007729
+gonbad_adr_1500,hold_slack_ns,0.007742
 gonbad_adr_1500,max_delays_ns,5.6667
 gonbad_adr_1500,period_ns,0.6667
-gonbad_adr_1500,power_mw,198.317
-gonbad_adr_1500,setup_slack_ns,0.015703
-gonbad_adr_1500,synth_cells,80841
-gonbad_adr_1500,timed_endpoints,74844
-gonbad_adr_1500,wire_length_um,1.08716e+06
+gonbad_adr_1500,power_mw,197.878
+gonbad_adr_1500,setup_slack_ns,0.018547
+gonbad_adr_1500,synth_cells,80388
+gonbad_adr_1500,timed_endpoints,74840
+gonbad_adr_1500,wire_length_um,1.07127e+06
 gonbad_adr_cr1,bench_frame_cycles,44027
 gonbad_adr_cr1,cell_area_um2,14862.7
 gonbad_adr_cr1,cell_power_mw,36.6736

@@ -6,10 +6,10 @@ AXI4-Stream input, finds the cell pitch from the frame's projections, scores the
 vectors around it by exact normalized cross-correlation on 8 lanes, and returns the winning
 vector and the eight 8 x 8 blocks with the largest difference from the frame's two repeats on a
 64-bit AXI4-Stream output. Configuration is AHB-Lite on a 400 MHz fabric clock, and the core
-runs at 1.5 GHz (releases 2.0 and 2.1; 1.35 GHz up to release 1.3). A 256-bit pass-through bus crosses
+runs at 1.5 GHz (releases 2.0 to 2.2; 1.35 GHz up to release 1.3). A 256-bit pass-through bus crosses
 the block with two register stages.
 
-![routed layout](runs/speed_routed.png)
+![routed layout](runs/release22_routed.png)
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`,
 `design_review.rst`), with the statement of work's report in `doc/report.rst`, the release
@@ -19,125 +19,105 @@ each one runs are listed in `tools/README.rst`.
 
 ## Release
 
-Release 2.1 is the current release: release 2.0 with change request CR-2 made in its metal and
-via layers alone, by wiring up one free spare cell. A fabric reset now clears the core's copy of
-`CTRL.enable`: from 3 `hclk` plus 6 `clk` cycles after `hresetn` falls (11.5 ns at 400 MHz and
-1.5 GHz, inside the minimum reset length), the input takes no first beat until `CTRL.enable` is
-written 1 after the release and that write has reached the core, which closes design review
-finding EC-3. Release 2.0's base layers are kept as made: no cell was added, removed, moved or
-resized, the clock tree, pins, outline and the M8 and M9 grid are release 2.0's, and the masks
-that differ are V1, M2, V2, M3, V3 and M4. Its configuration is `signoff/gonbad_adr_cr2.toml`
-(the speed grade's limits, `signoff/gonbad_adr_1500.limits.toml`, with a `[frozen]` table against
-release 2.0's layout). Whole sign-off run 7 with `--record` on its layout ended in `SIGNOFF PASS
-gonbad_adr_cr2: 31 passed; not applicable: antenna, levels, record` (runs/signoff.rst). The
-release commit is ca424bc: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it
-with an empty `build/` rebuilt release 2.0's layout and run 7's changed layout byte for byte and
-the committed views, and ended in `SIGNOFF PASS gonbad_adr_cr2: 32 passed; not applicable:
-antenna, levels`, the record's 17 figures equal, with every own check of the change passing, in
-2 hours 51 minutes on this machine beside other runs (runs/signoff.rst, release run of release 2.1).
+Release 2.2 is the current release: the 1.5 GHz block laid out again from RTL that holds change
+request CR-2 and one mend of the register map. In release 2.1 a read of `STATUS` in the first
+`hclk` cycle in which `STATUS.core_in_reset` read 1 returned 0x0000_0002, since
+`STATUS.config_pending` followed its clear one edge late; it now reads 1 in every cycle in which
+either domain is in reset as seen on `hclk` (interface specification, sections Register map and
+Change record). CR-2, which release 2.1 made in metal, is now in `rtl/`, `tb/` and `design.json`:
+a fabric reset clears the core's copy of `CTRL.enable`, and no first beat is taken from 3 `hclk`
+plus 6 `clk` cycles after `hresetn` falls until `CTRL.enable` is written 1 again and has reached
+the core. The layout is `make flow-final` of this tree with release 2.0's floorplan, grid, clock
+tree and repair steps (DEF SHA-256 `75a420b8...`, the same byte for byte in three runs); its cells are placed and
+routed anew, and the outline and all 851 pins are release 1.3's (`make pin-check`). Its configuration is `signoff/gonbad_adr_1500.toml`, the speed grade's limits.
+Whole sign-off run 8 with `--record` on its layout ended in `SIGNOFF PASS gonbad_adr_1500: 30 passed; not applicable: frozen, antenna,
+levels, record` (runs/signoff.rst). The
+project's own checks (`make checks`) pass on it but one, the Liberty check at SS, which finds the
+slow view 1.51 ps slower than flat timing on one arc against its bar of 1.50 ps, the view
+writer's own pessimism; it is listed in `signoff/pending` (runs/release22.rst). The release run
+(`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) was not made for release 2.2.
 
-What changed since release 2.0:
+What changed since release 2.1:
 
-- Change request CR-2, planned in the plan's section Change request CR-2 in metal and reviewed
-  before the change was made (design review CR2-1 to CR2-7; the bound restated by the interface
-  specification's own counting rule, CR2-2). The change's RTL and testbench are patches
-  (`eco/cr2_rtl.patch`, `eco/cr2_tb.patch`) that `make eco-sources` applies to a copy, so `rtl/`,
-  `tb/` and `design.json` keep release 2.0's and `make flow-final` still rebuilds release 2.0's
-  layout byte for byte.
-- The change in metal is a scripted stage on release 2.0's routed database (`make eco-final`,
-  `eco/cr2.tcl` with the steps of `eco/eco.mk`): one `AO21x1` of island i07_00 gates the core's
-  copy of the enable with the fabric reset as the core sees it; four nets are routed again on M2
-  to M4 with every other net held, then filled, extracted and timed. It repeats byte for byte at
-  6 threads (runs/eco_cr2.rst).
-- The testbench gains a monitor of the bound and the run `+test=fabric_reset_enable`;
-  `enable_reset` and `domain_reset` expect the input to close after `hresetn`; the 34 cases run
-  in three runs instead of four, so that the list keeps twelve runs. The new test fails on
-  release 2.0's RTL.
-- The views are rebuilt from the changed layout (`views/`): the abstract has release 2.0's pins
-  and shapes (`make pin-check`), the Liberty and SDC views differ by the re-extraction around the
-  four nets.
+- `rtl/adr_cdc_handshake.sv`: the crossing's pending output includes its clear.
+- The testbench's run `+test=domain_reset` ends with a poll of `STATUS` in every `hclk` cycle
+  across 74 pulses of `rst_n` at swept phases; it fails on release 2.1's RTL and passes on
+  release 2.2's, and the list keeps twelve runs (runs/release22.rst).
+- CR-2's patches are applied in the tree, and the flow lays out the change with the rest of the
+  block. The change in metal of release 2.1 (`eco/`, `signoff/gonbad_adr_cr2.toml`) stays in the
+  tree outside the build and CI; it runs in a checkout of commit 37f5f34, where `make signoff`
+  rebuilds release 2.0's layout and makes the change on it.
+- CI now fails on router violations and negative slack of the routed layout that
+  `signoff/pending` does not list (`make route-check`, with its fault target).
+- The views are rebuilt from the new layout (`views/`, checksums in `doc/release.rst`).
 
-Release 2.0, the 1.5 GHz block without CR-2, is rebuilt by `make flow-final` and `make views`
-from this tree (release 2.1's base); its release commit is f95b7f6, whose release run is recorded
-in runs/signoff.rst. `make base-signoff` runs release 2.0's configuration
-(`signoff/gonbad_adr_1500.toml`) on it from this tree; it was not run in release 2.1, and its
-`rebuilt` check would compare release 2.0's views with the committed ones, which are now release
-2.1's. Release 1.3, the 1.35 GHz block, is commit 4702345: `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of it with an empty `build/` rebuilds release 1.2's
-and release 1.3's layouts, byte for byte in its release run (runs/signoff.rst, release run of
-release 1.3). Next to the lock that now holds the folded bench and the speed grade's limits, that
-commit's sign-off fails its `lock` check (4 of 109 locked files missing or changed: its `tb/` is
-release 1.2's bench, with CR-1 as a patch, and it has no `signoff/gonbad_adr_1500.limits.toml`;
-shown by `signoff run signoff/gonbad_adr_cr1.toml --only lock` in a checkout of 4702345); the
-rest of its sign-off was not run again. Release 1.2 is commit d9a0bf8, release 1.1 commit 56846c2
+Release 2.1, release 2.0 with CR-2 made in metal, has release commit ca424bc; release 2.0, the
+1.5 GHz block without CR-2, f95b7f6. A checkout of 37f5f34 rebuilds both (`make flow-final`
+release 2.0's layout, `make eco-final` release 2.1's), and this tree's flow rebuilt release
+2.0's DEF from that commit byte for byte on this machine (`0104d5e9...`). Release 1.3, the 1.35
+GHz block, is commit 4702345: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of it
+with an empty `build/` rebuilds release 1.2's and release 1.3's layouts, byte for byte in its
+release run (runs/signoff.rst, release run of release 1.3). Next to today's lock its sign-off
+fails its `lock` check (its `tb/` is release 1.2's bench, with CR-1 as a patch, and it has no
+`signoff/gonbad_adr_1500.limits.toml`). Release 1.2 is commit d9a0bf8, release 1.1 commit 56846c2
 and release 1.0 commit 829d92b, each rebuilt the same way; their sign-off was not run again next
-to today's lock. The release notes of all six releases, with the views' checksums, the listed
+to today's lock. The release notes of all seven releases, with the views' checksums, the listed
 misses and the known weaknesses, are in `doc/release.rst`.
 
 ## Targets and results
 
-The figures are those of whole sign-off run 7, made with `--record` on release 2.1's layout
-(`make eco-final` at a910717, the flow on 6 threads), recorded in runs/signoff.rst and
-runs/signoff.csv, unless the row names another run; the own checks of the change (`make
-eco-checks`) ran on the same layout. The targets are the statement of work's at the speed grade's
-clock, with the margins that releases 1.0 to 2.0 kept. Run 7's figures equal run 6's on release
-2.0's layout but for the wire and the synthesized cells (runs/signoff.rst).
+The figures are those of whole sign-off run 8, made with `--record` on release 2.2's layout
+(`make flow-final` at 3903d3b, the flow on 6 threads), recorded in runs/signoff.rst and
+runs/signoff.csv, unless the row names another run; the own checks (`make checks`) and `make
+port-slack` ran on the same layout. The targets are the statement of work's at the speed grade's
+clock, with the margins that releases 1.0 to 2.1 kept.
 
 | Target | Measured | Run |
 |---|---|---|
-| Core clock 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty; setup at least +10 ps at SS in func | setup slack +15.7 ps at SS (lane accumulators), +86.5 ps at TT, +117.0 ps at FF; no class under +11.8 ps on the flow's extraction | whole sign-off run 7; `make speed-timing` |
-| Hold at every corner at least +5 ps, 8 ps uncertainty | hold slack +7.7 ps at FF (a scan hop), +12.8 ps at TT, +22.7 ps at SS | whole sign-off run 7 |
-| Fabric clock 400 MHz, 75 ps setup uncertainty | met (in the slack figures above) | whole sign-off run 7 |
-| Scan shift at 200 MHz on 24 balanced chains, full scan | setup +2.19 ns at SS, hold as in func; 24 chains of 722 to 723 flip-flops, 17,343 scan flip-flops (the 153 spare scan flip-flops are in no chain); chain flush passes | whole sign-off run 7; `make chain-flush` |
-| Clock gating | 35 clock gates (8 lanes, 7 units, 16 bank read registers, 3 network window groups, the result data); the new row-sum flags are behind the ingest gate | doc/plan.rst, sections Clock gates and Speed grade 1.5 GHz |
-| Port delays (frame 333 ps, pass-through 407 ps, AHB-Lite 1.25 and 1.1 ns, result 296 ps), in ps as before | as specified (sdc check); port setup at SS: frame inputs +15.4 ps, `pt_in` +11.8 ps, result outputs +119.6 ps on the flow's extraction | whole sign-off run 7; `make port-slack` |
-| Frame at most 46,192 cycles at 8 lanes | 44,028 cycles (release 1.3: 44,027) | whole sign-off run 7, goals |
-| About 82,000 cells, LANES 5 to 11 | 80,841 in release 2.0's synthesized netlist with LANES = 8 (run 6; the change's RTL synthesized anew for its proof: 82,611); 97,916 standard cells in the layout, of them 3,060 spare cells in 153 islands, one used by CR-2, every flip-flop within 22.9 um of a free spare of each kind (bar 25 um); 3,871 hold buffers | whole sign-off run 7; `make layout-figures`, `make spare-check` |
-| Outline 1.4 : 1 at 56% starting utilization, die 69,296 um² with release 1.3's pins | core 307.692 x 219.780 um, die 311.472 x 222.480 um = 69,296 um²; 57.6% routed; 851 pins and 935 shapes equal to release 1.3's | whole sign-off run 7, goals; `make pin-check` |
+| Core clock 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty; setup at least +10 ps at SS in func | setup slack +18.5 ps at SS (bank read to column projection), +91.3 ps at TT, +119.6 ps at FF; no class under +15.1 ps on the flow's extraction | whole sign-off run 8; `make speed-timing` |
+| Hold at every corner at least +5 ps, 8 ps uncertainty | hold slack +7.7 ps at FF (a scan hop), +13.1 ps at TT, +23.1 ps at SS | whole sign-off run 8 |
+| Fabric clock 400 MHz, 75 ps setup uncertainty | met (in the slack figures above) | whole sign-off run 8 |
+| Scan shift at 200 MHz on 24 balanced chains, full scan | setup +2.25 ns at SS, hold as in func; 24 chains of 722 to 723 flip-flops (the 153 spare scan flip-flops are in no chain); chain flush passes | whole sign-off run 8; `make chain-flush` |
+| Clock gating | 35 clock gates (8 lanes, 7 units, 16 bank read registers, 3 network window groups, the result data) | doc/plan.rst, sections Clock gates and Speed grade 1.5 GHz |
+| Port delays (frame 333 ps, pass-through 407 ps, AHB-Lite 1.25 and 1.1 ns, result 296 ps), in ps as before | as specified (sdc check); port setup at SS: frame inputs +21.3 ps, `pt_in` +17.7 ps, result outputs +79.3 ps on the flow's extraction | whole sign-off run 8; `make port-slack` |
+| Frame at most 46,192 cycles at 8 lanes | 44,028 cycles | whole sign-off run 8, goals |
+| About 82,000 cells, LANES 5 to 11 | 80,388 in the synthesized netlist with LANES = 8; 97,906 standard cells in the layout, of them 3,060 spare cells in 153 islands, all free, every flip-flop within 22.9 um of a free spare of each kind (bar 25 um); 3,231 hold buffers | whole sign-off run 8; `make layout-figures`, `make spare-check` |
+| Outline 1.4 : 1 at 56% starting utilization, die 69,296 um² with release 1.3's pins | core 307.692 x 219.780 um, die 311.472 x 222.480 um = 69,296 um²; 57.6% routed; 851 pins and 935 shapes equal to release 1.3's | whole sign-off run 8, goals; `make pin-check` |
 | Edges: frame north, result and AHB-Lite south, pass-through west to east | as specified; pins at release 1.0's positions | floorplan check; doc/pins.rst |
-| SLVT at most 25% of cells | 10.7% | `make layout-figures` |
-| Static IR drop within 3% per rail | VDD 1.83%, VSS 2.14% at 198.3 mW | whole sign-off run 7, ir |
-| Power: standard cells at most 43.3 mW (39.0 mW scaled with the clock) | standard cells 41.05 mW (`cell_power_mw`); sign-off `power_mw` 198.32 mW, which counts the SRAMs twice (their views' own power and the scaled estimates) | whole sign-off run 7, power and goals |
-| Signals on M1 to M7, grid on M8 and M9 | routed so, 0 router violations; DRC clean on the sampled windows | whole sign-off run 7 |
-| Bank-to-lane and pass-through setup slack and wire length; overflow in the central third | bank to lane +11.9 ps and 461,762 um of wire, pass-through +11.8 ps (`pt_in` to stage 1; the hop +127.7 ps) and 85,619 um, on the flow's extraction; 0 overflow on every layer, in the central third and in the whole die | doc/report.rst (release 2.1's layout) |
-| Clock latency, skew and clock-pin slew (60 ps at TT) | mean register arrival 341.0 ps at SS, skew 52.6 ps, port skew 28.7 ps (bar 33.3 ps), slew 23.7 ps | whole sign-off run 7 |
-| CR-2 in metal alone on release 2.0's base layers | `frozen` 16 of 16: base layers, pins, pin order, outline, clock tree, ports and V4 to M9 unchanged; one spare used, no cell moved or resized, 4 nets rerouted; the masks that differ are V1, M2, V2, M3, V3 and M4 | whole sign-off run 7, frozen; `make eco-record` |
-| CR-2 equivalence with the new RTL | the changed netlist equals the change's synthesized netlist, which equals the change's RTL (both EQUIVALENT); against release 2.0's netlist the proof fails at exactly `u_cdc.cfg_enable` | whole sign-off run 7, equiv and rtl; `make eco-equiv`, `make eco-equiv-fault` |
-| CR-2: no first beat later than 3 `hclk` + 6 `clk` cycles (11.5 ns) after `hresetn` falls, until `CTRL.enable` is written 1 | latest first beat 8.33 ns after the fall over the sweep of both clocks' phases; the same test fails on release 2.0's RTL | whole sign-off run 7, bench; runs/eco_cr2.rst |
-| CR-2: the new gate's paths | setup +24.0 ps at SS, hold +41.4 ps at FF in both modes (new path), changed nets' worst hold +24.5 ps | `make eco-slack` |
+| SLVT at most 25% of cells | 13.0% | `make layout-figures` |
+| Static IR drop within 3% per rail | VDD 1.82%, VSS 2.22% at 197.9 mW | whole sign-off run 8, ir |
+| Power: standard cells at most 43.3 mW (39.0 mW scaled with the clock) | standard cells 40.86 mW (`cell_power_mw`); sign-off `power_mw` 197.88 mW, which counts the SRAMs twice (their views' own power and the scaled estimates) | whole sign-off run 8, power and goals |
+| Signals on M1 to M7, grid on M8 and M9 | routed so, 0 router violations; DRC clean on the sampled windows | whole sign-off run 8; `make route-check` |
+| Bank-to-lane and pass-through setup slack and wire length; overflow in the central third | bank to lane +17.1 ps and 448,979 um of wire, pass-through +17.7 ps (`pt_in` to stage 1) and 86,519 um, on the flow's extraction; 0 overflow in the central third | doc/report.rst (release 2.2's layout) |
+| Clock latency, skew and clock-pin slew (60 ps at TT) | mean register arrival 307.7 ps at SS, skew 38.8 ps, port skew 21.8 ps (bar 33.3 ps), slew 26.5 ps | whole sign-off run 8 |
+| `STATUS` never reads 0x0000_0002; `config_pending` at 1 while either domain is in reset | 74 `rst_n` pulses at swept phases, 7,499 back-to-back reads, none of 0x2; the same run fails on release 2.1's RTL | whole sign-off run 8, bench; runs/release22.rst |
+| CR-2: no first beat later than 3 `hclk` + 6 `clk` cycles (11.5 ns) after `hresetn` falls, until `CTRL.enable` is written 1 | latest first beat 8.33 ns after the fall over the sweep of both clocks' phases (bound monitor in every run) | whole sign-off run 8, bench |
+| Hand-off views | rebuilt and equal to the committed ones (rebuilt check); SDC views on 132 group sides within 0.00 ps; Liberty views within the bars at TT and FF, the slow view 1.51 ps over its bar of 1.50 ps on one arc, listed | whole sign-off run 8, rebuilt; `make view-timing`, `make liberty-check` |
 
 ## Building and testing
 
 The test command, which `.ci/run` calls, is `make ci`. It runs the model's tests, checks that
-the generated cases are current, lints the RTL, runs release 2.0's testbench through the sign-off
-command and short runs of it at 5 and 11 lanes, coverage and mutants, synthesizes the RTL, runs
-the layout flow to GDS, checks the floorplan and scan rules, runs the early sign-off on the placed
-layout and proves the routed netlist equal to the RTL; then the same for change request CR-2
-(`make eco-ci`): the change's copy linted, its testbench (`make eco-bench`), short runs at 5 and
-11 lanes, coverage and mutants, the change in metal (`make eco-final`), the two proofs and the
-negative one, the slack of the changed nets, and the change's checks on bad inputs. It passed at 82aae02 in a fresh clone with an empty home folder,
-in 63 minutes beside the release run and the own checks (CI of release 2.0 alone took 22
-minutes); its clean flow rebuilt release 2.0's DEF and release 2.1's changed DEF byte for byte.
-Later commits change the four-state check's sequence, which `make ci` does not run, and
-documents.
+the generated cases are current, lints the RTL, runs the testbench through the sign-off command
+and short runs of it at 5 and 11 lanes, coverage and mutants, synthesizes the RTL, runs the layout
+flow to GDS, checks the routed layout's router violations and slack against `signoff/pending`
+(`make route-check` and its fault target), checks the floorplan and scan rules, runs the early
+sign-off on the placed layout and proves the routed netlist equal to the RTL. It passed at
+516c9d0 in a fresh clone with an empty home folder in 58 minutes beside whole sign-off run 8,
+its flow giving release 2.2's DEF byte for byte; later commits change records and documents.
 
-`make signoff` builds release 2.1 from the committed files (synthesis and layout of release 2.0,
-the change in metal, views), runs the whole sign-off with `signoff/gonbad_adr_cr2.toml` and then
-the project's own checks of the change (`make eco-checks`: the negative proof, the slack of the
-changed nets, the change's fault checks, its record of wires, masks and picture, and `make checks`
-on the changed layout: four-state simulation, the equivalence proof in two steps, chain flush,
-layout figures, the statement of work's report, the Liberty views at SS, TT and FF, the SDC
-views' timing at every corner, hold buffers by class, the spare cells, the pins against release
-1.3's, timing by class and the tree's cells). `make signoff SIGNOFF_FLAGS=--release` applies the
-release bars. Other targets: `make synth`, `make flow-final` and `make views` (release 2.0's
-layout and views in `build/flow/final` and `build/views/`), `make eco-final` and `make eco-views`
-(release 2.1's in `build/eco/final` and `build/eco/views/`; `make views-copy
-VIEWS_DIR=$PWD/build/eco/views` copies the small ones to `views/`), `make base-signoff`, `make
-port-slack`, `make power-table`, `make random-start`, and the fault targets of the own checks
-(`make eco-check-faults`, `make speed-timing-fault`, `make pin-check-fault`, `make
-spare-check-fault`, `make view-timing-fault`, `make liberty-check-fault`).
+`make signoff` builds release 2.2 from the committed files (synthesis, layout, views), runs the
+whole sign-off with `signoff/gonbad_adr_1500.toml` and then the project's own checks (`make
+checks`: four-state simulation, the equivalence proof, chain flush, layout figures, the statement
+of work's report, the Liberty views at SS, TT and FF, the SDC views' timing at every corner, hold
+buffers by class, the spare cells, the pins against release 1.3's, timing by class, the tree's
+cells and the routed layout's check). `make signoff SIGNOFF_FLAGS=--release` applies the release
+bars. Other targets: `make synth`, `make flow-final` and `make views` (the layout in
+`build/flow/final`, the views in `build/views/`; `make views-copy` copies the small ones to
+`views/`), `make port-slack`, `make power-table`, `make random-start`, and the fault targets of
+the own checks (`make route-check-fault`, `make speed-timing-fault`, `make pin-check-fault`,
+`make spare-check-fault`, `make view-timing-fault`, `make liberty-check-fault`).
 
-Tools needed: the sign-off command `signoff`, which is the project's sign-off,
+Tools needed: the sign-off command `signoff` (1.6d), which is the project's sign-off,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator,
 KLayout, Python 3 with numpy and pytest, and the synthesis, layout, simulation and equivalence
 tools listed in `tools/README.rst`.
@@ -168,43 +148,59 @@ RTL for change request CR-2 (`eco/cr2_rtl.patch`, commit bddf65f: the core's cop
 in `adr_cdc` is cleared while the fabric reset, as the core sees it, is 1), as a patch on release
 2.0's RTL that make applies to a copy, so that `rtl/` keeps release 2.0's RTL and release 2.0's
 layout is still rebuilt from it; the change was reviewed before it was made (CR2-1 to CR2-7).
+Release 2.2 applies CR-2's patches to `rtl/`, `tb/` and `design.json` as they were (3903d3b) and
+changes the RTL once more, for the `STATUS` read that returned 0x0000_0002 in the first cycle of
+a core reset: the configuration crossing's pending output includes its clear (3903d3b; the
+failing test is the `STATUS` poll of `+test=domain_reset`).
 
 ## Status
 
-Release 2.1 is signed off on its layout: whole sign-off run 7 ended in SIGNOFF PASS with 31
-checks passed and three not applicable (antenna, levels, and record, which that run wrote), with
-`frozen` applicable and passing, and every target of the speed grade met: setup +15.7 ps at SS,
-hold +7.7 ps at FF, 41.05 mW of standard cells against at most 43.3, 44,028 cycles a frame, drop
-1.83% and 2.14%, SLVT 10.7%; `signoff/pending` is empty. The own checks of the change (`make eco-checks`) pass on the same layout: the negative proof, the changed nets' slack, the change's checks on bad inputs, its record, and `make checks` on the changed layout (four-state from X and from three random starts; the equivalence proof in two steps, EQUIVALENT; chain flush of the 24 chains; layout figures, SLVT 10.7%; the statement of work's report; the Liberty views at SS, TT and FF; the SDC views' timing on 132 group sides; 3,871 hold buffers; the spare check; the pin check; timing by class, worst +11.8 ps at SS and +7.8 ps at FF; 1,000 tree cells with 127 BUFx24). In their first pass after run 7 the four-state check stopped on its watchdog, since its sequence offered a frame after a fabric reset without writing the enable again; the sequence writes it since ca424bc, and the checks were run again from the start. The figures of this
-README come from release 2.1's layout (`make eco-final` at a910717) and its views; later commits
-change records and documents only.
+Release 2.2's layout passes the sign-off command: whole sign-off run 8 ended in SIGNOFF PASS with
+30 checks passed and four not applicable (frozen, which this configuration does not use, antenna,
+levels, and record, which that run wrote), and every target of the speed grade met: setup +18.5
+ps at SS, hold +7.7 ps at FF, 40.86 mW of standard cells against at most 43.3, 44,028 cycles a
+frame, drop 1.82% and 2.22%, SLVT 13.0%. The own checks (`make checks`) pass on the same layout
+but one: four-state from X and from three random starts, the equivalence proof (EQUIVALENT),
+chain flush of the 24 chains, layout figures, the statement of work's report, the Liberty views at
+TT and FF, the SDC views' timing on 132 group sides, 3,231 hold buffers, the spare check, the pin
+check, timing by class (worst +15.1 ps at SS), 949 tree cells with 35 BUFx24, and the routed
+layout's check (0 router violations, setup +14.87 ps slow, hold +7.79 ps fast in the flow's
+report). The Liberty check at SS fails: the slow view is 1.51 ps slower than flat timing on the
+late arc of `ahb_hrdata[0]`, over its bar of 1.50 ps; at the table point, where the view does not
+interpolate, the arc is 1.63 ps slower, so the excess is the view writer's pessimism, on the safe
+side for the chip's setup. The bar stands, the item is listed in `signoff/pending`
+(`liberty_check_SS`), and so release 2.2 is not signed off in full by the statement of work's
+rule, which asks for those scripts to pass too. No release run was made for release 2.2. The
+figures of this README come from release 2.2's layout (`make flow-final` at 3903d3b) and its
+views (516c9d0); later commits change records and documents only.
 
 Closed: specification, reference model and 34 cases, full-size RTL at 8 lanes with short bench
-runs at 5 and 11, testbench (release 2.1's: 12 runs, coverage 99.8% of lines and 99.4% of
-branches, mutants 28 of 30 and 18 of 20, three planted faults caught), constraints by mode,
-synthesis, floorplan, power grid, scan, placement, clock tree with clock gating of the registers
-that hold, spare cells, routing, the repair stages after routing, change request CR-1 (release
-1.3 in metal, now in the RTL), the 1.5 GHz speed grade with its plan, review and two RTL changes,
-change request CR-2 (release 2.1 in metal, with its plan, review, testbench, proofs and record),
+runs at 5 and 11, testbench (12 runs, coverage 99.8% of lines and 99.4% of branches, mutants 28
+of 30 and 18 of 20, three planted faults caught), constraints by mode, synthesis, floorplan,
+power grid, scan, placement, clock tree with clock gating of the registers that hold, spare
+cells, routing, the repair stages after routing, CI's check of the routed layout, change requests
+CR-1 and CR-2 (each first made in metal, releases 1.3 and 2.1, now in the RTL), the 1.5 GHz speed
+grade with its plan, review and two RTL changes, the `STATUS` mend of release 2.2 with its test,
 GDS, hand-off views for every corner with their checks, integration notes, the statement of
 work's report and the power table. Each review finding (DR-1 to DR-9, SR-1 to SR-5, LW-1 to LW-3,
 LR-1 to LR-9, PR-1 to PR-4, PR1-R1 to PR1-R7, SC-1 to SC-10, RV-1 to RV-3, RS-1 and RS-2, EC-1 to
 EC-10, SG-1 to SG-7, CR2-1 to CR2-7) stands in `doc/design_review.rst` with its fix and the test
-or run that covers it, or as open. EC-3 is closed by CR-2.
+or run that covers it, or as open. PR1-R7 is closed by the integration notes' figures.
 
-Open and listed: the testbench has no late-sampling model of the synchronizers, so its monitor of
-CR-2's bound (11.5 ns) is never approached within a `clk` cycle in simulation (the design
-review's own bench with such models reached 11.39 ns; CR2-2); the direct proof of the changed
-netlist against the change's RTL, and of the changed netlist against release 2.0's RTL, ended
-without an answer, so both go through a synthesized netlist (runs/eco_cr2.rst); RS-1 (the islands
-stand after the tree step, yet the tree builder made 127 BUFx24 against release 1.3's 99, its
-power 8.67 mW at 1.5 GHz; the cause is not found); the hold margin at FF of +7.7 ps, 2.7 ps over
-the target, on a scan hop; the setup margin of +15.7 ps, and class margins that moved by 5 to 10
-ps between flow runs (runs/speed.rst); four mutant survivors that no port value shows (LW-3; no
-test was added for them); PR1-R4 (the window gates repeat the network gate's enable term in their
-own module); SC-3 (the spare cells serve no function, kept as asked for changes in metal); RV-3
-(the Liberty views' input arcs follow the data slew less than flat timing, so the chip keeps a
-hold margin at the inputs); ten of the twelve new row-sum flags repeat what the bank write
-registers hold (SG-5); the weaknesses of `doc/release.rst`, among them the delay that a spare
-adds at the distance bar, the pass-through hold buffers, the typical-only SRAM timing views, and
-the three memory wrappers and models that repeat each other's code.
+Open and listed: `liberty_check_SS` above; no release run of release 2.2; the testbench has no
+late-sampling model of the synchronizers, so the `STATUS` poll never sees `core_in_reset` at its
+later allowed edge and CR-2's bound (11.5 ns) is never approached within a `clk` cycle in
+simulation (the design review's own bench with such models reached 11.39 ns; CR2-2); the poll does
+not cover a core reset while a configuration write is in flight, or both resets together under
+back-to-back reads; `make route-check` reads the flow's final report, which times the functional
+mode alone; RS-1 (the tree builder's BUFx24 count, 127 in release 2.0 and 35 in release 2.2, has
+no cause found); the hold margin at FF of +7.7 ps, 2.7 ps over the target, on a scan hop; the
+setup margin of +18.5 ps, and class margins that moved by 5 to 10 ps between flow runs
+(runs/speed.rst); four mutant survivors that no port value shows (LW-3; no test was added for
+them); PR1-R4 (the window gates repeat the network gate's enable term in their own module); SC-3
+(the spare cells serve no function, kept as asked for changes in metal); RV-3 (the Liberty views'
+input arcs follow the data slew less than flat timing, so the chip keeps a hold margin at the
+inputs); ten of the twelve new row-sum flags repeat what the bank write registers hold (SG-5); the
+weaknesses of `doc/release.rst`, among them the delay that a spare adds at the distance bar, the
+pass-through hold buffers, the typical-only SRAM timing views, and the three memory wrappers and
+models that repeat each other's code.
