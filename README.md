@@ -28,14 +28,15 @@ Change record). CR-2, which release 2.1 made in metal, is now in `rtl/`, `tb/` a
 a fabric reset clears the core's copy of `CTRL.enable`, and no first beat is taken from 3 `hclk`
 plus 6 `clk` cycles after `hresetn` falls until `CTRL.enable` is written 1 again and has reached
 the core. The layout is `make flow-final` of this tree with release 2.0's floorplan, grid, clock
-tree and repair steps (DEF SHA-256 `75a420b8...`, the same byte for byte in three runs); its cells are placed and
-routed anew, and the outline and all 851 pins are release 1.3's (`make pin-check`). Its configuration is `signoff/gonbad_adr_1500.toml`, the speed grade's limits.
-Whole sign-off run 8 with `--record` on its layout ended in `SIGNOFF PASS gonbad_adr_1500: 30 passed; not applicable: frozen, antenna,
-levels, record` (runs/signoff.rst). The
-project's own checks (`make checks`) pass on it but one, the Liberty check at SS, which finds the
-slow view 1.51 ps slower than flat timing on one arc against its bar of 1.50 ps, the view
-writer's own pessimism; it is listed in `signoff/pending` (runs/release22.rst). The release run
-(`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) was not made for release 2.2.
+tree and repair steps (DEF SHA-256 `75a420b8...`, the same byte for byte in three runs); its cells
+are placed and routed anew, and the outline and all 851 pins are release 1.3's (`make pin-check`).
+Its configuration is `signoff/gonbad_adr_1500.toml`, the speed grade's limits. Whole sign-off run
+8 with `--record` on its layout ended in `SIGNOFF PASS gonbad_adr_1500: 30 passed; not applicable:
+frozen, antenna, levels, record` (runs/signoff.rst). The project's own checks (`make checks`) pass
+on it but one, the Liberty check at SS, which finds the slow view 1.51 ps slower than flat timing
+on one arc against its bar of 1.50 ps, the view writer's own pessimism; it is listed in
+`signoff/pending` (runs/release22.rst). The release run (`make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout) was not made for release 2.2.
 
 What changed since release 2.1:
 
@@ -52,9 +53,9 @@ What changed since release 2.1:
 - The views are rebuilt from the new layout (`views/`, checksums in `doc/release.rst`).
 
 Release 2.1, release 2.0 with CR-2 made in metal, has release commit ca424bc; release 2.0, the
-1.5 GHz block without CR-2, f95b7f6. A checkout of 37f5f34 rebuilds both (`make flow-final`
-release 2.0's layout, `make eco-final` release 2.1's), and this tree's flow rebuilt release
-2.0's DEF from that commit byte for byte on this machine (`0104d5e9...`). Release 1.3, the 1.35
+1.5 GHz block without CR-2, f95b7f6. A checkout of 37f5f34 rebuilds both: there `make
+flow-final` rebuilt release 2.0's DEF (`0104d5e9...`) and `make eco-final` release 2.1's
+(`fd98ace4...`), byte for byte, on this machine. Release 1.3, the 1.35
 GHz block, is commit 4702345: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of it
 with an empty `build/` rebuilds release 1.2's and release 1.3's layouts, byte for byte in its
 release run (runs/signoff.rst, release run of release 1.3). Next to today's lock its sign-off
