@@ -103,8 +103,9 @@ and short runs of it at 5 and 11 lanes, coverage and mutants, synthesizes the RT
 flow to GDS, checks the routed layout's router violations and slack against `signoff/pending`
 (`make route-check` and its fault target), checks the floorplan and scan rules, runs the early
 sign-off on the placed layout and proves the routed netlist equal to the RTL. It passed at
-516c9d0 in a fresh clone with an empty home folder in 58 minutes beside whole sign-off run 8,
-its flow giving release 2.2's DEF byte for byte; later commits change records and documents.
+516c9d0 in a fresh clone with an empty home folder in 58 minutes beside whole sign-off run 8, and
+again at 7169709 in 56 minutes, each flow giving release 2.2's DEF byte for byte; later commits
+change documents only.
 
 `make signoff` builds release 2.2 from the committed files (synthesis, layout, views), runs the
 whole sign-off with `signoff/gonbad_adr_1500.toml` and then the project's own checks (`make
