@@ -730,10 +730,11 @@ frame (design review, finding EC-3).
 reset (release 1.3; release 1.2 counted modulo 65,536). ``FRAMES[15:0]`` counts results modulo
 65,536, the frame number of the next result.
 
-``FRAMES`` and ``LAST`` are updated by the core through a crossing, one register at a time as
-seen by the bus. To read a matching pair, read ``FRAMES``, ``LAST`` and ``FRAMES`` again, and
-keep the pair if both ``FRAMES`` values are equal and neither domain was reset between the first
-and the last read.
+``FRAMES`` and ``LAST`` are updated by the core through a crossing, one register at a time as seen
+by the bus. To read a matching pair, read ``FRAMES``, ``LAST`` and ``FRAMES`` again, and keep the
+pair if both ``FRAMES`` values are equal and neither ``core_rst`` nor ``fab_rst`` was 1 from 8
+``hclk`` cycles plus 4 ``clk`` cycles before the first read's address phase until the last read
+ended.
 
 
 Scan

@@ -535,10 +535,11 @@ send is in flight are merged, so ``FRAMES`` can skip values. While the fabric is
 status word is sent, and the resend after the release brings the current counts.
 
 The fabric loads ``FRAMES`` and ``LAST`` together from one word at one ``hclk`` edge. A read of
-either returns the whole register from before or from after an update, not a mix. Two
-separate reads can fall on either side of an update. To read a matching pair, read ``FRAMES``,
-``LAST`` and ``FRAMES`` again, and accept the pair if both ``FRAMES`` values are equal and
-neither domain was reset between the first and the last read.
+either returns the whole register from before or from after an update, not a mix. Two separate
+reads can fall on either side of an update. To read a matching pair, read ``FRAMES``, ``LAST`` and
+``FRAMES`` again, and accept the pair if both ``FRAMES`` values are equal and neither ``core_rst``
+nor ``fab_rst`` was 1 from 8 ``hclk`` cycles plus 4 ``clk`` cycles before the first read's address
+phase until the last read ended.
 
 While neither domain is in reset, ``FRAMES`` holds a count of the core, or a later one, within
 8 ``hclk`` cycles plus 4 ``clk`` cycles after the count changes, and ``FRAMES`` and ``LAST`` hold
@@ -936,3 +937,8 @@ not meet section Register map: in the first ``hclk`` cycle in which ``STATUS.cor
 read 1, ``STATUS.config_pending`` still read 0, so a read in that cycle returned 0x0000_0002.
 From release 2.2 ``config_pending`` reads 1 in every cycle in which either domain is in reset as
 seen on ``hclk``, that first cycle included.
+
+Release 2.3 changes no port, register or behaviour of the block. It corrects the condition of the
+rule for reading a matching pair of ``FRAMES`` and ``LAST`` (section Status), which release 2.2
+stated as no reset between the first and the last read: a first read within the bound after a
+core reset could return the count from before the reset and still pass it.
