@@ -2,6 +2,108 @@
 Gonbad-ADR release notes
 ========================
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's layout with Liberty views whose clock-to-output tables are written
+from flat timing of the layout (``flow/views.tcl``, commit 1a3b070). The RTL, the testbench, the
+constraints and the flow are release 2.2's, and ``make flow-final`` gives release 2.2's DEF
+(``75a420b8...``) and netlist (``18d475e9...``) byte for byte; the SPEF, LEF and SDC views are
+release 2.2's byte for byte. The interface specification and the integration notes state the
+condition of the rule for reading a matching pair of ``FRAMES`` and ``LAST`` across a core reset
+(interface specification, sections Status and Change record). Its configuration is
+``signoff/gonbad_adr_1500.toml``. No release run was made, so no release commit is named yet; the
+views in ``views/`` are those of 1a3b070.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The Liberty views. Release 2.2's slow view was 1.51 ps slower than flat timing on the late arc
+  of ``ahb_hrdata[0]``, over the bar of 1.50 ps of ``make liberty-check-SS``. The timing model
+  writer's clock-to-output arcs lie above flat timing by an offset that differs from path to path
+  (up to 1.20 ps at SS on this layout), and its tables keep only some loads, between which the
+  view is interpolated short. Each clock-to-output table of every output is now written anew at
+  every corner: the flat arrival at each of the output's eight loads with no clock slew, and the
+  writer's own change with the clock slew (integration notes, section Views; run record Release
+  2.3).
+* The pair rule of ``FRAMES`` and ``LAST``: a pair is accepted if neither ``core_rst`` nor
+  ``fab_rst`` was 1 from 8 ``hclk`` cycles plus 4 ``clk`` cycles before the first read's address
+  phase until the last read ended; release 2.2's condition, no reset between the reads, let a
+  first read made just after a core reset through.
+
+Figures of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layout's figures are release 2.2's (section Figures of release 2.2). The views' figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Liberty views against flat timing, eight outputs at 5 fF: faster / slower, largest, SS
+     - 0.25 / 0.43 ps (bars 0.8 / 1.5)
+     - ``make liberty-check``
+   * - The same at TT
+     - 0.10 / 0.36 ps (bars 0.6 / 1)
+     - ``make liberty-check``
+   * - The same at FF
+     - 0.16 / 0.08 ps (bars 0.25 / 0.75)
+     - ``make liberty-check``
+   * - The writer's offset taken out of the late arcs, SS / TT / FF
+     - 0.23 to 1.20 / 0.30 to 0.69 / 0.30 to 0.52 ps
+     - ``make views-only`` (views' logs)
+
+Views of release 2.3
+~~~~~~~~~~~~~~~~~~~~
+
+The GDS, netlist, SPEF, LEF and SDC views are release 2.2's (section Views of release 2.2; the
+GDS records the date it was written, so each build of it has another checksum). The Liberty views
+are new (SHA-256 of the files in ``views/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``gonbad_adr_slow.lib`` (SS)
+     - 2,892,596
+     - ``a3a926cb1c39153fc46e3f43294382f45a6ffcb2a2a9be615e12aa9fdf16272f``
+   * - ``gonbad_adr_typical.lib`` (TT)
+     - 2,864,515
+     - ``8849e1a19b766a9d7d1ee595ac41d27fa3eec76b19d3d54eb4922b4c4e266527``
+   * - ``gonbad_adr_fast.lib`` (FF)
+     - 2,814,730
+     - ``75a8bcfe842fc20437436233cfd2fb0313a0f067836ef4548dab7fe8e7ea5ad6``
+
+Sign-off of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make liberty-check`` and ``make liberty-check-fault`` ran on release 2.3's views and release
+2.2's layout (run record Release 2.3). No whole sign-off run from a clean checkout is recorded
+for release 2.3 yet; whole sign-off run 8 signed off the same layout with release 2.2's views.
+
+Listed misses of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. No release run was made for release 2.3. Four mutants survive the
+testbench (LW-3), PR1-R4 stays open, SC-3 is not changed and RV-3 is open.
+
+Known weaknesses of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock-to-output tables take their change with the clock slew from the timing model writer,
+  which was compared with flat timing at a clock slew of 80 ps alone (within 0.01 ps); the
+  transition tables and the inputs' setup and hold arcs are the writer's as before (RV-3).
+* The views are written and anchored in laypnr's timer; ``make liberty-check`` compares them in
+  OpenROAD's, and the two differ by up to 0.43 ps on the eight outputs (``ahb_hrdata[0]`` late at
+  SS). The other 373 outputs are not compared by a check.
+* The weaknesses of release 2.2 stand (section Known weaknesses of release 2.2).
+
 Release 2.2
 -----------
 

@@ -64,9 +64,6 @@ proc number {value} {
   return $text
 }
 
-# The writer counts the port's own net in the block into each output's load index and gives the
-# port that net as its capacitance, so a timer that leaves the driver's pin out of the load reads
-# too short a delay. Each output table gets its load index less that net, and the port none.
 # the variables and indices of each table template of a Liberty file
 proc table_templates {file} {
   set templates [dict create]
@@ -83,6 +80,9 @@ proc table_templates {file} {
   return $templates
 }
 
+# The writer counts the port's own net in the block into each output's load index and gives the
+# port that net as its capacitance, so a timer that leaves the driver's pin out of the load reads
+# too short a delay. Each output table gets its load index less that net, and the port none.
 proc chip_side_loads {file} {
   set templates [table_templates $file]
   set lines {}

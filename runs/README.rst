@@ -74,6 +74,9 @@ The records:
 * ``release22.rst``: release 2.2: the ``STATUS`` fault, its test on release 2.1's RTL and on
   release 2.2's, the layout against release 2.0's, the Liberty check's miss, CI's check of the
   routed layout, and the picture ``release22_routed.png``.
+* ``release23.rst``: release 2.3: the cause of release 2.2's Liberty check miss at SS (the
+  timing model writer's offset, the two timers, the interpolation), the first mend and the mend,
+  with the checks before and after.
 * ``signoff.rst``: the whole sign-off runs: run 8 of release 2.2, the release runs, run 4 and run 3, the closing runs
   of releases 1.2 and 1.1, run 2, the closing run of release 1.0, and run 1 on layout A with its
   failures and fixes.

@@ -6,7 +6,7 @@ AXI4-Stream input, finds the cell pitch from the frame's projections, scores the
 vectors around it by exact normalized cross-correlation on 8 lanes, and returns the winning
 vector and the eight 8 x 8 blocks with the largest difference from the frame's two repeats on a
 64-bit AXI4-Stream output. Configuration is AHB-Lite on a 400 MHz fabric clock, and the core
-runs at 1.5 GHz (releases 2.0 to 2.2; 1.35 GHz up to release 1.3). A 256-bit pass-through bus crosses
+runs at 1.5 GHz (releases 2.0 to 2.3; 1.35 GHz up to release 1.3). A 256-bit pass-through bus crosses
 the block with two register stages.
 
 ![routed layout](runs/release22_routed.png)
@@ -19,38 +19,31 @@ each one runs are listed in `tools/README.rst`.
 
 ## Release
 
-Release 2.2 is the current release: the 1.5 GHz block laid out again from RTL that holds change
-request CR-2 and one mend of the register map. In release 2.1 a read of `STATUS` in the first
-`hclk` cycle in which `STATUS.core_in_reset` read 1 returned 0x0000_0002, since
-`STATUS.config_pending` followed its clear one edge late; it now reads 1 in every cycle in which
-either domain is in reset as seen on `hclk` (interface specification, sections Register map and
-Change record). CR-2, which release 2.1 made in metal, is now in `rtl/`, `tb/` and `design.json`:
-a fabric reset clears the core's copy of `CTRL.enable`, and no first beat is taken from 3 `hclk`
-plus 6 `clk` cycles after `hresetn` falls until `CTRL.enable` is written 1 again and has reached
-the core. The layout is `make flow-final` of this tree with release 2.0's floorplan, grid, clock
-tree and repair steps (DEF SHA-256 `75a420b8...`, the same byte for byte in three runs); its cells
-are placed and routed anew, and the outline and all 851 pins are release 1.3's (`make pin-check`).
-Its configuration is `signoff/gonbad_adr_1500.toml`, the speed grade's limits. Whole sign-off run
-8 with `--record` on its layout ended in `SIGNOFF PASS gonbad_adr_1500: 30 passed; not applicable:
-frozen, antenna, levels, record` (runs/signoff.rst). The project's own checks (`make checks`) pass
-on it but one, the Liberty check at SS, which finds the slow view 1.51 ps slower than flat timing
-on one arc against its bar of 1.50 ps, the view writer's own pessimism; it is listed in
-`signoff/pending` (runs/release22.rst). The release run (`make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout) was not made for release 2.2.
+Release 2.3 is the current release: release 2.2's layout with Liberty views whose clock-to-output
+tables are written from flat timing of the layout. `flow/views.tcl` writes each clock-to-output
+table of every output at every corner from the flat arrival at each of the output's eight loads
+and the timing model writer's own change with the clock slew, in place of the writer's tables,
+which lay above flat timing by an offset that differs from path to path and kept only some loads;
+release 2.2's slow view failed `make liberty-check-SS` by 0.01 ps through them (integration notes,
+section Views; runs/release23.rst). The RTL, testbench, constraints and flow are release 2.2's: `make
+flow-final` gives release 2.2's DEF (SHA-256 `75a420b8...`) and netlist (`18d475e9...`) byte for
+byte, and the SPEF, LEF and SDC views are unchanged. The interface specification and the
+integration notes state the condition under which a pair of `FRAMES` and `LAST` reads matches
+across a core reset (interface specification, sections Status and Change record). Its
+configuration is `signoff/gonbad_adr_1500.toml`, the speed grade's limits. `make liberty-check`
+passes at SS, TT and FF on its views, and `signoff/pending` is empty. No release run was made for
+release 2.3.
 
-What changed since release 2.1:
-
-- `rtl/adr_cdc_handshake.sv`: the crossing's pending output includes its clear.
-- The testbench's run `+test=domain_reset` ends with a poll of `STATUS` in every `hclk` cycle
-  across 74 pulses of `rst_n` at swept phases; it fails on release 2.1's RTL and passes on
-  release 2.2's, and the list keeps twelve runs (runs/release22.rst).
-- CR-2's patches are applied in the tree, and the flow lays out the change with the rest of the
-  block. The change in metal of release 2.1 (`eco/`, `signoff/gonbad_adr_cr2.toml`) stays in the
-  tree outside the build and CI; it runs in a checkout of commit 37f5f34, where `make signoff`
-  rebuilds release 2.0's layout and makes the change on it.
-- CI now fails on router violations and negative slack of the routed layout that
-  `signoff/pending` does not list (`make route-check`, with its fault target).
-- The views are rebuilt from the new layout (`views/`, checksums in `doc/release.rst`).
+Release 2.2 is the 1.5 GHz block laid out again from RTL that holds change request CR-2 and one
+mend of the register map: `STATUS.config_pending` reads 1 in every `hclk` cycle in which either
+domain is in reset as seen on `hclk`, where release 2.1 returned 0x0000_0002 in the first cycle of
+a core reset (runs/release22.rst). CR-2, which release 2.1 made in metal, is in `rtl/`, `tb/` and
+`design.json`. Its layout is `make flow-final` of this tree with release 2.0's floorplan, grid,
+clock tree and repair steps; its cells were placed and routed anew, and the outline and all 851
+pins are release 1.3's (`make pin-check`). The change in metal of release 2.1 (`eco/`,
+`signoff/gonbad_adr_cr2.toml`) stays in the tree outside the build and CI; it runs in a checkout of
+commit 37f5f34, where `make signoff` rebuilds release 2.0's layout and makes the change on it. No
+release commit was named for release 2.2.
 
 Release 2.1, release 2.0 with CR-2 made in metal, has release commit ca424bc; release 2.0, the
 1.5 GHz block without CR-2, f95b7f6. A checkout of 37f5f34 rebuilds both: there `make
@@ -93,7 +86,7 @@ clock, with the margins that releases 1.0 to 2.1 kept.
 | Clock latency, skew and clock-pin slew (60 ps at TT) | mean register arrival 307.7 ps at SS, skew 38.8 ps, port skew 21.8 ps (bar 33.3 ps), slew 26.5 ps | whole sign-off run 8 |
 | `STATUS` never reads 0x0000_0002; `config_pending` at 1 while either domain is in reset | 74 `rst_n` pulses at swept phases, 7,499 back-to-back reads, none of 0x2; the same run fails on release 2.1's RTL | whole sign-off run 8, bench; runs/release22.rst |
 | CR-2: no first beat later than 3 `hclk` + 6 `clk` cycles (11.5 ns) after `hresetn` falls, until `CTRL.enable` is written 1 | latest first beat 8.33 ns after the fall over the sweep of both clocks' phases (bound monitor in every run) | whole sign-off run 8, bench |
-| Hand-off views | rebuilt and equal to the committed ones (rebuilt check); SDC views on 132 group sides within 0.00 ps; Liberty views within the bars at TT and FF, the slow view 1.51 ps over its bar of 1.50 ps on one arc, listed | whole sign-off run 8, rebuilt; `make view-timing`, `make liberty-check` |
+| Hand-off views | SDC views on 132 group sides within 0.00 ps; Liberty views within the bars at SS, TT and FF (faster than flat timing by at most 0.25, 0.10, 0.16 ps, slower by at most 0.43, 0.36, 0.08 ps) | `make view-timing`; `make liberty-check` on release 2.3's views |
 
 ## Building and testing
 
@@ -105,9 +98,10 @@ flow to GDS, checks the routed layout's router violations and slack against `sig
 sign-off on the placed layout and proves the routed netlist equal to the RTL. It passed at
 516c9d0 in a fresh clone with an empty home folder in 58 minutes beside whole sign-off run 8, and
 again at 7169709 in 56 minutes, each flow giving release 2.2's DEF byte for byte; later commits
-change documents only.
+change documents, the committed views and the views' generator (`flow/views.tcl`), which `make ci`
+does not run.
 
-`make signoff` builds release 2.2 from the committed files (synthesis, layout, views), runs the
+`make signoff` builds release 2.3 from the committed files (synthesis, layout, views), runs the
 whole sign-off with `signoff/gonbad_adr_1500.toml` and then the project's own checks (`make
 checks`: four-state simulation, the equivalence proof, chain flush, layout figures, the statement
 of work's report, the Liberty views at SS, TT and FF, the SDC views' timing at every corner, hold
@@ -157,24 +151,22 @@ failing test is the `STATUS` poll of `+test=domain_reset`).
 
 ## Status
 
-Release 2.2's layout passes the sign-off command: whole sign-off run 8 ended in SIGNOFF PASS with
-30 checks passed and four not applicable (frozen, which this configuration does not use, antenna,
-levels, and record, which that run wrote), and every target of the speed grade met: setup +18.5
-ps at SS, hold +7.7 ps at FF, 40.86 mW of standard cells against at most 43.3, 44,028 cycles a
-frame, drop 1.82% and 2.22%, SLVT 13.0%. The own checks (`make checks`) pass on the same layout
-but one: four-state from X and from three random starts, the equivalence proof (EQUIVALENT),
-chain flush of the 24 chains, layout figures, the statement of work's report, the Liberty views at
-TT and FF, the SDC views' timing on 132 group sides, 3,231 hold buffers, the spare check, the pin
-check, timing by class (worst +15.1 ps at SS), 949 tree cells with 35 BUFx24, and the routed
-layout's check (0 router violations, setup +14.87 ps slow, hold +7.79 ps fast in the flow's
-report). The Liberty check at SS fails: the slow view is 1.51 ps slower than flat timing on the
-late arc of `ahb_hrdata[0]`, over its bar of 1.50 ps; at the table point, where the view does not
-interpolate, the arc is 1.63 ps slower, so the excess is the view writer's pessimism, on the safe
-side for the chip's setup. The bar stands, the item is listed in `signoff/pending`
-(`liberty_check_SS`), and so release 2.2 is not signed off in full by the statement of work's
-rule, which asks for those scripts to pass too. No release run was made for release 2.2. The
-figures of this README come from release 2.2's layout (`make flow-final` at 3903d3b) and its
-views (516c9d0); later commits change records and documents only.
+Release 2.3's layout is release 2.2's, which passes the sign-off command: whole sign-off run 8,
+on that layout with release 2.2's views, ended in SIGNOFF PASS with 30 checks passed and four not
+applicable (frozen, which this configuration does not use, antenna, levels, and record, which
+that run wrote), and every target of the speed grade met: setup +18.5 ps at SS, hold +7.7 ps at
+FF, 40.86 mW of standard cells against at most 43.3, 44,028 cycles a frame, drop 1.82% and 2.22%,
+SLVT 13.0%. The own checks (`make checks`) passed on the same layout: four-state from X and from
+three random starts, the equivalence proof (EQUIVALENT), chain flush of the 24 chains, layout
+figures, the statement of work's report, the SDC views' timing on 132 group sides, 3,231 hold
+buffers, the spare check, the pin check, timing by class (worst +15.1 ps at SS), 949 tree cells
+with 35 BUFx24, and the routed layout's check (0 router violations, setup +14.87 ps slow, hold
++7.79 ps fast in the flow's report). The Liberty check passes at SS, TT and FF on release 2.3's
+views (faster than flat timing by at most 0.25, 0.10 and 0.16 ps, slower by at most 0.43, 0.36
+and 0.08 ps; runs/release23.rst), where release 2.2's slow view missed its bar. The whole sign-off
+and the own checks have not yet been run together from a clean checkout on release 2.3's views,
+and no release run was made. The figures of this README come from release 2.2's layout (`make
+flow-final` at 3903d3b, the same DEF at 1a3b070) and release 2.3's views (1a3b070).
 
 Closed: specification, reference model and 34 cases, full-size RTL at 8 lanes with short bench
 runs at 5 and 11, testbench (12 runs, coverage 99.8% of lines and 99.4% of branches, mutants 28
@@ -183,13 +175,16 @@ power grid, scan, placement, clock tree with clock gating of the registers that 
 cells, routing, the repair stages after routing, CI's check of the routed layout, change requests
 CR-1 and CR-2 (each first made in metal, releases 1.3 and 2.1, now in the RTL), the 1.5 GHz speed
 grade with its plan, review and two RTL changes, the `STATUS` mend of release 2.2 with its test,
-GDS, hand-off views for every corner with their checks, integration notes, the statement of
+GDS, hand-off views for every corner with their checks and clock-to-output arcs from flat timing, integration notes, the statement of
 work's report and the power table. Each review finding (DR-1 to DR-9, SR-1 to SR-5, LW-1 to LW-3,
 LR-1 to LR-9, PR-1 to PR-4, PR1-R1 to PR1-R7, SC-1 to SC-10, RV-1 to RV-3, RS-1 and RS-2, EC-1 to
 EC-10, SG-1 to SG-7, CR2-1 to CR2-7) stands in `doc/design_review.rst` with its fix and the test
 or run that covers it, or as open. PR1-R7 is closed by the integration notes' figures.
 
-Open and listed: `liberty_check_SS` above; no release run of release 2.2; the testbench has no
+Open and listed: no whole sign-off from a clean checkout yet on release 2.3's views; no release
+run of release 2.3; the Liberty views' clock-to-output tables take their change with the clock
+slew from the timing model writer, compared with flat timing at 80 ps alone, and `make
+liberty-check` compares eight of the 381 outputs; the testbench has no
 late-sampling model of the synchronizers, so the `STATUS` poll never sees `core_in_reset` at its
 later allowed edge and CR-2's bound (11.5 ns) is never approached within a `clk` cycle in
 simulation (the design review's own bench with such models reached 11.39 ns; CR2-2); the poll does
