@@ -135,7 +135,7 @@ that load, and at that load plus the pin's capacitance in the view. A view may b
 timing (a late arc earlier, or an early arc later) by up to 0.8, 0.6 and 0.25 ps at SS, TT and FF,
 and slower by up to 1.5, 1 and 0.75 ps; these limits were set from the interpolation error and the
 writer's offset of release 1.2's views, and they stand. On release 2.3's views and layout all
-three comparisons pass (``make liberty-check`` on ``build/flow/final``):
+three comparisons pass (``make liberty-check``, in the own checks after whole sign-off run 9):
 
 .. list-table:: Liberty views against flat timing, eight outputs at 5 fF
    :header-rows: 1
@@ -993,7 +993,8 @@ Release 2.3: clock-to-output arcs from flat timing
 
 Release 2.3 replaces release 2.2 in place. Its layout is release 2.2's: ``make flow-final`` gives
 the same DEF and netlist byte for byte, and the SPEF, LEF and SDC views are release 2.2's byte for
-byte. What changes for the chip:
+byte. Whole sign-off run 9, by ``make signoff`` in a clean checkout, signed it off with the new
+views, and the project's own checks passed after it. What changes for the chip:
 
 * The three Liberty views. Their clock-to-output tables are written from flat timing of the
   layout (section Views): at no clock slew and the port's own net alone, the late arcs lie 0.23 to

@@ -34,7 +34,8 @@ What changed, and why
 Figures of release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The layout's figures are release 2.2's (section Figures of release 2.2). The views' figures:
+The layout's figures are release 2.2's (section Figures of release 2.2), which whole sign-off run
+9 gave again. The views' figures:
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,7 @@ The layout's figures are release 2.2's (section Figures of release 2.2). The vie
      - Source
    * - Liberty views against flat timing, eight outputs at 5 fF: faster / slower, largest, SS
      - 0.25 / 0.43 ps (bars 0.8 / 1.5)
-     - ``make liberty-check``
+     - ``make liberty-check`` after run 9
    * - The same at TT
      - 0.10 / 0.36 ps (bars 0.6 / 1)
      - ``make liberty-check``
@@ -83,9 +84,13 @@ are new (SHA-256 of the files in ``views/``):
 Sign-off of release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make liberty-check`` and ``make liberty-check-fault`` ran on release 2.3's views and release
-2.2's layout (run record Release 2.3). No whole sign-off run from a clean checkout is recorded
-for release 2.3 yet; whole sign-off run 8 signed off the same layout with release 2.2's views.
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of f1891df rebuilt release 2.2's DEF,
+netlist and SPEF byte for byte and the committed views. Whole sign-off run 9 ended in ``SIGNOFF
+PASS gonbad_adr_1500: 30 passed; not applicable: frozen, antenna, levels, record``, with run 8's
+figures (run record Whole sign-off runs, section Release 2.3), and every own check that followed
+passed, ``make liberty-check`` at SS, TT and FF and ``make route-check`` among them. CI (``make
+ci``) passed at 1a3b070 in a fresh clone, its flow giving the same DEF byte for byte. No release
+run (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout) was made for release 2.3.
 
 Listed misses of release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,6 +22,7 @@ speed B     5c4d76c      GDS              +15.2   0       +7.8    n/a       n/a 
 speed C     ff22eac      GDS              +11.8   0       +7.8    n/a       0    15,071
 CR-2        8315776      GDS (metal)      +15.7   0       +7.7    0         0    15,071
 release22   3903d3b      GDS              +18.5   0       +7.7    0         0    15,044
+release23   f1891df      GDS              +18.5   0       +7.7    0         0    15,044
 ==========  ===========  ===============  ======  ======  ======  ========  ===  ==========
 
 Hold was not repaired or judged before the clock tree. Layout A's figures are the sign-off
@@ -41,6 +42,9 @@ The CR-2 row is release 2.1, change request CR-2 made in metal on release 2.0's 
 overflow and the router's DRC count of the change's route.
 The release22 row is release 2.2, the block laid out again with CR-2 and the ``STATUS`` mend in
 the RTL (``release22.rst``), with the figures of whole sign-off run 8 and the router's DRC count.
+The release23 row is release 2.3, release 2.2's layout rebuilt by ``make signoff`` in a clean
+clone with Liberty views whose clock-to-output tables come from flat timing (``release23.rst``),
+with the figures of whole sign-off run 9 and the router's DRC count.
 The records:
 
 * ``speed.rst``: the 1.5 GHz speed grade: timing by class before and after, worst paths, the
@@ -77,6 +81,6 @@ The records:
 * ``release23.rst``: release 2.3: the cause of release 2.2's Liberty check miss at SS (the
   timing model writer's offset, the two timers, the interpolation), the first mend and the mend,
   with the checks before and after.
-* ``signoff.rst``: the whole sign-off runs: run 8 of release 2.2, the release runs, run 4 and run 3, the closing runs
+* ``signoff.rst``: the whole sign-off runs: run 9 of release 2.3, run 8 of release 2.2, the release runs, run 4 and run 3, the closing runs
   of releases 1.2 and 1.1, run 2, the closing run of release 1.0, and run 1 on layout A with its
   failures and fixes.

@@ -36,7 +36,7 @@ input arcs did change. Over every output the same comparison gave, at SS:
 ======================================  ====================  ====================
 Outputs                                 Late arcs, ps         Early arcs, ps
 ======================================  ====================  ====================
-``clk`` outputs (323, both edges)      +0.23 to +0.47        -0.06 to -0.05
+``clk`` outputs (323, both edges)       +0.23 to +0.47        -0.06 to -0.05
 ``hclk`` outputs (34, both edges)       +0.37 to +1.20        -0.01 to +0.01
 ======================================  ====================  ====================
 
@@ -113,3 +113,16 @@ At 5 fF the new views lie within 0.04 ps of laypnr's latest and earliest arrival
 outputs; the largest difference left is the timers' +0.43 ps on ``ahb_hrdata[0]``. ``make
 liberty-check-fault`` still fails as it must (faster by 3.75 ps, slower by 2.74 ps on
 ``pt_out[0]``). The views load in OpenROAD and laypnr (``read_liberty`` of the three).
+
+Sign-off and CI
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of f1891df, whose ``build/`` was a link
+to an empty folder, rebuilt release 2.2's DEF, netlist and SPEF byte for byte and the committed
+views, and ended with exit code 0 after 3 hours 31 minutes: whole sign-off run 9, ``SIGNOFF PASS
+gonbad_adr_1500: 30 passed; not applicable: frozen, antenna, levels, record``, with run 8's
+figures, and every own check of ``make checks`` passing, ``make liberty-check`` at SS, TT and FF
+and ``make route-check`` among them (run record Whole sign-off runs, section Release 2.3). CI
+(``.ci/run`` in a fresh clone with an empty home folder and a clean environment) passed at
+1a3b070 in 56 minutes, its flow giving the same DEF byte for byte. No release run
+(``SIGNOFF_FLAGS=--release``) was made.

@@ -30,9 +30,12 @@ flow-final` gives release 2.2's DEF (SHA-256 `75a420b8...`) and netlist (`18d475
 byte, and the SPEF, LEF and SDC views are unchanged. The interface specification and the
 integration notes state the condition under which a pair of `FRAMES` and `LAST` reads matches
 across a core reset (interface specification, sections Status and Change record). Its
-configuration is `signoff/gonbad_adr_1500.toml`, the speed grade's limits. `make liberty-check`
-passes at SS, TT and FF on its views, and `signoff/pending` is empty. No release run was made for
-release 2.3.
+configuration is `signoff/gonbad_adr_1500.toml`, the speed grade's limits. `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of f1891df rebuilt the layout and the committed views
+and ended in whole sign-off run 9, `SIGNOFF PASS gonbad_adr_1500: 30 passed; not applicable:
+frozen, antenna, levels, record`, followed by every own check passing, `make liberty-check` at SS,
+TT and FF among them (runs/signoff.rst); `signoff/pending` is empty. No release run (`make signoff
+SIGNOFF_FLAGS=--release`) was made for release 2.3, so no release commit is named.
 
 Release 2.2 is the 1.5 GHz block laid out again from RTL that holds change request CR-2 and one
 mend of the register map: `STATUS.config_pending` reads 1 in every `hclk` cycle in which either
@@ -60,33 +63,35 @@ misses and the known weaknesses, are in `doc/release.rst`.
 
 ## Targets and results
 
-The figures are those of whole sign-off run 8, made with `--record` on release 2.2's layout
-(`make flow-final` at 3903d3b, the flow on 6 threads), recorded in runs/signoff.rst and
-runs/signoff.csv, unless the row names another run; the own checks (`make checks`) and `make
-port-slack` ran on the same layout. The targets are the statement of work's at the speed grade's
-clock, with the margins that releases 1.0 to 2.1 kept.
+The figures are those of whole sign-off run 9, made with `--record` by `make signoff` in a clean
+checkout of f1891df (release 2.3: release 2.2's layout, `make flow-final` with the flow on 6
+threads, DEF `75a420b8...`), recorded in runs/signoff.rst and runs/signoff.csv, unless the row
+names another run; its figures equal those of run 8 on release 2.2. The own checks (`make
+checks`) ran after it in the same checkout, and `make port-slack` on the same layout. The targets
+are the statement of work's at the speed grade's clock, with the margins that releases 1.0 to 2.2
+kept.
 
 | Target | Measured | Run |
 |---|---|---|
-| Core clock 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty; setup at least +10 ps at SS in func | setup slack +18.5 ps at SS (bank read to column projection), +91.3 ps at TT, +119.6 ps at FF; no class under +15.1 ps on the flow's extraction | whole sign-off run 8; `make speed-timing` |
-| Hold at every corner at least +5 ps, 8 ps uncertainty | hold slack +7.7 ps at FF (a scan hop), +13.1 ps at TT, +23.1 ps at SS | whole sign-off run 8 |
-| Fabric clock 400 MHz, 75 ps setup uncertainty | met (in the slack figures above) | whole sign-off run 8 |
-| Scan shift at 200 MHz on 24 balanced chains, full scan | setup +2.25 ns at SS, hold as in func; 24 chains of 722 to 723 flip-flops (the 153 spare scan flip-flops are in no chain); chain flush passes | whole sign-off run 8; `make chain-flush` |
+| Core clock 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty; setup at least +10 ps at SS in func | setup slack +18.5 ps at SS (bank read to column projection), +91.3 ps at TT, +119.6 ps at FF; no class under +15.1 ps on the flow's extraction | whole sign-off run 9; `make speed-timing` |
+| Hold at every corner at least +5 ps, 8 ps uncertainty | hold slack +7.7 ps at FF (a scan hop), +13.1 ps at TT, +23.1 ps at SS | whole sign-off run 9 |
+| Fabric clock 400 MHz, 75 ps setup uncertainty | met (in the slack figures above) | whole sign-off run 9 |
+| Scan shift at 200 MHz on 24 balanced chains, full scan | setup +2.25 ns at SS, hold as in func; 24 chains of 722 to 723 flip-flops (the 153 spare scan flip-flops are in no chain); chain flush passes | whole sign-off run 9; `make chain-flush` |
 | Clock gating | 35 clock gates (8 lanes, 7 units, 16 bank read registers, 3 network window groups, the result data) | doc/plan.rst, sections Clock gates and Speed grade 1.5 GHz |
-| Port delays (frame 333 ps, pass-through 407 ps, AHB-Lite 1.25 and 1.1 ns, result 296 ps), in ps as before | as specified (sdc check); port setup at SS: frame inputs +21.3 ps, `pt_in` +17.7 ps, result outputs +79.3 ps on the flow's extraction | whole sign-off run 8; `make port-slack` |
-| Frame at most 46,192 cycles at 8 lanes | 44,028 cycles | whole sign-off run 8, goals |
-| About 82,000 cells, LANES 5 to 11 | 80,388 in the synthesized netlist with LANES = 8; 97,906 standard cells in the layout, of them 3,060 spare cells in 153 islands, all free, every flip-flop within 22.9 um of a free spare of each kind (bar 25 um); 3,231 hold buffers | whole sign-off run 8; `make layout-figures`, `make spare-check` |
-| Outline 1.4 : 1 at 56% starting utilization, die 69,296 um² with release 1.3's pins | core 307.692 x 219.780 um, die 311.472 x 222.480 um = 69,296 um²; 57.6% routed; 851 pins and 935 shapes equal to release 1.3's | whole sign-off run 8, goals; `make pin-check` |
+| Port delays (frame 333 ps, pass-through 407 ps, AHB-Lite 1.25 and 1.1 ns, result 296 ps), in ps as before | as specified (sdc check); port setup at SS: frame inputs +21.3 ps, `pt_in` +17.7 ps, result outputs +79.3 ps on the flow's extraction | whole sign-off run 9; `make port-slack` |
+| Frame at most 46,192 cycles at 8 lanes | 44,028 cycles | whole sign-off run 9, goals |
+| About 82,000 cells, LANES 5 to 11 | 80,388 in the synthesized netlist with LANES = 8; 97,906 standard cells in the layout, of them 3,060 spare cells in 153 islands, all free, every flip-flop within 22.9 um of a free spare of each kind (bar 25 um); 3,231 hold buffers | whole sign-off run 9; `make layout-figures`, `make spare-check` |
+| Outline 1.4 : 1 at 56% starting utilization, die 69,296 um² with release 1.3's pins | core 307.692 x 219.780 um, die 311.472 x 222.480 um = 69,296 um²; 57.6% routed; 851 pins and 935 shapes equal to release 1.3's | whole sign-off run 9, goals; `make pin-check` |
 | Edges: frame north, result and AHB-Lite south, pass-through west to east | as specified; pins at release 1.0's positions | floorplan check; doc/pins.rst |
 | SLVT at most 25% of cells | 13.0% | `make layout-figures` |
-| Static IR drop within 3% per rail | VDD 1.82%, VSS 2.22% at 197.9 mW | whole sign-off run 8, ir |
-| Power: standard cells at most 43.3 mW (39.0 mW scaled with the clock) | standard cells 40.86 mW (`cell_power_mw`); sign-off `power_mw` 197.88 mW, which counts the SRAMs twice (their views' own power and the scaled estimates) | whole sign-off run 8, power and goals |
-| Signals on M1 to M7, grid on M8 and M9 | routed so, 0 router violations; DRC clean on the sampled windows | whole sign-off run 8; `make route-check` |
+| Static IR drop within 3% per rail | VDD 1.82%, VSS 2.22% at 197.9 mW | whole sign-off run 9, ir |
+| Power: standard cells at most 43.3 mW (39.0 mW scaled with the clock) | standard cells 40.86 mW (`cell_power_mw`); sign-off `power_mw` 197.88 mW, which counts the SRAMs twice (their views' own power and the scaled estimates) | whole sign-off run 9, power and goals |
+| Signals on M1 to M7, grid on M8 and M9 | routed so, 0 router violations; DRC clean on the sampled windows | whole sign-off run 9; `make route-check` |
 | Bank-to-lane and pass-through setup slack and wire length; overflow in the central third | bank to lane +17.1 ps and 448,979 um of wire, pass-through +17.7 ps (`pt_in` to stage 1) and 86,519 um, on the flow's extraction; 0 overflow in the central third | doc/report.rst (release 2.2's layout) |
-| Clock latency, skew and clock-pin slew (60 ps at TT) | mean register arrival 307.7 ps at SS, skew 38.8 ps, port skew 21.8 ps (bar 33.3 ps), slew 26.5 ps | whole sign-off run 8 |
-| `STATUS` never reads 0x0000_0002; `config_pending` at 1 while either domain is in reset | 74 `rst_n` pulses at swept phases, 7,499 back-to-back reads, none of 0x2; the same run fails on release 2.1's RTL | whole sign-off run 8, bench; runs/release22.rst |
-| CR-2: no first beat later than 3 `hclk` + 6 `clk` cycles (11.5 ns) after `hresetn` falls, until `CTRL.enable` is written 1 | latest first beat 8.33 ns after the fall over the sweep of both clocks' phases (bound monitor in every run) | whole sign-off run 8, bench |
-| Hand-off views | SDC views on 132 group sides within 0.00 ps; Liberty views within the bars at SS, TT and FF (faster than flat timing by at most 0.25, 0.10, 0.16 ps, slower by at most 0.43, 0.36, 0.08 ps) | `make view-timing`; `make liberty-check` on release 2.3's views |
+| Clock latency, skew and clock-pin slew (60 ps at TT) | mean register arrival 307.7 ps at SS, skew 38.8 ps, port skew 21.8 ps (bar 33.3 ps), slew 26.5 ps | whole sign-off run 9 |
+| `STATUS` never reads 0x0000_0002; `config_pending` at 1 while either domain is in reset | 74 `rst_n` pulses at swept phases, 7,499 back-to-back reads, none of 0x2; the same run fails on release 2.1's RTL | whole sign-off run 9, bench; runs/release22.rst |
+| CR-2: no first beat later than 3 `hclk` + 6 `clk` cycles (11.5 ns) after `hresetn` falls, until `CTRL.enable` is written 1 | latest first beat 8.33 ns after the fall over the sweep of both clocks' phases (bound monitor in every run) | whole sign-off run 9, bench |
+| Hand-off views | rebuilt and equal to the committed ones (rebuilt check); SDC views on 132 group sides within 0.00 ps; Liberty views within the bars at SS, TT and FF (faster than flat timing by at most 0.25, 0.10, 0.16 ps, slower by at most 0.43, 0.36, 0.08 ps) | whole sign-off run 9, rebuilt; `make view-timing`, `make liberty-check` |
 
 ## Building and testing
 
@@ -96,10 +101,9 @@ and short runs of it at 5 and 11 lanes, coverage and mutants, synthesizes the RT
 flow to GDS, checks the routed layout's router violations and slack against `signoff/pending`
 (`make route-check` and its fault target), checks the floorplan and scan rules, runs the early
 sign-off on the placed layout and proves the routed netlist equal to the RTL. It passed at
-516c9d0 in a fresh clone with an empty home folder in 58 minutes beside whole sign-off run 8, and
-again at 7169709 in 56 minutes, each flow giving release 2.2's DEF byte for byte; later commits
-change documents, the committed views and the views' generator (`flow/views.tcl`), which `make ci`
-does not run.
+1a3b070 in a fresh clone with an empty home folder and a clean environment in 56 minutes, its flow
+giving release 2.2's DEF byte for byte; later commits change documents, records and one comment
+of the views' generator, which `make ci` does not run.
 
 `make signoff` builds release 2.3 from the committed files (synthesis, layout, views), runs the
 whole sign-off with `signoff/gonbad_adr_1500.toml` and then the project's own checks (`make
@@ -151,22 +155,22 @@ failing test is the `STATUS` poll of `+test=domain_reset`).
 
 ## Status
 
-Release 2.3's layout is release 2.2's, which passes the sign-off command: whole sign-off run 8,
-on that layout with release 2.2's views, ended in SIGNOFF PASS with 30 checks passed and four not
-applicable (frozen, which this configuration does not use, antenna, levels, and record, which
-that run wrote), and every target of the speed grade met: setup +18.5 ps at SS, hold +7.7 ps at
-FF, 40.86 mW of standard cells against at most 43.3, 44,028 cycles a frame, drop 1.82% and 2.22%,
-SLVT 13.0%. The own checks (`make checks`) passed on the same layout: four-state from X and from
-three random starts, the equivalence proof (EQUIVALENT), chain flush of the 24 chains, layout
-figures, the statement of work's report, the SDC views' timing on 132 group sides, 3,231 hold
-buffers, the spare check, the pin check, timing by class (worst +15.1 ps at SS), 949 tree cells
-with 35 BUFx24, and the routed layout's check (0 router violations, setup +14.87 ps slow, hold
-+7.79 ps fast in the flow's report). The Liberty check passes at SS, TT and FF on release 2.3's
-views (faster than flat timing by at most 0.25, 0.10 and 0.16 ps, slower by at most 0.43, 0.36
-and 0.08 ps; runs/release23.rst), where release 2.2's slow view missed its bar. The whole sign-off
-and the own checks have not yet been run together from a clean checkout on release 2.3's views,
-and no release run was made. The figures of this README come from release 2.2's layout (`make
-flow-final` at 3903d3b, the same DEF at 1a3b070) and release 2.3's views (1a3b070).
+Release 2.3 is signed off: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of f1891df
+rebuilt release 2.2's layout byte for byte and the committed views, and whole sign-off run 9 ended
+in SIGNOFF PASS with 30 checks passed and four not applicable (frozen, which this configuration
+does not use, antenna, levels, and record, which that run wrote), with every target of the speed
+grade met: setup +18.5 ps at SS, hold +7.7 ps at FF, 40.86 mW of standard cells against at most
+43.3, 44,028 cycles a frame, drop 1.82% and 2.22%, SLVT 13.0%. The own checks (`make checks`)
+that followed in the same checkout all passed: four-state from X and from three random starts,
+the equivalence proof (EQUIVALENT), chain flush of the 24 chains, layout figures, the statement of
+work's report, the Liberty views at SS, TT and FF (faster than flat timing by at most 0.25, 0.10
+and 0.16 ps, slower by at most 0.43, 0.36 and 0.08 ps), the SDC views' timing on 132 group sides,
+3,231 hold buffers, the spare check, the pin check, timing by class (worst +15.1 ps at SS), 949
+tree cells with 35 BUFx24, and the routed layout's check (0 router violations, setup +14.87 ps
+slow, hold +7.79 ps fast in the flow's report). `signoff/pending` is empty. No release run was
+made for release 2.3. The figures of this README come from that checkout (f1891df; the layout the
+same as `make flow-final` at 3903d3b, the views those of 1a3b070); later commits change records,
+documents and one comment.
 
 Closed: specification, reference model and 34 cases, full-size RTL at 8 lanes with short bench
 runs at 5 and 11, testbench (12 runs, coverage 99.8% of lines and 99.4% of branches, mutants 28
@@ -181,8 +185,7 @@ LR-1 to LR-9, PR-1 to PR-4, PR1-R1 to PR1-R7, SC-1 to SC-10, RV-1 to RV-3, RS-1 
 EC-10, SG-1 to SG-7, CR2-1 to CR2-7) stands in `doc/design_review.rst` with its fix and the test
 or run that covers it, or as open. PR1-R7 is closed by the integration notes' figures.
 
-Open and listed: no whole sign-off from a clean checkout yet on release 2.3's views; no release
-run of release 2.3; the Liberty views' clock-to-output tables take their change with the clock
+Open and listed: no release run of release 2.3; the Liberty views' clock-to-output tables take their change with the clock
 slew from the timing model writer, compared with flat timing at 80 ps alone, and `make
 liberty-check` compares eight of the 381 outputs; the testbench has no
 late-sampling model of the synchronizers, so the `STATUS` poll never sees `core_in_reset` at its
