@@ -58,7 +58,7 @@ release run (runs/signoff.rst, release run of release 1.3). Next to today's lock
 fails its `lock` check (its `tb/` is release 1.2's bench, with CR-1 as a patch, and it has no
 `signoff/gonbad_adr_1500.limits.toml`). Release 1.2 is commit d9a0bf8, release 1.1 commit 56846c2
 and release 1.0 commit 829d92b, each rebuilt the same way; their sign-off was not run again next
-to today's lock. The release notes of all seven releases, with the views' checksums, the listed
+to today's lock. The release notes of all eight releases, with the views' checksums, the listed
 misses and the known weaknesses, are in `doc/release.rst`.
 
 ## Targets and results
