@@ -110,13 +110,10 @@ sow-report:
 	  > $(CHECKS_DIR)/sow_report.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/sow_report.txt; exit $$status
 
-# clock-to-output of each timing view against flat timing of the routed layout at its corner, at
-# the 5 fF of the constraints. A view may be faster than flat timing by the interpolation in its
-# tables alone. The delay rises less than linearly with the load, so the straight line between
-# the two table points around 5 fF lies below it, by up to 0.68 ps at SS, 0.49 ps at TT and
-# 0.18 ps at FF on the eight outputs, most where the points are 0 and 11.2 fF. A view may be slower
-# by the pessimism of the writer's late arcs, which lie above flat timing at their own table points
-# by up to 1.33 ps at SS, 0.81 ps at TT and 0.61 ps at FF.
+# clock-to-output of each timing view against flat timing of the routed layout at its corner in
+# OpenROAD, a timer other than the one that writes the views, at the 5 fF of the constraints.
+# TOLERANCE is how much faster than flat timing a view may be, PESSIMISM how much slower. The
+# limits come from release 1.2's views and stand (integration notes, section Views).
 LIBERTY_CHECK_VIEW_SS ?= $(VIEWS_DIR)/gonbad_adr_slow.lib
 LIBERTY_CHECK_VIEW_TT ?= $(VIEWS_DIR)/gonbad_adr_typical.lib
 LIBERTY_CHECK_VIEW_FF ?= $(VIEWS_DIR)/gonbad_adr_fast.lib
