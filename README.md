@@ -102,8 +102,9 @@ flow to GDS, checks the routed layout's router violations and slack against `sig
 (`make route-check` and its fault target), checks the floorplan and scan rules, runs the early
 sign-off on the placed layout and proves the routed netlist equal to the RTL. It passed at
 1a3b070 in a fresh clone with an empty home folder and a clean environment in 56 minutes, its flow
-giving release 2.2's DEF byte for byte; later commits change documents, records and one comment
-of the views' generator, which `make ci` does not run.
+giving release 2.2's DEF byte for byte; later commits change documents, records, one comment
+of the views' generator, which `make ci` does not run, and the comment on `make liberty-check` in
+the Makefile, which changes no command.
 
 `make signoff` builds release 2.3 from the committed files (synthesis, layout, views), runs the
 whole sign-off with `signoff/gonbad_adr_1500.toml` and then the project's own checks (`make
@@ -170,7 +171,7 @@ tree cells with 35 BUFx24, and the routed layout's check (0 router violations, s
 slow, hold +7.79 ps fast in the flow's report). `signoff/pending` is empty. No release run was
 made for release 2.3. The figures of this README come from that checkout (f1891df; the layout the
 same as `make flow-final` at 3903d3b, the views those of 1a3b070); later commits change records,
-documents and one comment.
+documents and two comments (the views' generator, the Makefile's on `make liberty-check`).
 
 Closed: specification, reference model and 34 cases, full-size RTL at 8 lanes with short bench
 runs at 5 and 11, testbench (12 runs, coverage 99.8% of lines and 99.4% of branches, mutants 28
