@@ -101,10 +101,8 @@ and short runs of it at 5 and 11 lanes, coverage and mutants, synthesizes the RT
 flow to GDS, checks the routed layout's router violations and slack against `signoff/pending`
 (`make route-check` and its fault target), checks the floorplan and scan rules, runs the early
 sign-off on the placed layout and proves the routed netlist equal to the RTL. It passed at
-1a3b070 in a fresh clone with an empty home folder and a clean environment in 56 minutes, its flow
-giving release 2.2's DEF byte for byte; later commits change documents, records, one comment
-of the views' generator, which `make ci` does not run, and the comment on `make liberty-check` in
-the Makefile, which changes no command.
+8aed24c in a fresh clone with an empty home folder and a clean environment in 50 minutes, its flow
+giving release 2.2's DEF byte for byte; the commit after it changes this README alone.
 
 `make signoff` builds release 2.3 from the committed files (synthesis, layout, views), runs the
 whole sign-off with `signoff/gonbad_adr_1500.toml` and then the project's own checks (`make
